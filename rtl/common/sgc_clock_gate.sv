@@ -1,0 +1,19 @@
+// =============================================================================
+// sgc_clock_gate.sv : wrapper, integrated clock gate cell
+// =============================================================================
+
+module sgc_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  ICGx4_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
