@@ -1,0 +1,269 @@
+.. =============================================================================
+.. design_review.rst : faults found in the plan, fixes and tests
+.. =============================================================================
+
+============================
+Weywot-SGC design review
+============================
+
+1 Review findings
+=================
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and were given only the requirements and the plan. They worked
+concrete cases through the plan and recomputed its budgets, and reported only
+faults that they could show with a failing case. Those are DR-01 to DR-22. A
+second reading of the plan, with nothing run, found six more cases, R2-01 to
+R2-06, each of which holds for the plan as first written.
+
+Every fix below is now part of the Weywot-SGC specification and the Weywot-SGC
+interface. The last column names the testbench run, Murphi model or flow run
+that is to exercise each case. A case named ``ordering_*`` is a directed test
+made from a counterexample of the Murphi models. The bench runs are
+``workload``, ``overlap``, ``ordering``, ``faults``, ``poison``,
+``backpressure``, ``core_reset``, ``axil_reset``, ``regs`` and ``random`` with
+two seeds. The Murphi models have been run, with the results given in the
+Weywot-SGC specification, section 10. The bench runs, cases and flow runs had
+not been run when this table was written.
+
+The table lists each case with its severity, its fix and its test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-01
+     - Progress pulses carry no entry index. Once an entry is reused on the
+       same lane, the older element's pulses move the newer element's
+       pointer, and a host write to the newer source is granted before that
+       source is read.
+     - serious
+     - Every lane pulse, the end pulse included, carries the entry index.
+     - bench run ``ordering`` (two elements queued on one lane, host write to
+       the second's source), Murphi message model
+   * - DR-02
+     - One page copied to many hosts keeps inserting copies over the same
+       lines. A host write to one of them is held for as long as the stream
+       lasts, and in-order grants hold every other host behind it.
+     - serious
+     - The mask of holding entries is latched on arrival. An element that
+       covers a held line waits for its grant. Grants overtake, except an
+       older request to the same line.
+     - Murphi message model, bench run ``ordering`` with a replication stream
+       that bounds the hold
+   * - DR-03
+     - Unaligned pieces of a gather list share a boundary line with their
+       neighbours. Comparing destinations by line serializes them at about a
+       quarter of the line rate.
+     - serious
+     - Destinations are compared with destinations by byte.
+     - bench run ``workload`` with unaligned gather lists
+   * - DR-04
+     - A lane that waits for its last acknowledgement before starting the
+       next element gives about 0.64 line a cycle with four lanes in step.
+     - serious
+     - ``sgc_rdgen`` starts the next element once the last read of the
+       current one is issued.
+     - bench run ``workload``
+   * - DR-05
+     - Both ports answer one lane in one cycle, and a single ready per lane
+       stalls a port for every lane, leaving 0.72 to 0.85 line a cycle. Writes
+       block in the same way.
+     - serious
+     - Each lane has a response input and a write output for each port, with
+       buffers of at least six and four beats. A port's ready depends only on
+       its own buffer. Reads are paced at one every two cycles.
+     - bench run ``workload`` with random response order across the ports,
+       bench run ``backpressure``
+   * - DR-06
+     - ``rst_n`` with reads outstanding frees their tags. A new read reuses a
+       tag, the old response for it arrives, and its data is staged as the new
+       line.
+     - serious
+     - After ``rst_n`` the lanes issue nothing for a drain window longer than
+       the fabric's worst round trip. Unknown tags are dropped and counted.
+       Held ordering requests are voided.
+     - bench run ``core_reset`` with late responses and a descriptor in the
+       first cycle after the reset
+   * - DR-07
+     - With ``desc_valid`` held high, an ``ENABLE`` or ``PORT_SEL`` that only
+       applies at idle never takes effect, so the engine cannot be drained or
+       reconfigured.
+     - serious
+     - ``ENABLE`` at 0 lowers ``desc_ready`` at once. ``STATUS.IDLE`` reports
+       idle. ``PORT_SEL`` is copied only while disabled and idle.
+     - bench run ``regs``, disabling under continuous descriptors and then
+       changing ``PORT_SEL``
+   * - DR-08
+     - In the base revision a poisoned line stops element 0, while element 1 on
+       another lane copies all of its 64 KB. Late responses of the stopped
+       element land in staging slots that the next element reuses.
+     - serious
+     - Control refuses or aborts the sibling element. A stopped element ends
+       only after its last outstanding response and acknowledgement.
+     - bench run ``poison``, a two-lane descriptor followed by another
+   * - DR-09
+     - In the ECO revision, with a destination offset of 16, a poisoned source
+       line spreads over two destination lines. Staging keeps no poison, so
+       three flops cannot mark the right lines.
+     - serious
+     - The base revision has a poison bit for each staging slot and a rotator
+       poison path over both source lines of a beat.
+     - bench run ``poison`` in the ECO revision with an unaligned poisoned line
+   * - DR-10
+     - With every lane reaching both ports, the busiest cut of a 30 um south
+       strip needs 1,306 to 2,070 horizontal signals against about 1,312 usable
+       tracks.
+     - serious
+     - Buses for each port along the strip, a 45 um strip, partitions about
+       105 um tall and a die of about 530 by 170 um.
+     - global route of the top: overflow and the congestion map
+   * - DR-11
+     - The lane row's macros alone draw about 2 W/mm2. With one feed point a
+       bump the top's drop exceeds a 1.5% share.
+     - serious
+     - 2.5% to the top's grid and 0.5% to each partition. Each rail is fed
+       over the bump footprint. Straps are sized from the lane row's power.
+     - signoff ir at every level, and the project's script that adds the
+       levels' drops
+   * - DR-12
+     - Table macro pairs on the north and south edges of a 115 um tall control
+       partition leave 21 um of 118 um for two pin channels and the hazard
+       logic.
+     - serious
+     - Control about 130 um wide, table pairs along the north edge facing
+       shared channels, keep-out in the south-east quadrant.
+     - control placement: utilization and layout picture, with the
+       macro-channel congestion
+   * - DR-13
+     - At SS the ``SDFHx1`` clock-to-Q and setup leave about 710 ps of logic
+       with RVT flops, not the 800 ps assumed for the one-cycle hazard path.
+     - serious
+     - A 710 ps budget, LVT flops on the hazard and switch paths, and the
+       check-and-insert synthesized at 16 entries before the size is set.
+     - control placement: timing at 16 entries and at the chosen size
+   * - DR-14
+     - The ordering path has five register stages, not four.
+     - minor
+     - The specification lists five, with the grant register as the control
+       output.
+     - bench run ``ordering``, assertion of the six-cycle limit
+   * - DR-15
+     - 32 tags at half a line a cycle cover a 56-cycle fabric round trip once
+       the engine's own registers are counted. A longer round trip with two
+       lanes busy lowers the rate.
+     - minor
+     - The specification derives the 56-cycle round trip at which the rate
+       holds, and the integration notes state it.
+     - bench run ``workload`` at a 56-cycle fabric latency
+   * - DR-16
+     - With one entry free, a free mask taken from the current valid bits lets
+       the next element overwrite the entry just granted.
+     - minor
+     - The free entry is chosen from flops by the grant. The rule is now that
+       of R2-01.
+     - bench run ``overlap``, inserting back to back with one entry free,
+       Murphi pipeline model
+   * - DR-17
+     - A ready registered beside a registered reset is still high in the
+       reset's first cycle, and a transfer taken then is lost.
+     - minor
+     - Every ready is gated by its domain's registered reset.
+     - bench runs ``core_reset`` and ``axil_reset``, checking every ready from
+       the first cycle
+   * - DR-18
+     - With ``HAZ_ENTRIES`` not a multiple of four, lane queues of
+       ``HAZ_ENTRIES / 4`` hold fewer elements than can be granted.
+     - minor
+     - Lane queues of ``ceil(HAZ_ENTRIES / 4)``, and dispatch waits while every
+       queue is full.
+     - bench run ``overlap`` at the chosen ``HAZ_ENTRIES``
+   * - DR-19
+     - A divider flop reset by ``rst_n`` stops ``clk_axil`` during a core reset,
+       and without a reset it is unknown in a four-state run.
+     - minor
+     - The toggle is reset only while both resets are asserted.
+     - four-state reset simulation, bench run ``axil_reset``
+   * - DR-20
+     - Registers on ``clk_axil`` miss a one-cycle core event every other cycle.
+     - minor
+     - Each such event is held until the next ``clk_axil`` edge.
+     - bench run ``core_reset``, counting dropped responses in ``DROP_COUNT``
+   * - DR-21
+     - An element checked against an old table entry can copy into a segment
+       after the write that revoked the segment has been acknowledged.
+     - minor
+     - A table write applies to elements checked after it. Software clears
+       ``ENABLE`` and waits for ``STATUS.IDLE`` before revoking.
+     - bench run ``faults``, revoking after idle
+   * - DR-22
+     - A lane of 70 by 115 um has no room for about 1,600 hold buffers on the
+       macro inputs.
+     - minor
+     - Lanes of about 84 by 105 um, derived again after the buffers of DR-05.
+     - lane placement: utilization
+   * - R2-01
+     - Entry 2 frees in the cycle in which entry 5, the offered index, is
+       granted. The second-lowest free entry of that cycle is 5 again, so the
+       next element overwrites the entry just written, and both elements
+       report against it.
+     - serious
+     - After a grant the next index is the lowest free entry other than the
+       one just written, and a freed entry is visible from the next cycle.
+     - Murphi pipeline model, case ``ordering_free_entry_reuse``, bench run
+       ``overlap`` with an entry freeing beside two back-to-back grants
+   * - R2-02
+     - Port 1 acknowledges line 201 before port 0 acknowledges line 200. A
+       pulse that only names the entry moves the pointer past line 200, and a
+       host write to line 200 is granted before the copy's write to it lands.
+       Reads returning out of order fail the same way.
+     - serious
+     - A lane sends source and destination pulses in line order, each only
+       after every earlier line of the element has finished, at most one of
+       each a cycle, with the end pulse last.
+     - Murphi message model, which shows the fault with the rule turned off,
+       cases ``ordering_src_pulse_order`` and ``ordering_dst_pulse_order``,
+       bench run ``ordering`` with unequal port latencies
+   * - R2-03
+     - The last element waits at the hazard check behind a held request whose
+       grant is stalled by ``ord_gnt_ready``. ``STATUS.IDLE`` reads 1, software
+       revokes the destination segment, and the element later copies into it.
+     - serious
+     - ``STATUS.IDLE`` is 1 only once every accepted descriptor has completed
+       and its completion has been sent, wherever it is in the engine.
+     - bench run ``regs``, reading ``STATUS`` with an element held behind a
+       stalled grant
+   * - R2-04
+     - A host write and an element that reads its line meet the hazard check in
+       one cycle. The new entry is missing from the latched mask, so the
+       request is granted before the element has read the line.
+     - serious
+     - The element under check is compared with the request arriving in the
+       same cycle as well as with the held ones, and waits on a match.
+     - Murphi pipeline model, case ``ordering_same_cycle_request``, bench run
+       ``ordering``
+   * - R2-05
+     - After ``rst_n`` alone a host write to a line that an old copy write is
+       still travelling to is granted at once, and the old write lands after
+       the host's.
+     - serious
+     - Requests are accepted after the reset, but no grant is given until the
+       drain window has ended, which counts as contention for the six-cycle
+       limit.
+     - Murphi message model, which shows the fault with the rule turned off,
+       case ``ordering_reset_drain``, bench run ``core_reset``
+   * - R2-06
+     - ``rst_n`` alone cuts a write between its two beats. The fabric, which is
+       not reset, takes the first beat of the next write as the rest of the
+       old line.
+     - serious
+     - A port that has sent beat 0 of a line sends beat 1 before its write
+       register clears, with empty strobes unless that beat was already on
+       offer.
+     - bench run ``core_reset`` with a fabric model that ``rst_n`` does not
+       reset

@@ -1,0 +1,849 @@
+.. =============================================================================
+.. spec.rst : engine specification, floorplan and budgets
+.. =============================================================================
+
+==========================
+Weywot-SGC specification
+==========================
+
+1 Design
+========
+
+Weywot-SGC is the near-memory scatter-gather copy engine of a CXL memory
+pooling switch. The switch die carries four engines, one for each pair of
+pooled-memory ports, and this specification covers one. It is built in ASAP7
+at a core clock of 1.0625 GHz (941 ps), with about 126,000 cells and 21 SRAM
+macros. The ports, formats, registers and the behaviour seen at the pins are
+specified in the Weywot-SGC interface, which this document does not repeat.
+
+1.1 Levels and instances
+------------------------
+
+The engine is built and signed off in three levels, each with its own limits.
+
+=============  ==========================================================  ====================
+Level          Contents                                                    Instances
+=============  ==========================================================  ====================
+``sgc_lane``   copy lane partition, hardened once                          ``u_lane0`` to
+                                                                           ``u_lane3``
+``sgc_ctrl``   control partition                                           ``u_ctrl``
+``sgc_top``    switch, register file, clock divider, port registers and    top
+               the five partitions
+=============  ==========================================================  ====================
+
+The sizing parameter ``HAZ_ENTRIES`` in the package ``sgc_pkg`` sets the number
+of in-flight copies that the hazard tracker holds. It is 12 until the first
+synthesis confirms it (section 9.1).
+
+1.2 Revisions
+-------------
+
+Two revisions are delivered. In the base revision a poisoned read response
+stops its descriptor. In the ECO revision a poisoned line is staged and written
+with ``_poison`` set, and the element runs to its end and reports poisoned data
+on the lane's existing status field. The ECO is made on the routed lane and
+changes the staging write enable and the abort term beside the staging macros,
+about 60 gates and three flops. The clock tree, macros, pins and outlines stay
+frozen, and at most 1.5% of the lane's instances may be added or moved. The
+base revision therefore already holds the poison vector, the rotator's poison
+path, the ``_poison`` write pins, the 2-bit lane status with both poison codes
+and the control logic that maps both codes to completion statuses.
+
+2 Data formats
+==============
+
+The formats seen at the pins, with their bit maps, are in the Weywot-SGC
+interface, section 3. Line addresses are 40 bits, byte addresses 46 bits and
+host IDs 8 bits. The internal formats are given below, and the package
+``sgc_pkg`` holds every width, map and code.
+
+A granted element travels from control to its lane as a 128-bit bundle, sent as
+four 32-bit beats on consecutive cycles, beat 0 (bits [31:0]) first.
+
+==========  ===============  ======================================================
+Bits        Field            Description
+==========  ===============  ======================================================
+[117:0]     element          Element as in the descriptor
+[121:118]   entry            Hazard entry index
+[127:122]   reserved         Zero
+==========  ===============  ======================================================
+
+A lane reports the end of an element with a 2-bit status, which control maps to
+a completion status.
+
+====  ===================  =======================================  ==================
+Code  Lane status          Cause                                    Completion status
+====  ===================  =======================================  ==================
+0     ok                   every line copied and acknowledged       0
+1     write error          an acknowledgement had ``_err``          3
+2     poisoned read        base revision, or stopped by control     4
+3     poisoned data        ECO revision only                        5
+====  ===================  =======================================  ==================
+
+Each table entry of 128 bits is split over two macros. The ``lo`` macro holds
+bits [63:0] and the ``hi`` macro bits [127:64].
+
+A hazard entry holds the fields below.
+
+====================  =====  ==========================================================
+Field                 Bits   Meaning
+====================  =====  ==========================================================
+valid                 1      entry in use
+source range          80     first and last source line
+destination range     92     first and last destination byte
+lane                  2      lane running the element
+source pointer        40     first source line not yet read into staging
+destination pointer   40     first destination line whose write is not yet
+                             acknowledged
+====================  =====  ==========================================================
+
+The RTL may hold the pointers as offsets within the element, with fewer bits.
+
+3 Control partition
+===================
+
+The control partition takes at most one element a cycle through the units
+below, in order.
+
+=================  ==========================================================  =======================
+Unit               Function                                                    Storage
+=================  ==========================================================  =======================
+``sgc_descq``      descriptor queue                                            one ``fakeram7_64x256``
+``sgc_split``      issues element 0, then element 1, with the header           flops
+``sgc_segchk``     segment check of both ends of every element                 four ``fakeram_256x64``
+``sgc_hazard``     copy overlap and ordering checks, ``HAZ_ENTRIES`` entries   flops
+``sgc_dispatch``   sends each granted element to the least loaded lane         flops
+``sgc_cplseq``     completions in descriptor order per host                    flops
+=================  ==========================================================  =======================
+
+3.1 Descriptor queue
+--------------------
+
+The queue holds 64 descriptors in one single-port macro. A flop bypass serves
+an empty queue, and a two-entry prefetch buffer lets writes and reads take
+turns on the single port.
+
+3.2 Split and segment check
+---------------------------
+
+``sgc_split`` computes each element's last source line and last destination
+byte one stage ahead of the check and flags a range that wraps. ``sgc_segchk``
+keeps the table twice. Copy A (``u_tab_a_lo``, ``u_tab_a_hi``) is read at the
+source segment and copy B (``u_tab_b_lo``, ``u_tab_b_hi``) at the destination
+segment in the same cycle. Base, limit, owner and permission are compared in
+the next cycle from the registered macro outputs. Element 0's result waits one
+cycle for element 1's, so that a descriptor is passed or refused whole.
+
+A table write from the register file goes to both copies, and a table read uses
+copy A. Either one takes the macro ports for one cycle and stalls the check in
+that cycle. The rule for the pass, the fault codes and their precedence are in
+the Weywot-SGC interface, section 4.1.
+
+The checker keeps, for each host, whether its current gather list is being
+aborted. Segment faults are found in descriptor order at check time, so every
+later descriptor of the list is refused as aborted in chain before it reaches
+the hazard tracker.
+
+3.3 Hazard tracker
+------------------
+
+The check-and-insert takes one cycle. The element's ranges come straight from
+flops and are compared with every valid entry in three ways:
+
+- the new destination against the entry's source, by line
+- the new destination against the entry's destination, by byte
+- the new source against the entry's destination, by line
+
+Byte compares of destinations let disjoint writes to one line pass, so a
+gather list with unaligned pieces does not serialize. Two reads never conflict.
+The element is also compared with the held ordering requests and with the
+request that is being compared with the entries in the same cycle. The matches
+are OR-reduced, and with no match and a free entry the element is granted and
+written into the free entry in that cycle. A matching element waits, and the
+queue behind it waits too.
+
+The free entry is chosen from flops. After a grant, the next index is the
+lowest free entry of the valid flops other than the one just written. An entry
+whose end control takes in cycle t shows free from t + 1 and can be written
+from t + 2. When the only free entry is written, the next element waits a cycle
+even if another entry frees in that cycle. An element in the cycle after a
+grant therefore compares against the new entry and never overwrites it.
+
+The lanes report progress for each entry in line order (section 4.4). A source
+pulse moves the entry's source pointer on by one line and a destination pulse
+moves the destination pointer on by one line. The end pulse frees the entry.
+
+3.4 Ordering check
+------------------
+
+``sgc_hazard`` holds up to four ordering requests (``ORD_HELD``). On arrival a
+request is compared with every entry. An entry holds it when its source range
+contains the line at or past the source pointer, or its destination line range
+contains the line at or past the destination pointer. The mask of holding
+entries is latched, and each bit clears when its entry's pointer passes the
+line or the entry frees, so a freed and reused entry never holds the request.
+The request is granted once its mask is clear. An element that covers a held or arriving request's
+line waits until that request is granted, so copies inserted later never hold
+it. A request waits for an older request to the same line. Of the requests
+ready in one cycle the oldest is granted, one a cycle, and each grant echoes
+its request. ``ord_req_ready`` comes from flops and is low while the held
+requests and the request in the compare stage fill the four places. A place
+freed by a grant can be taken from the next cycle.
+
+For the drain window of ``DRAIN_CYCLES`` cycles after ``rst_n`` (Weywot-SGC
+interface, section 7.2) no grant is given, because writes of copies cleared by
+the reset can still land.
+
+The ordering path has five register stages, listed in section 9.4.
+
+3.5 Dispatch
+------------
+
+``sgc_dispatch`` sends each granted element with its entry index to the least
+loaded lane. A lane queues up to ``LANE_QUEUE`` = ``ceil(HAZ_ENTRIES / 4)``
+elements (3 at 12 entries), and dispatch waits while every lane queue is full.
+The link to a lane is 32 bits wide, so an element takes four beats.
+
+3.6 Completion sequencer
+------------------------
+
+``sgc_cplseq`` keeps up to ``INFLIGHT_DESC`` (16) descriptors in flight in age
+order with their host and status. A descriptor completes once both elements
+have ended or been refused and no older descriptor of the same host is
+outstanding, so completions of different hosts can pass each other. The
+descriptor's status follows the Weywot-SGC interface, sections 4.1 and 4.5.
+
+In the base revision a poisoned read ends the whole descriptor. Control
+refuses the sibling element if it has not been dispatched, or sends an abort
+with the sibling's entry index to the sibling's lane. The completion waits
+until both elements have ended.
+
+3.7 Register side
+-----------------
+
+``ENABLE`` at 0 lowers ``desc_ready`` at once, through a gate after the top's
+port register, while accepted work and the ordering port go on. ``STATUS.IDLE``
+is 1 only when every accepted descriptor has completed and its completion has
+been sent. It counts descriptors in the top's port register, the queue, the
+prefetch buffer, the splitter, the checker, the hazard input, dispatch, the
+lanes and the sequencer, and it requires that no tag is outstanding. The core's
+copy of ``PORT_SEL`` is loaded only while the engine is disabled and idle. It
+is kept through ``rst_n`` alone and cleared when both resets are asserted.
+
+A table access arrives as a one-cycle ``tab_req`` with ``tab_we``,
+``tab_index`` and ``tab_wdata`` stable. ``tab_ack`` pulses for one cycle when
+the access is done, with ``tab_rdata`` valid and held until the next request.
+A table write applies to elements checked after it.
+
+4 Copy lane partition
+=====================
+
+A lane copies its queued elements in order, at up to half a line a cycle in
+each direction. Every lane port is registered inside the lane, with inputs
+captured in flops before use and outputs driven from flops.
+
+4.1 Read generation
+-------------------
+
+``sgc_rdgen`` splits an element into line reads, at most one every two cycles,
+while a read tag and a staging line are free. It tracks 32 read tags and starts
+the next element as soon as the current one's last read is issued.
+
+4.2 Response inputs and staging
+-------------------------------
+
+Read responses enter on two inputs, one for each fabric port, each with a
+buffer of at least six beats. The buffers drain one beat a cycle into staging.
+
+``sgc_stage`` holds 64 lines in four ``fakeregfile_128x64`` (``u_stage0`` to
+``u_stage3``). Each macro holds 64 bits of a 256-bit beat, and its row is the
+line slot times two plus the beat. One beat is written and one read each cycle.
+A 64-bit poison vector beside the macros holds one bit for each line slot.
+
+4.3 Rotation and writes
+-----------------------
+
+``sgc_rotate`` reads staging in source order and rotates by the destination
+offset. Its 32-byte rotator joins the previous beat with the current one and
+makes 32 byte enables, partial on the first and last lines. A destination beat
+is poisoned when a source line that it takes bytes from is poisoned.
+
+``sgc_wrgen`` issues the two beats of each line on one of two write outputs,
+one for each fabric port, each with a buffer of at least four beats. It tracks
+32 write tags and their acknowledgements.
+
+4.4 Progress reports
+--------------------
+
+The lane reports to control, each with the element's entry index:
+
+- a source pulse for each source line, sent only once that line and every
+  earlier line of the element are in staging
+- a destination pulse for each destination line, sent only once that line and
+  every earlier destination line of the element are acknowledged
+- an end pulse with the 2-bit status, after every other pulse of the element
+  and once all its responses and acknowledgements have arrived
+
+At most one source and one destination pulse go out a cycle. Because pulses
+follow line order, control can move the pointers on by one line a pulse even
+when the two ports finish lines out of order.
+
+4.5 Poison, abort and drops
+---------------------------
+
+In the base revision a poisoned read response, or an abort from control,
+stops the element's reads and drops its remaining lines. No further source or
+destination pulse is sent. The element ends, with its status, only after every
+read response and acknowledgement that it has outstanding has arrived, so late
+responses never land in a staging slot that a later element reuses.
+
+After ``rst_n`` the lane issues no fabric request for ``DRAIN_CYCLES`` cycles.
+A response or acknowledgement for a tag that is not outstanding is dropped and
+pulsed on ``evt_drop`` (bit 0 for port 0 responses, bit 1 for port 1
+responses, bits 2 and 3 for the acknowledgements), once for each line or
+acknowledgement.
+
+5 Top
+=====
+
+5.1 Switch
+----------
+
+``sgc_switch`` connects the four lanes to the two fabric ports. A request goes
+to the port that owns its line address (Weywot-SGC interface, section 4.2).
+Each port carries one read-request bus, one write bus and one response bus
+along the south strip. Read requests from the four lanes are taken round-robin
+for each port. The write bus takes whole lines round-robin from the lanes'
+write outputs for that port. Responses are broadcast to every lane's input for
+that port, and the tag's lane field selects the taker. A port's
+``rd_rsp_ready`` depends only on that port's buffer in the lane that the
+response is for, through a skid register at the pin. Acknowledgements are
+routed by the tag's lane field.
+
+Each port's write register keeps its beat state through ``rst_n`` alone. When
+beat 0 of a line has been sent, the register sends beat 1 before it clears,
+with empty strobes unless that beat was already on offer, because the fabric
+is not reset and waits for the rest of the line.
+
+5.2 Register file
+-----------------
+
+``sgc_regs`` is the AXI4-Lite slave on ``clk_axil`` (Weywot-SGC interface,
+section 6). A core-domain event of one core cycle is held until the next rising
+edge of ``clk_axil``, so none is missed.
+
+5.3 Clock divider
+-----------------
+
+``sgc_clkdiv`` makes ``clk_axil`` from ``clk_core`` through the wrapper
+``sgc_clock_gate``, whose integrated clock gate has its enable driven by a
+toggle flop. The gate's test enable is ``scan_en``, so in shift every register
+sees the scan clock. The toggle is reset only while both resets are asserted,
+so ``clk_axil`` runs through a reset of either domain alone. ``axil_phase``
+comes from a port register that duplicates the toggle.
+
+5.4 Port registers
+------------------
+
+Every top port has its own register next to its pin. Every ready of a domain is
+gated by that domain's registered reset, so it is low from the reset's first
+cycle and no port accepts a transfer while the logic behind it is in reset.
+
+6 Memories
+==========
+
+The engine uses 21 macros of three kinds, each behind a wrapper.
+
+======================  =====================  =====  ======================  ===============
+Macro                   Unit                   Count  Wrapper                 Size (um)
+======================  =====================  =====  ======================  ===============
+``fakeram7_64x256``     descriptor queue       1      ``sgc_sram_64x256``     33.25 x 46.80
+``fakeram_256x64``      segment table          4      ``sgc_sram_256x64``     16.72 x 42.00
+``fakeregfile_128x64``  lane staging           16     ``sgc_regfile_128x64``  8.36 x 33.60
+======================  =====================  =====  ======================  ===============
+
+The kit ships no simulation model that matches the LEF of
+``fakeram7_64x256`` or ``fakeregfile_128x64``, so the project writes its own
+models of all three, with the LEF's pin names. The single-port models return
+the old word on a read during a write and hold their output while ``ce_in`` is
+low. The register file model writes under a bit mask on ``wclk`` and reads on
+``rclk``, returning the old word when one row is written and read in one cycle.
+These models carry no timing, so every figure that depends on the macros'
+timing or power rests on the kit's abstract views and is an estimate.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+The engine has two clocks, both derived from the port ``clk``.
+
+============  =============================  =========  ========  ==========================
+Clock         Source                         func       shift     Registers
+============  =============================  =========  ========  ==========================
+``clk_core``  port ``clk``                   941 ps     10 ns     everything but the
+                                                                  register file
+``clk_axil``  clock gate in ``sgc_clkdiv``   1,882 ps   10 ns     ``sgc_regs`` and the
+                                                                  AXI4-Lite port registers
+============  =============================  =========  ========  ==========================
+
+The two clocks are synchronous and their rising edges are aligned, so no path
+between them has a synchronizer or a timing exception. A path between the
+domains is timed over one core cycle, its worst edge pair. There is no
+asynchronous clock. The clock tree balances the ``clk_axil`` leaves, which lie
+behind the gate, against the ``clk_core`` leaves.
+
+7.2 Resets
+----------
+
+Each domain has its own synchronous active-low reset, ``rst_n`` for the core
+domain and ``axil_rst_n`` for the AXI4-Lite domain, and each may be asserted
+alone. The top registers ``rst_n`` on ``clk_core`` and ``axil_rst_n`` on
+``clk_axil``. Each partition registers the top's copy of ``rst_n`` again at its
+edge, so its logic enters and leaves reset one cycle after the top's.
+
+``rst_n`` alone clears the queue, the checks, the hazard entries, the held
+ordering requests (voided, never granted), the lanes, the sequencer and the
+switch, except for the write beat of section 5.1. It keeps the segment table
+and the register file. The drain window then keeps the lanes from issuing any
+fabric request and control from giving any grant. It lasts longer than the
+fabric's worst round trip, as the Weywot-SGC integration notes require in
+section 2. Descriptors are accepted from the first cycle after the reset.
+
+``axil_rst_n`` alone returns the register file to its defaults, and the core
+domain finishes what it has accepted. While both resets are asserted the
+toggle holds ``clk_axil`` stopped, so the register file takes its reset once
+``rst_n`` has risen. The outcome of each reset at the pins, cycle by cycle, is
+in the Weywot-SGC interface, section 7.
+
+7.3 Modes
+---------
+
+The engine is timed in the two modes below.
+
+=========  ===========  ==========  ===================  ======================
+Mode       ``scan_en``  ``clk``     Clock gates          Port budgets
+=========  ===========  ==========  ===================  ======================
+``func``   low          941 ps      enabled by logic     Weywot-SGC interface,
+                                                         section 2
+``shift``  high         10 ns       all open             30% of the period
+=========  ===========  ==========  ===================  ======================
+
+Uncertainty is 28 ps for setup and 8 ps for hold in both modes. Setup is timed
+at SS (0.63 V, 100 C), and hold at SS and FF, with 5% OCV on cells and nets.
+
+7.4 Scan
+--------
+
+Every register is a scan flop. ASAP7's ``SDFH*`` flops have no asynchronous
+reset and their output inverts, so every reset is synchronous. Chains are
+stitched by location after placement, at most 1,500 flops a chain, and a chain
+that passes between ``clk_axil`` and ``clk_core`` leaves gets a lockup latch at
+the crossing. The RTL declares the scan ports and ties the partitions'
+``scan_out`` low until the chains are stitched. The 44 chains are assigned as
+follows:
+
+=========================  ======  ==============  ===============================
+Level                      Chains  Top bits        Capacity at 1,500 flops
+=========================  ======  ==============  ===============================
+``u_ctrl``                 8       [7:0]           12,000
+``u_laneN`` (N = 0 to 3)   8       [8N+15:8N+8]    12,000 each
+top                        4       [43:40]         6,000
+=========================  ======  ==============  ===============================
+
+A full load of the longest chain takes 1,500 cycles of 10 ns, 15 us.
+
+7.5 Clock gating
+----------------
+
+Clock gates are ``ICGx*`` cells with ``SE`` on ``scan_en``, so every gate is
+open in shift. Gates written in the RTL sit behind ``sgc_clock_gate``.
+Synthesis adds gates on wide enables, such as the staging and hazard entry
+registers.
+
+8 Floorplan
+===========
+
+8.1 Die and partitions
+----------------------
+
+The die is about 530 by 170 um (3.1:1). The partitions stand in one row, about
+105 um tall, with plain channels of 10 um between them, at most the 12 um
+allowed. The regions are listed from west to east.
+
+==================  ==================  ==============================================
+Region              Size (um)           Contents
+==================  ==================  ==============================================
+west strip          15 x 170            west port registers, ``sgc_regs``,
+                                        ``sgc_clkdiv``
+``u_ctrl``          130 x 105           control partition
+``u_lane0`` to      84 x 105 each       copy lanes, with 10 um channels between the
+``u_lane3``                             partitions
+south strip         45 high             ``sgc_switch``, fabric port registers and
+                                        the six port buses
+north channel       at most 12 high     control-to-lane links
+==================  ==================  ==============================================
+
+The width adds up to 15 + 130 + 4 x 10 + 4 x 84 = 521 um and the height to
+45 + 105 + 12 = 162 um. The rest of the 530 by 170 um is margin at the east and
+north edges.
+
+8.2 Strips and channels
+-----------------------
+
+No horizontal top wire can cross a partition, because partitions use M1 to M6
+and the top's only other signal layer, M7, is vertical. Top wiring therefore
+runs in the strips and channels.
+
+Each fabric port carries a read-request bus (49 signals), a response bus
+(267), a write bus (339) and an acknowledgement bus (9), 664 signals a port.
+Between ``u_lane1`` and ``u_lane2`` the buses of both ports cross, about 1,330
+signals. The horizontal layers M2, M4 and M6 give 25.9, 20.8 and 15.6 tracks a
+micron, so the 45 um strip has about 2,800 tracks, and about 2,100 after the
+global router's 25% adjustment. The buses use about 63% of these, and the rest
+serves the switch's own cells and the power grid. The strip's height is
+confirmed at global route.
+
+Each lane's link to control has 55 signals (33 for the element, 5 for the
+abort, 5 each for the source and destination pulses, 7 for the end), 220
+signals at the cut east of control. With the drop events and ``PORT_SEL``
+about 240 signals run in the north channel, against about 560 adjusted tracks
+in 12 um.
+
+8.3 Lane
+--------
+
+In each lane two staging macros stand stacked on the west side, mirrored so
+that their pins face east, and two stand on the east side facing west. The
+rotator and the staging logic fill the channel of about 60 um between them,
+which carries about 840 macro pins and the 256-bit buses. Free sites are left
+next to the staging write-enable logic for the ECO. The fabric-side pins are on
+the lane's south edge and the control-side pins on its north edge. The 1,265
+fabric-side pins take about a third of the M3 and M5 tracks of the 84 um edge.
+
+8.4 Control
+-----------
+
+The four table macros stand along the north edge as two facing pairs. The pins
+of each pair face a shared channel of about 15 um that opens south into the
+logic. The descriptor-queue macro stands at the west edge below the table
+pairs, with its pins facing east. The hazard tracker fills the centre. The 20
+by 20 um monitor keep-out lies off centre in the south-east quadrant, at least
+10 um from any macro, as a hard placement blockage and an M1 to M6 routing
+blockage.
+
+8.5 Pins and layers
+-------------------
+
+The fabric pins are on the south edge, with ``fab0`` under ``u_lane1`` and
+``fab1`` under ``u_lane2``. The descriptor, completion, ordering and AXI4-Lite
+pins are on the west edge, and clock, reset and scan pins at the centre of the
+south edge. Partitions route on M1 to M6 and the top on M1 to M7, with M8 and
+M9 for power only.
+
+8.6 Power grid and bumps
+------------------------
+
+Partitions carry power on M1 to M6 with their supply pins on M6. The top's grid
+is on M8 and M9 and reaches the partitions through M7 straps, whose widths are
+set from the full power of the lane row. The IR analysis feeds each rail over
+the footprints of 16 um bumps on a 50 um pitch per rail, about 10 by 3 bumps
+for each rail over the die. The bump size, pitch and feed are assumptions of
+this specification, and the Weywot-SGC integration notes state them for the
+package in section 5.
+
+9 Budgets
+=========
+
+The budgets are summarized below and derived in the sections that follow. The
+project's own scripts measure those that the sign-off command does not.
+
+=====================  ========================================================
+Item                   Budget
+=====================  ========================================================
+cells                  lane 23,500, control 21,000 at 12 entries, top 11,000
+core area              (cells + macros) / 0.52 in a lane, / 0.54 in control
+logic per cycle        710 ps with RVT flops, 745 ps with LVT flops
+ordering decision      5 register stages against 6 cycles
+fabric round trip      at most 56 cycles for the full line rate
+partition ports        600 ps input and output delay, every port registered
+static IR drop         3% per rail, 2.5% top grid and 0.5% in a partition
+SLVT                   at most 35% of the cells of each level
+channels               at most 12 um between partitions
+=====================  ========================================================
+
+9.1 Cells and HAZ_ENTRIES
+-------------------------
+
+The cell counts below are estimates from the requirements, before timing
+repair and hold buffers.
+
+=============  =========  =========================================================
+Level          Cells      Basis
+=============  =========  =========================================================
+``sgc_lane``   23,500     22,000, plus about 1,500 for the response and write buffers
+``sgc_ctrl``   21,000     at ``HAZ_ENTRIES`` = 12
+``sgc_top``    11,000     the top's own logic
+engine         126,000    4 x 23,500 + 21,000 + 11,000
+=============  =========  =========================================================
+
+The hazard entries move the control partition's size most. Each entry holds
+about 250 flops of ranges and pointers and its share of the range and
+ordering compares, about 1,000 cells (estimate). Control then spans about
+17,000 cells at 8 entries and 25,000 at 16. The check-and-insert is
+synthesized first at 16 entries against 710 ps (section 9.3), and
+``HAZ_ENTRIES`` is then set within 8 to 16 to bring control nearest 21,000
+cells. The value of 12 stands until that first synthesis confirms it.
+
+The requirements state that the line rate holds from 8 entries up, and an
+estimate agrees. A 4 KB element holds its entry for 128
+cycles of reads at half a line a cycle, plus about 136 cycles for its last line
+to return, be written and be acknowledged at a 56-cycle fabric round trip, so
+about 264 cycles (estimate). At one line a cycle an element starts every 64
+cycles, so about 4 entries are in use, and one element queued at each of the
+two busy lanes makes about 6. Eight entries leave the rest for overlap waits.
+
+9.2 Core area
+-------------
+
+Core area is (cells x 0.14 um2 + macro area) / utilization, with about 0.14
+um2 a cell after scan. The macro areas come from the LEF sizes in section 6:
+280.9 um2 for a ``fakeregfile_128x64``, 702.2 um2 for a ``fakeram_256x64`` and
+1,556.1 um2 for the ``fakeram7_64x256``.
+
+=============  ==========  ==========  ==========  ============  ============  ================
+Level          Cells um2   Macros um2  Sum um2     Utilization   Core um2      Outline um
+=============  ==========  ==========  ==========  ============  ============  ================
+``sgc_lane``   3,290       1,124       4,414       52%           8,488         84 x 105 = 8,820
+``sgc_ctrl``   2,940       4,365       7,305       54%           13,528        130 x 105 = 13,650
+=============  ==========  ==========  ==========  ============  ============  ================
+
+The lane outline holds its core area with about 4% to spare for the core
+margin and pin access, and its 48% of free area also takes the hold buffers on
+the macro inputs. The control outline holds its core area with under 1% to
+spare, and the 400 um2 keep-out lies inside it, so the cells and macros fill
+about 55% of the area outside the keep-out. An outline about 133 um wide would
+restore 54% there, and the first control placement decides whether it is
+needed. The die width leaves room for it.
+
+The top's 11,000 cells take about 1,540 um2 in strips of about 26,000 um2. The
+strips are sized by their wiring, not by cell area.
+
+9.3 Logic per cycle
+-------------------
+
+Of the 941 ps period, 28 ps of uncertainty leaves 913 ps. The 5% OCV derates
+the launching flop's clock-to-Q and the logic, so the logic may take
+(913 ps - setup) / 1.05 - clock-to-Q. The ``SDFHx1`` figures below are read
+from the kit's SS Liberty tables at an assumed clock and data slew of 40 ps and
+an assumed load of 5.76 fF.
+
+======  =============  ========  ==============  ==========
+Flops   Clock-to-Q     Setup     Logic allowed   Budget
+======  =============  ========  ==============  ==========
+RVT     125 ps         33 ps     713 ps          710 ps
+LVT     94 ps          25 ps     752 ps          745 ps
+======  =============  ========  ==============  ==========
+
+The budgets sit a few picoseconds under the computed figures, to cover the
+derate on the unshared clock leaves and slews worse than assumed. The hazard
+check-and-insert must fit its range compares, OR reduction, grant and entry
+write in one cycle, so the hazard and switch paths get LVT flops, and every
+operand, the free-entry choice and the range ends are precomputed in flops.
+
+9.4 Ordering decision latency
+-----------------------------
+
+A host write's decision must leave the top at most six cycles after the
+request is accepted (Weywot-SGC interface, section 5). The path has five
+register stages, so without contention the grant is offered in cycle t + 5 for
+a request accepted in cycle t, one cycle inside the limit.
+
+=====  =======================================  ==============
+Cycle  Register                                 Level
+=====  =======================================  ==============
+t + 1  ``ord_req`` port register                top
+t + 2  control input register                   ``sgc_ctrl``
+t + 3  compare register, mask latched           ``sgc_ctrl``
+t + 4  grant register, control output           ``sgc_ctrl``
+t + 5  ``ord_gnt`` port register                top
+=====  =======================================  ==============
+
+9.5 Throughput and fabric latency
+---------------------------------
+
+A fabric port moves a 256-bit beat a cycle each way, half a 64-byte line, so
+two ports carry one line a cycle each way. A lane issues a read at most every
+two cycles and writes and reads one staging beat a cycle, so it moves half a
+line a cycle, and at least two lanes must be busy for the line rate. The bar
+of the Weywot-SGC interface, section 4.4, is 980 lines per 1,000 cycles. An
+unaligned 4 KB element writes 65 lines for every 64 that it reads, so when
+writes run at the line rate, reads run at 64/65 of it, 985 lines per 1,000
+cycles. The bar allows for this.
+
+With two lanes busy, each must run at half a line a cycle. A read tag is held
+from its request to the staging of the last response beat, and 32 tags at half
+a line a cycle cover 64 cycles. The engine's own registers take 8 of them.
+
+=========================  ================================================  ======
+Path                       Registers                                         Cycles
+=========================  ================================================  ======
+request                    lane output, switch, top port register            3
+response                   top skid register, switch broadcast, lane         5
+                           input, response buffer, staging write
+=========================  ================================================  ======
+
+The line rate therefore holds for a fabric round trip of up to 64 - 8 = 56
+cycles at the pins. A write tag is held from the first beat of its write to its
+acknowledgement. The engine's registers take about 7 cycles of that, one in
+the write buffer, three on the way out and three for the acknowledgement, so
+the same 56 cycles hold for writes. The RTL keeps the engine's share at 8
+cycles or fewer on both. With three or four lanes busy each lane needs only a
+third or a quarter of a line a cycle, and the round trip may grow to 88 or 120
+cycles. The staging buffer
+holds a line from its read to its last use by the rotator, about 70 cycles at
+56, against 64 slots at half a line a cycle, or 128 cycles, so it does not
+limit the rate.
+
+9.6 Partition port budgets
+--------------------------
+
+Every partition port is registered inside the partition, so a path across a
+partition edge runs from a register on one side to a register on the other
+within one cycle. The longest such path links two partitions, from
+``u_ctrl``'s east edge along the north channel to the middle of ``u_lane3``,
+about 335 um. Buffered wire at SS is taken as about 0.6 ps a micron (estimate,
+until the first placed timing), so the top's wire needs about 200 ps. Of 913
+ps, a top share of 287 ps leaves 313 ps to each partition side.
+
+======================================================  =========
+Share of the 941 ps cycle                               Budget
+======================================================  =========
+sending register to partition pin, inside a partition   313 ps
+top wiring between the two pins                         287 ps
+partition pin to receiving register, with setup         313 ps
+uncertainty                                             28 ps
+======================================================  =========
+
+Each partition is therefore constrained with an input delay and an output
+delay of 600 ps (941 - 28 - 313) from the mean clock arrival, and minimum
+delays of 0 ps, so each level is hold-clean alone. A path between a top port
+register and a partition then has 600 ps for the top register's clock-to-Q of
+about 125 ps and up to 475 ps of wire, enough for the longest fabric bus run of
+about 250 um and for the 470 um run from ``sgc_regs`` to ``u_lane3``. In shift
+every partition port has 30% of the 10 ns period. Flat timing across the
+hierarchy then checks these budgets, and it depends on the top clock tree
+matching the partitions' insertion delay.
+
+9.7 Static IR drop
+------------------
+
+The static drop is limited to 3% per rail in all. The drops of the levels add,
+so the limit is shared between them.
+
+==================================================  =======  ===============
+Part of the path                                    Share    At 0.63 V
+==================================================  =======  ===============
+bumps through the top's grid to partition pins      2.5%     15.8 mV
+partition supply pins to its cells                  0.5%     3.2 mV
+total                                               3.0%     18.9 mV
+==================================================  =======  ===============
+
+The top carries most of the drop because its grid spreads the current from the
+bumps across the die, while a partition is at most 130 um wide with its own
+dense grid under its M6 pins. The macros are assumed to draw 4 mW per
+``fakeregfile_128x64``, 3 mW per ``fakeram_256x64`` and 5 mW for the
+``fakeram7_64x256``, 81 mW in all. The 64 mW of the lane row's macros alone
+come to about 1.8 W/mm2 over the four lane outlines. The power of the logic
+comes from the activity of the workload run and is not yet known.
+
+9.8 Threshold voltage mix
+-------------------------
+
+Cells are RVT by default, with LVT flops on the hazard and switch paths.
+Timing repair may use SLVT cells for at most 35% of the cells of each level,
+counted by the project's own script.
+
+10 Model checking of the ordering rules
+=======================================
+
+The ordering rules of ``sgc_hazard`` are model-checked in Murphi before its RTL
+is written, in two models at the smallest size at which two copies and two
+requests meet on one line. The models, their properties and their runs are
+described in "Murphi models of the sgc_hazard ordering rules", which this
+section summarizes.
+
+The message model holds the entry table, one lane for each entry, the element
+at the check, the held requests with their masks and the writes from before
+``rst_n`` that can still land. It checks that no grant is given while a copy
+still reads or writes the line or an old write can still land, that every copy
+on a held line is in the request's mask, that no grant overtakes an older
+request to its line, that in-flight copies never overlap, that every held
+request can be granted and every waiting element inserted, and that no
+unexpected pulse, end or grant arrives. The pipeline model takes one core
+cycle a step, with every state read from flops. It adds the free-entry choice
+and the entry ownership, and checks that no valid entry is overwritten and that
+control's pointers never run ahead of the lane.
+
+The sizes and the runs are listed below, on Debian's ``rumur`` with four
+threads for the specified models and one thread for the variants.
+
+=================  ================================  =========  =======  ========
+Model              Size                              States     Time     Result
+=================  ================================  =========  =======  ========
+message            4 lines, elements of 1 or 2       1,696,080  66-70 s  no error
+                   lines, 2 entries, 2 held
+                   requests, 2 hosts
+pipeline           3 lines, elements of 1 line,      118,020    44-46 s  no error
+                   2 entries, 2 held requests
+=================  ================================  =========  =======  ========
+
+Each model has switches that restore a rule of the plan as first written. Each
+such variant fails as expected, and each counterexample is a directed test of
+the testbench.
+
+===================================  ================================================  ===============================
+Rule restored                        Failure                                           Test
+===================================  ================================================  ===============================
+second-lowest free entry             a valid entry is overwritten                      ``ordering_free_entry_reuse``
+no same-cycle compare                a copy on a held line escapes the mask            ``ordering_same_cycle_request``
+source pulses for each finished      a copy on a held line escapes the mask            ``ordering_src_pulse_order``
+line
+destination pulses for each          a copy on a held line escapes the mask            ``ordering_dst_pulse_order``
+finished line
+grants during the drain window       a host write is granted while an old write can    ``ordering_reset_drain``
+                                     still land
+===================================  ================================================  ===============================
+
+Both models leave out byte ranges, so unaligned destinations and the byte
+compare of destinations are not modelled, and the stricter line compare stands
+in for them. They also leave out elements whose own source and destination
+share a line, descriptors, the segment check, completions, chains, poison,
+backpressure on ``ord_gnt``, lane queues, tags and staging. The message model
+has no cycle timing. The pipeline model was cut to single-line elements to
+stay under five minutes, so the order of pulses within an element rests on
+the message model, and it leaves out ``rst_n``, the drain window and the top's
+port registers, so the six-cycle limit is checked only by the testbench.
+
+The models settled the points below, which this specification now states.
+
+- An element compared in the same cycle as a request is ordered after it and
+  waits for the grant (section 3.3).
+- A mask bit clears when its entry's pointer passes the line or the entry
+  frees, so a freed and reused entry never holds the request (section 3.4).
+- Pulses go in line order on both the source and the destination side
+  (section 4.4).
+- An entry whose end control takes in cycle t shows free from t + 1 and can be
+  written from t + 2. When the only free entry is written, the next element
+  waits a cycle even if another entry frees in that cycle (section 3.3).
+- One request is granted a cycle, the oldest eligible first, and a request
+  passed over for another is under contention (section 3.4).
+- ``ord_req_ready`` comes from flops and is low while the held requests and the
+  request in the compare stage fill the four places (section 3.4).
+- The result of an element whose own source and destination share a line is
+  undefined (Weywot-SGC interface, section 8).
+- Requests voided by ``rst_n`` are never granted, and the requesters must send
+  them again (Weywot-SGC integration notes, section 2).
+- During the drain window descriptors are accepted and elements are inserted
+  into entries, but the lanes issue no fabric request and no grant is given.
