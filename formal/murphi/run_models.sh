@@ -30,7 +30,8 @@ mkdir -p "$build" || { echo "FAIL build folder: cannot create $build"; exit 1; }
 failures=0
 
 # -----------------------------------------------------------------------------
-# One run: name, model file, switch set to 0 (or -), expected error (or -)
+# One run: name, model file, switches set to 0 (comma-separated, or -),
+# expected error (or -)
 # -----------------------------------------------------------------------------
 # A failing variant runs on one thread, so that its search order, and with it
 # the counterexample, is the same on every run.
@@ -48,12 +49,16 @@ run() {
     return
   fi
 
-  # A variant differs from its model in exactly one switch line.
-  if [ "$switch" = "-" ]; then
-    cp "$source" "$work"
-  else
-    sed -E "s/^(  $switch +: )1;\$/\\10;/" "$source" > "$work"
-    if [ "$(diff "$source" "$work" | grep -c '^>')" != 1 ]; then
+  # A variant differs from its model in exactly its switch lines.
+  cp "$source" "$work"
+  if [ "$switch" != "-" ]; then
+    local names count=0 one
+    IFS=, read -r -a names <<< "$switch"
+    for one in "${names[@]}"; do
+      sed -E -i "s/^(  $one +: )1;\$/\\10;/" "$work"
+      count=$((count + 1))
+    done
+    if [ "$(diff "$source" "$work" | grep -c '^>')" != "$count" ]; then
       echo "FAIL $name: switch $switch not found in $model"
       failures=$((failures + 1))
       return
@@ -123,8 +128,22 @@ run sgc_order_msgs_no_drain_hold sgc_order_msgs.m  DRAIN_HOLD         \
   "host write granted while a write from before rst_n can still land"
 run sgc_hazard_pipe_free_rule    sgc_hazard_pipe.m FREE_RULE          \
   "a valid entry is overwritten"
+
+# -----------------------------------------------------------------------------
+# Split check-and-insert without one of its bypasses, which must fail
+# -----------------------------------------------------------------------------
 run sgc_hazard_pipe_same_cycle   sgc_hazard_pipe.m SAME_CYCLE_CHECK   \
   "every copy still on a held line is in the request's mask"
+run sgc_hazard_pipe_last_grant   sgc_hazard_pipe.m LAST_GRANT_CHECK   \
+  "in-flight copies never overlap"
+run sgc_hazard_pipe_request_last_grant sgc_hazard_pipe.m REQUEST_LAST_GRANT_CHECK \
+  "every copy still on a held line is in the request's mask"
+
+# -----------------------------------------------------------------------------
+# Request side on the entry flops, which needs no request bypass
+# -----------------------------------------------------------------------------
+run sgc_hazard_pipe_current_request_state sgc_hazard_pipe.m \
+  STALE_REQUEST_STATE,REQUEST_LAST_GRANT_CHECK -
 
 if [ "$failures" != 0 ]; then
   echo "FAIL models: $failures run(s) failed"

@@ -7,30 +7,39 @@
 -- -----------------------------------------------------------------------------
 -- FREE_RULE 1: after a grant the next index is the lowest free entry other
 -- than the one just written. 0: the second-lowest free entry of the flops.
--- SAME_CYCLE_CHECK 1: the element under check is also compared with the
--- request being compared in the same cycle. 0: with held requests only.
+-- LAST_GRANT_CHECK 1: the element under check is compared with the entry
+-- written in the previous cycle, which its registered conflict bit missed.
+-- SAME_CYCLE_CHECK 1: the element under check is compared with the request
+-- arriving in the compare stage in the same cycle.
+-- REQUEST_LAST_GRANT_CHECK 1: the arriving request is compared with the entry
+-- written in the previous cycle, which a one-cycle-old entry copy misses.
+-- STALE_REQUEST_STATE 1: the request side reads a copy of the entry table one
+-- cycle old. 0: it reads the entry flops.
 const
-  LINES            : 3;
-  ENTRIES          : 2;
-  LANE_SLOTS       : 2;
-  HELD             : 2;
-  MAX_LEN          : 1;
-  ELEMENT_CHOICES  : 6;
-  FREE_RULE        : 1;
-  SAME_CYCLE_CHECK : 1;
+  LINES                    : 3;
+  ENTRIES                  : 2;
+  LANE_SLOTS               : 2;
+  HELD                     : 2;
+  MAX_LEN                  : 1;
+  ELEMENT_CHOICES          : 6;
+  FREE_RULE                : 1;
+  LAST_GRANT_CHECK         : 1;
+  SAME_CYCLE_CHECK         : 1;
+  REQUEST_LAST_GRANT_CHECK : 1;
+  STALE_REQUEST_STATE      : 1;
 
 type
-  line_t     : 0..LINES-1;
-  pointer_t  : 0..LINES;
-  entry_t    : 0..ENTRIES-1;
-  lane_t     : 0..LANE_SLOTS-1;
-  slot_t     : 0..HELD-1;
-  count_t    : 0..HELD;
-  length_t   : 1..MAX_LEN;
-  progress_t : 0..MAX_LEN;
+  line_t       : 0..LINES-1;
+  pointer_t    : 0..LINES;
+  entry_t      : 0..ENTRIES-1;
+  lane_t       : 0..LANE_SLOTS-1;
+  slot_t       : 0..HELD-1;
+  count_t      : 0..HELD;
+  length_t     : 1..MAX_LEN;
+  progress_t   : 0..MAX_LEN;
   request_in_t : 0..LINES;
-  action_t   : enum { A_NONE, A_SRC, A_DST, A_BOTH, A_END };
-  choice_t   : 0..ELEMENT_CHOICES;
+  action_t     : enum { A_NONE, A_SRC, A_DST, A_BOTH, A_END };
+  choice_t     : 0..ELEMENT_CHOICES;
 
   element_t : record
     src : line_t;
@@ -45,6 +54,11 @@ type
     dst_ptr : pointer_t;
     lane    : lane_t;
   end;
+
+  entry_table_t : array[entry_t] of entry_rec_t;
+
+  -- lines that each entry still reads or writes, as the request side sees them
+  holds_t : array[entry_t] of array[line_t] of boolean;
 
   request_t : record
     line : line_t;
@@ -69,19 +83,23 @@ type
 -- Flops
 -- -----------------------------------------------------------------------------
 var
-  check_valid   : boolean;
-  check_elem    : element_t;
-  entry         : array[entry_t] of entry_rec_t;
-  alloc_index   : entry_t;
-  alloc_ok      : boolean;
-  arrive_valid  : boolean;
-  arrive_line   : line_t;
-  held          : array[slot_t] of request_t;
-  held_count    : count_t;
-  src_pulse     : array[lane_t] of pulse_t;
-  dst_pulse     : array[lane_t] of pulse_t;
-  end_pulse     : array[lane_t] of pulse_t;
-  lane          : array[lane_t] of lane_rec_t;
+  check_valid  : boolean;
+  check_elem   : element_t;
+  conflict_q   : boolean;
+  entry        : entry_table_t;
+  seen         : holds_t;
+  last_valid   : boolean;
+  last_index   : entry_t;
+  alloc_index  : entry_t;
+  alloc_ok     : boolean;
+  arrive_valid : boolean;
+  arrive_line  : line_t;
+  held         : array[slot_t] of request_t;
+  held_count   : count_t;
+  src_pulse    : array[lane_t] of pulse_t;
+  dst_pulse    : array[lane_t] of pulse_t;
+  end_pulse    : array[lane_t] of pulse_t;
+  lane         : array[lane_t] of lane_rec_t;
 
 -- -----------------------------------------------------------------------------
 -- Range helpers
@@ -116,18 +134,31 @@ begin
   return covers(n.src, n.len, x) | covers(n.dst, n.len, x);
 end;
 
-function control_pending(e : entry_t; x : line_t) : boolean;
+-- An entry holds line x while its source range has x at or past the source
+-- pointer, or its destination range has x at or past the destination pointer.
+function entry_pending(r : entry_rec_t; x : line_t) : boolean;
 begin
-  if !entry[e].valid then
+  if !r.valid then
     return false;
   end;
-  if covers(entry[e].elem.src, entry[e].elem.len, x) & x >= entry[e].src_ptr then
+  if covers(r.elem.src, r.elem.len, x) & x >= r.src_ptr then
     return true;
   end;
-  if covers(entry[e].elem.dst, entry[e].elem.len, x) & x >= entry[e].dst_ptr then
+  if covers(r.elem.dst, r.elem.len, x) & x >= r.dst_ptr then
     return true;
   end;
   return false;
+end;
+
+function table_holds() : holds_t;
+var h : holds_t;
+begin
+  for f : entry_t do
+    for x : line_t do
+      h[f][x] := entry_pending(entry[f], x);
+    endfor;
+  endfor;
+  return h;
 end;
 
 function lane_pending(l : lane_t; x : line_t) : boolean;
@@ -186,29 +217,50 @@ begin
   return count;
 end;
 
+-- -----------------------------------------------------------------------------
+-- Grant of the element under check
+-- -----------------------------------------------------------------------------
+-- Only the registered conflict bit and the two bypass compares are seen here.
 function element_granted() : boolean;
 begin
-  if !check_valid | !alloc_ok then
+  if !check_valid | !alloc_ok | conflict_q then
     return false;
   end;
-  for f : entry_t do
-    if element_conflicts(f, check_elem) then
+  if LAST_GRANT_CHECK = 1 & last_valid then
+    if element_conflicts(last_index, check_elem) then
       return false;
     end;
-  endfor;
-  for i : slot_t do
-    if i < held_count then
-      if element_holds_request(check_elem, held[i].line) then
-        return false;
-      end;
-    end;
-  endfor;
+  end;
   if SAME_CYCLE_CHECK = 1 & arrive_valid then
     if element_holds_request(check_elem, arrive_line) then
       return false;
     end;
   end;
   return true;
+end;
+
+-- Conflict of the element that the check flops hold next cycle, against the
+-- entries, held requests and arriving request of this cycle.
+function conflict_ahead(n : element_t) : boolean;
+begin
+  for f : entry_t do
+    if element_conflicts(f, n) then
+      return true;
+    end;
+  endfor;
+  for i : slot_t do
+    if i < held_count then
+      if element_holds_request(n, held[i].line) then
+        return true;
+      end;
+    end;
+  endfor;
+  if arrive_valid then
+    if element_holds_request(n, arrive_line) then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -263,9 +315,17 @@ begin
   assert element_count() = ELEMENT_CHOICES "ELEMENT_CHOICES does not match the sizes";
   check_valid := false;
   undefine check_elem;
+  conflict_q := false;
   for e : entry_t do
     clear_entry(e);
   endfor;
+  if STALE_REQUEST_STATE = 1 then
+    seen := table_holds();
+  else
+    undefine seen;
+  end;
+  last_valid := false;
+  undefine last_index;
   alloc_index := 0;
   alloc_ok := true;
   arrive_valid := false;
@@ -293,11 +353,18 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
     & action_ok(0, a0) & action_ok(1, a1)
   ==>
   var
+    table_now     : entry_table_t;
+    holds_now     : holds_t;
+    view          : holds_t;
     element_grant : boolean;
     written       : entry_t;
+    next_valid    : boolean;
+    next_elem     : element_t;
+    next_conflict : boolean;
     new_lane      : lane_t;
     lane_found    : boolean;
     arrive_mask   : array[entry_t] of boolean;
+    eligible      : boolean;
     grant_slot    : slot_t;
     request_grant : boolean;
     grant_line    : line_t;
@@ -306,26 +373,48 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
     next_ok       : boolean;
     action        : action_t;
     e             : entry_t;
-    valid_now     : array[entry_t] of boolean;
     skip          : boolean;
   begin
-    for f : entry_t do
-      valid_now[f] := entry[f].valid;
-    endfor;
+    table_now := entry;
+    holds_now := table_holds();
+    if STALE_REQUEST_STATE = 1 then
+      view := seen;
+    else
+      view := holds_now;
+    end;
 
     -- check and insert
     element_grant := element_granted();
     written := alloc_index;
     ready_ok := !check_valid | element_grant;
 
+    -- conflict bit for the next cycle
+    next_valid := false;
+    undefine next_elem;
+    if check_valid & !element_grant then
+      next_valid := true;
+      next_elem := check_elem;
+    elsif choice > 0 then
+      next_valid := true;
+      next_elem := choice_element(choice);
+    end;
+    next_conflict := false;
+    if next_valid then
+      next_conflict := conflict_ahead(next_elem);
+    end;
+
     -- compare the arriving request
     for f : entry_t do
+      arrive_mask[f] := false;
       if arrive_valid then
-        arrive_mask[f] := control_pending(f, arrive_line);
-      else
-        arrive_mask[f] := false;
+        arrive_mask[f] := view[f][arrive_line];
       end;
     endfor;
+    if REQUEST_LAST_GRANT_CHECK = 1 & arrive_valid & last_valid then
+      if entry_pending(table_now[last_index], arrive_line) then
+        arrive_mask[last_index] := true;
+      end;
+    end;
 
     -- grant the oldest held request that is clear
     request_grant := false;
@@ -333,8 +422,15 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
     undefine grant_line;
     for i : slot_t do
       if i < held_count & !request_grant then
-        if (forall f : entry_t do !(held[i].mask[f] & control_pending(f, held[i].line)) endforall)
-         & (forall j : slot_t do j < i -> held[j].line != held[i].line endforall) then
+        eligible := true;
+        for f : entry_t do
+          if held[i].mask[f] then
+            if view[f][held[i].line] then
+              eligible := false;
+            end;
+          end;
+        endfor;
+        if eligible then
           request_grant := true;
           grant_slot := i;
           grant_line := held[i].line;
@@ -345,6 +441,11 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
       for l : lane_t do
         assert !lane_pending(l, grant_line) "host write granted while a copy still reads or writes the line";
       endfor;
+      for j : slot_t do
+        if j < grant_slot then
+          assert held[j].line != grant_line "a grant overtakes an older request to the same line";
+        end;
+      endfor;
     end;
 
     -- free entry for the next cycle
@@ -352,7 +453,7 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
     next_index := 0;
     if FREE_RULE = 1 then
       for f : entry_t do
-        if !next_ok & !valid_now[f] & !(element_grant & f = written) then
+        if !next_ok & !table_now[f].valid & !(element_grant & f = written) then
           next_ok := true;
           next_index := f;
         end;
@@ -360,7 +461,7 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
     else
       skip := element_grant;
       for f : entry_t do
-        if !next_ok & !valid_now[f] then
+        if !next_ok & !table_now[f].valid then
           if skip then
             skip := false;
           else
@@ -444,7 +545,7 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
 
     -- entry write and dispatch
     if element_grant then
-      assert !valid_now[written] "a valid entry is overwritten";
+      assert !table_now[written].valid "a valid entry is overwritten";
       lane_found := false;
       new_lane := 0;
       for l : lane_t do
@@ -466,11 +567,25 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
       lane[new_lane].elem := check_elem;
       lane[new_lane].read := 0;
       lane[new_lane].acked := 0;
+      last_valid := true;
+      last_index := written;
+    else
+      last_valid := false;
+      undefine last_index;
     end;
     alloc_index := next_index;
     alloc_ok := next_ok;
 
-    -- held requests
+    -- held requests: masks read through the same view as the grant
+    for i : slot_t do
+      if i < held_count then
+        for f : entry_t do
+          if held[i].mask[f] then
+            held[i].mask[f] := view[f][held[i].line];
+          end;
+        endfor;
+      end;
+    endfor;
     if request_grant then
       for j : slot_t do
         if j >= grant_slot & j + 1 < held_count then
@@ -487,13 +602,15 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
       endfor;
       held_count := held_count + 1;
     end;
-    for i : slot_t do
-      if i < held_count then
-        for f : entry_t do
-          held[i].mask[f] := held[i].mask[f] & control_pending(f, held[i].line);
-        endfor;
+
+    -- request-side copy of the table, left undefined while nothing reads it
+    if STALE_REQUEST_STATE = 1 then
+      if held_count > 0 | request < LINES then
+        seen := holds_now;
+      else
+        undefine seen;
       end;
-    endfor;
+    end;
 
     -- input flops
     if request < LINES then
@@ -511,6 +628,13 @@ ruleset choice : choice_t; request : request_in_t; a0 : action_t; a1 : action_t 
         check_valid := false;
         undefine check_elem;
       end;
+    end;
+    conflict_q := next_conflict;
+
+    -- the last written index matters only to a compare in the next cycle
+    if !check_valid & !arrive_valid then
+      last_valid := false;
+      undefine last_index;
     end;
   end;
 end;
