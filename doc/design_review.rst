@@ -16,6 +16,10 @@ faults that they could show with a failing case. Those are DR-01 to DR-22. A
 second reading of the plan, with nothing run, found six more cases, R2-01 to
 R2-06, each of which holds for the plan as first written.
 
+R3-01 and R3-02 were raised later, during design work, from the first
+synthesis and from a placement of the hazard tracker on its own. Each changes
+the architecture, and both await the same independent review as the plan.
+
 Every fix below is now part of the Weywot-SGC specification and the Weywot-SGC
 interface. The last column names the testbench run, Murphi model or flow run
 that is to exercise each case. A case named ``ordering_*`` is a directed test
@@ -23,8 +27,9 @@ made from a counterexample of the Murphi models. The bench runs are
 ``workload``, ``overlap``, ``ordering``, ``faults``, ``poison``,
 ``backpressure``, ``core_reset``, ``axil_reset``, ``regs`` and ``random`` with
 two seeds. The Murphi models have been run, with the results given in the
-Weywot-SGC specification, section 10. The bench runs, cases and flow runs had
-not been run when this table was written.
+Weywot-SGC specification, section 10. The first synthesis of every level and a
+placement of the hazard tracker on its own have been run. The bench runs, cases
+and other flow runs had not been run when these rows were written.
 
 The table lists each case with its severity, its fix and its test.
 
@@ -206,6 +211,7 @@ The table lists each case with its severity, its fix and its test.
        macro inputs.
      - minor
      - Lanes of about 84 by 105 um, derived again after the buffers of DR-05.
+       The first synthesis showed that outline too small (R3-02).
      - lane placement: utilization
    * - R2-01
      - Entry 2 frees in the cycle in which entry 5, the offered index, is
@@ -267,3 +273,29 @@ The table lists each case with its severity, its fix and its test.
        offer.
      - bench run ``core_reset`` with a fabric model that ``rst_n`` does not
        reset
+   * - R3-01
+     - The plan's check-and-insert compares every entry, OR-reduces the
+       matches, grants and writes the entry in one cycle. Placed on its own at
+       12 entries this path misses 941 ps by about 470 ps, and the compare
+       with its OR reduction alone takes 765 ps.
+     - serious
+     - The conflict is computed a cycle ahead against every entry and request
+       and registered. The grant cycle adds only bypass (a), the entry written
+       in the previous cycle, and bypass (b), the request in the compare
+       stage. The request side reads the current entry flops, so bypass (c) is
+       not needed. A waiting element is released one cycle later.
+     - Murphi pipeline model and its variants without each bypass, cases
+       ``ordering_back_to_back_overlap`` and ``ordering_request_after_grant``,
+       bench runs ``overlap`` and ``ordering``, control placement timing at 8
+       entries
+   * - R3-02
+     - The plan's 22,000 cells per lane, with about 1,500 for the buffers,
+       cannot hold buffers of six response beats and four write beats on two
+       ports. Their 256-bit beats alone need 5,120 data flops, and the first
+       synthesis gives about 42,000 cells and 10,253 flops a lane, so the
+       lane outline of 84 by 105 um is too small.
+     - serious
+     - The planned sizes are re-derived from the first synthesis in the
+       specification, section 9.1. The outlines follow at the first
+       placement.
+     - first synthesis of every level, lane placement: utilization

@@ -14,19 +14,19 @@ specification, section 9.
 1 Clocks and axil_phase
 =======================
 
-The engine takes one clock on ``clk``, 941 ps in functional mode and 10 ns
-in scan shift. It makes ``clk_axil`` at twice that period inside, through a clock gate,
-with a rising edge on every other rising edge of ``clk``. No clock leaves the
-engine. Instead, ``axil_phase`` is high in each cycle of ``clk`` that ends on a
-rising edge of ``clk_axil``.
+The engine takes one clock on ``clk``, 941 ps in functional mode and 10 ns in
+scan shift. It makes ``clk_axil`` at twice that period inside, through a clock
+gate, with a rising edge on every other rising edge of ``clk``. No clock leaves
+the engine. Instead, ``axil_phase`` is high in each cycle of ``clk`` that ends
+on a rising edge of ``clk_axil``.
 
-An AXI4-Lite master on ``clk_core`` uses ``axil_phase`` as a clock enable. At
-a rising edge of ``clk`` that ends a cycle with ``axil_phase`` high, it samples
+An AXI4-Lite master on ``clk_core`` uses ``axil_phase`` as a clock enable. At a
+rising edge of ``clk`` that ends a cycle with ``axil_phase`` high, it samples
 the engine's AXI4-Lite outputs and updates its own AXI4-Lite outputs, and at
 other edges it leaves them alone. Its outputs must reach the engine's pins
-within 750 ps of the edge at which they change. The engine's outputs can
-change up to 1,882 - 750 = 1,132 ps after a ``clk_axil`` edge, later than the
-next edge of ``clk``, so the master times its AXI4-Lite inputs as two-cycle paths
+within 750 ps of the edge at which they change. The engine's outputs can change
+up to 1,882 - 750 = 1,132 ps after a ``clk_axil`` edge, later than the next
+edge of ``clk``, so the master times its AXI4-Lite inputs as two-cycle paths
 (multicycle 2 for setup and 1 for hold), with this enable as the written
 reason. ``axil_phase`` itself is a one-cycle path with the 750 ps budget.
 
@@ -44,27 +44,36 @@ either may be asserted alone.
 At power-up both resets are asserted for at least 8 cycles of ``clk`` with the
 clock running. ``rst_n`` is then released, and ``axil_rst_n`` is released at
 least 8 cycles later. The AXI4-Lite domain needs these cycles because
-``clk_axil`` stops while both resets are asserted. The same order applies
-whenever both are asserted together. The segment table holds unknown data after
-power-up.
+``clk_axil`` stops while both resets are asserted, and the domain takes its
+reset only from the first ``clk_axil`` edge after ``rst_n`` rises. The same
+order applies whenever both are asserted together. The segment table holds
+unknown data after power-up.
 
 After ``rst_n`` the engine offers no fabric request and no ordering grant for a
-drain window of 512 cycles, so that answers to requests made before the reset
-reach it while none of their tags is in use again. The fabric must therefore
-deliver every response and acknowledgement of a request accepted before the
-reset within those 512 cycles. Up to 128 lines (four lanes of 32 read tags) can
-be outstanding, and their 256 beats can all come through one port at one beat
-a cycle once the reset ends. The fabric's worst round trip, under any load, must
-therefore be at most 512 - 256 = 256 cycles. Answers that arrive in the window
-are dropped and counted in ``DROP_COUNT``.
+drain window of at least 512 cycles, so that answers to requests made before
+the reset reach it while none of their tags is in use again. Each partition
+counts the window from the release of its own registered reset, two cycles
+after ``rst_n`` is first sampled high. The fabric must therefore deliver every
+response and acknowledgement of a request accepted before the reset within the
+512 cycles that follow the reset. Up to 128 lines (four lanes of 32 read tags)
+can be outstanding, and the engine takes no response during the reset, so
+their 256 beats can all come through one port at one beat a cycle once the
+reset ends. The fabric's worst round trip, under any load, must therefore be
+at most 512 - 256 = 256 cycles. Answers that arrive in the window are dropped
+and counted in ``DROP_COUNT``.
 
 The fabric is not reset by ``rst_n`` alone. If the reset falls between the two
 beats of a write, the engine completes the line with its second beat, which
 has every strobe at zero unless it was already on offer, and the fabric
-acknowledges it as usual. Ordering requests accepted before ``rst_n`` are
-voided and never granted. The switch's reset control, which drives ``rst_n``,
-must tell the requesters of the reset, and they must send their requests
-again.
+acknowledges it as usual.
+
+Every ordering request accepted before ``rst_n`` whose grant has not been
+transferred is voided and never granted. A grant taken in the reset's first
+cycle counts as delivered. The switch's reset control, which drives ``rst_n``,
+must tell the requesters of the reset, and each requester must send its voided
+requests again. The engine accepts them from the first cycle after the reset
+and grants them once the drain window has ended, so a host write waits at least
+that long after a core reset.
 
 3 Fabric latency
 ================
@@ -74,10 +83,19 @@ The engine moves one 64-byte line read and one written per cycle on elements of
 engine's pins is at most 56 cycles. The round trip runs from the transfer of a
 read request to the last beat of its response, or from the first beat of a
 write to its acknowledgement. The 56 cycles apply with two lanes busy. With
-three or four lanes busy each lane needs less, and the rate holds up to 88 or
-120 cycles. To carry the line rate, each fabric port must take a read request
-every other cycle and a write beat every cycle, and return a response beat
-every cycle.
+three or four lanes busy each lane needs less, and the rate holds up to about
+90 or 122 cycles.
+
+To carry the line rate, each fabric port must take a read request every other
+cycle and a write beat every cycle, and return a response beat every cycle.
+
+A lane's 32 read tags cover 64 cycles at a read every two cycles. The lane's
+own registers take 3 of those cycles and the top's registers 3, so the rate
+holds up to a round trip of about 58 cycles at the pins, a margin of 2 cycles
+over the stated 56. That figure is derived from the lane's own testbench, on
+which the full rate held up to a 61-cycle round trip at the lane's ports and
+fell to about 493 lines per 1,000 cycles at 62. It has not been measured at the
+engine's pins, so the engine's rate is stated only up to 56 cycles.
 
 4 Port budgets
 ==============

@@ -313,10 +313,12 @@ lines of an element can be partial, and a beat can have no strobe set. Both
 beats carry the same ``_addr`` and ``_tag``, and no beat of another line comes
 between them on the port. A read response uses the same beat and byte order.
 
-A tag is outstanding from the transfer of its read request until the transfer
-of the last beat of its response, or from the transfer of the first beat of its
-write until its acknowledgement. The engine never issues a tag that is
-outstanding.
+A read tag is outstanding from the transfer of its read request until the
+transfer of the first beat of its response. A write tag is outstanding from the
+transfer of the first beat of its write until its acknowledgement. The engine
+never issues a tag that is outstanding. It can issue a read tag again before
+the second beat of that tag's last response has been transferred, and takes
+that beat by its port's line order (section 4.3).
 
 4.3 Fabric protocol
 -------------------
@@ -359,18 +361,21 @@ write to its acknowledgement.
 In the base revision, a read response with ``_poison`` stops its element. The
 element issues no further reads, and no destination line that would take a
 byte from the poisoned line is written. Lines written before that point stay
-written, so the destination range holds undefined data. The other element of
-the descriptor is refused before it starts, or stopped in the same way. The
-descriptor completes with status 4 once both elements have every response and
-acknowledgement in. In the base revision ``_poison`` is low on every write.
+written, and a line whose beat 0 has been transferred is finished with a beat
+1 whose strobes are all zero, so the destination range holds undefined data.
+The other element of the descriptor is refused before it starts, or stopped in
+the same way. The descriptor completes with status 4 once both elements have
+every response and acknowledgement in. In the base revision ``_poison`` is low
+on every write.
 
-In the ECO revision, a poisoned line is copied like any other, and every write
-beat with a strobed byte taken from a poisoned source line has ``_poison``
-set. The descriptor completes with status 5.
+In the ECO revision, a poisoned line is copied like any other. A write beat has
+``_poison`` set exactly when one of its strobed bytes is taken from a poisoned
+source line. The descriptor completes with status 5.
 
-An acknowledgement with ``_err`` does not stop its element. The descriptor
-completes with status 3, unless it also had a poisoned read, which takes
-precedence.
+An acknowledgement with ``_err`` does not stop its element. When the two
+elements of a descriptor end differently, the descriptor completes with status
+4 if either had a poisoned read, else 5 if either had poisoned data, else 3 if
+either had a write error, and else 0.
 
 4.6 Completions and chains
 --------------------------
@@ -378,7 +383,9 @@ precedence.
 Every accepted descriptor gets exactly one completion, unless ``rst_n``
 discards it (section 7.2). A descriptor completes once both elements have
 ended or been refused. Completions of one host leave in the order in which its
-descriptors were accepted. Completions of different hosts can pass each other.
+descriptors were accepted. Completions of different hosts can pass each other,
+and when several hosts have a completion ready, the engine sends them
+round-robin between the hosts.
 
 A gather list is a run of descriptors of one host, each with ``chain`` at 1,
 ended by one with ``chain`` at 0. When a descriptor of a list completes with
@@ -405,18 +412,20 @@ when X lies within its source lines or its destination lines (section 4.1).
   later element waits behind it. Such an element never holds the request. The
   order between its accesses to X and the host's own write is free.
 - **Grant order.** Each accepted request gets exactly one grant, unless
-  ``rst_n`` voids it (section 7.2). The grant echoes the request's address and
-  host. Grants can overtake older requests, but never an older request to the
-  same line, whatever its host. At most one grant is given a cycle, and of the
-  requests ready in one cycle the oldest goes first.
-- **Capacity.** The engine holds up to four requests that wait for their
-  grants. ``ord_req_ready`` can be low while all four places are in use, and
-  it is low during a core reset.
-- **Latency.** A request accepted in cycle t is offered on ``ord_gnt_valid``
-  no later than cycle t + 6, unless it meets contention. Contention is an
-  element that still holds line X, an older request to line X, another grant
-  ready in the same cycle, ``ord_gnt_ready`` low, or the drain window after
-  ``rst_n`` (section 7.2).
+  ``rst_n`` voids it (section 7.2). A voided request is never granted, and its
+  requester must send it again after the reset. The grant echoes the request's
+  address and host. Grants can overtake older requests, but never an older
+  request to the same line, whatever its host. At most one grant is given a
+  cycle, and of the requests ready in one cycle the oldest goes first.
+- **Capacity.** The engine holds up to six accepted requests that wait for a
+  grant decision. ``ord_req_ready`` is low during a core reset, and otherwise
+  only while at least six accepted requests have not had their grants
+  transferred.
+- **Latency.** A request accepted in cycle t is offered on ``ord_gnt_valid`` in
+  cycle t + 5, within the limit of six cycles, unless it meets contention.
+  Contention is an element that still holds line X, an older request to line
+  X, another grant ready in the same cycle or still waiting to leave,
+  ``ord_gnt_ready`` low, or the drain window after ``rst_n`` (section 7.2).
 - **Independence.** The ordering port works while ``ENABLE`` is 0 and during
   ``axil_rst_n`` alone.
 
@@ -428,13 +437,14 @@ when X lies within its source lines or its destination lines (section 4.1).
 
 The register file is an AXI4-Lite slave on ``clk_axil`` with a 12-bit byte
 address and 32-bit data. It handles one write and one read at a time. Address
-bits [1:0] are ignored. A register byte is written only when its strobe is
-set, so ``ENABLE``, ``PORT_SEL``, ``SEG_INDEX`` and ``SEG_CMD`` act only when
-``axil_wstrb[0]`` is set, while a write to a counter clears it whatever its
-strobes. An address outside the map returns SLVERR, reads as zero and has no
-effect when written. A read whose address is accepted after a write's response
-has been given returns the written value. For a read and a write to one
-register in flight together, the order is free.
+bits [1:0] are ignored. A register byte is written only when its strobe is set,
+so ``ENABLE``, ``PORT_SEL``, ``SEG_INDEX`` and ``SEG_CMD`` act only when
+``axil_wstrb[0]`` is set, ``SEG_DATA0`` to ``SEG_DATA3`` are written byte by
+byte, and a write to a counter clears it whatever its strobes. An address
+outside the map returns SLVERR, reads as zero and has no effect when written. A
+read whose address is accepted after a write's response has been given returns
+the written value. For a read and a write to one register in flight together,
+the order is free.
 
 6.2 Register map
 ----------------
@@ -484,23 +494,28 @@ Bit    Field                   Description
 
 Software writes the entry index to ``SEG_INDEX`` and then a command to
 ``SEG_CMD``. The command takes the values of ``SEG_INDEX`` and ``SEG_DATA0``
-to ``SEG_DATA3`` at the time it is written.
+to ``SEG_DATA3`` at the time it is written. Only ``SEG_CMD[1:0]`` is decoded,
+as listed below, and bits [31:2] are ignored.
 
-=======  ==================================================================
-Value    Command
-=======  ==================================================================
-1        Write entry ``SEG_INDEX`` from ``SEG_DATA0`` to ``SEG_DATA3``
-2        Read entry ``SEG_INDEX`` into ``SEG_DATA0`` to ``SEG_DATA3``
-other    No action
-=======  ==================================================================
+================  ==================================================================
+``SEG_CMD[1:0]``  Command
+================  ==================================================================
+1                 Write entry ``SEG_INDEX`` from ``SEG_DATA0`` to ``SEG_DATA3``
+2                 Read entry ``SEG_INDEX`` into ``SEG_DATA0`` to ``SEG_DATA3``
+0 or 3            No action
+================  ==================================================================
 
 ``TABLE_BUSY`` reads 1 from the response to the write of a command until the
-command ends, which is no later than 16 core cycles after that response,
-outside a core reset. While it is 1, writes to ``SEG_INDEX``, ``SEG_DATA0`` to
+command ends. While it is 1, writes to ``SEG_INDEX``, ``SEG_DATA0`` to
 ``SEG_DATA3`` and ``SEG_CMD`` are ignored and answered OKAY. A read loads its
-result into ``SEG_DATA0`` to ``SEG_DATA3`` when it ends. The table is not
-reset, and its contents are unknown after power-up, so software writes every
-entry that it uses.
+result into ``SEG_DATA0`` to ``SEG_DATA3`` when it ends. A command lasts
+control's latency for the access plus at most 5 core cycles of hand-over
+between the clocks. Control carries it out at once unless an element waits at
+the hazard check and holds the segment checker, and then the command waits
+until that element moves on. While no element waits there, a command ends no
+later than 16 core cycles after its response. The table is not reset, and its
+contents are unknown after power-up, so software writes every entry that it
+uses.
 
 6.5 Enable and idle
 -------------------
@@ -524,12 +539,13 @@ cycles once both hold. Until then requests are routed by the old copy and
 ------------
 
 The four counters are 32 bits wide and saturate at 0xFFFFFFFF. A completion
-advances its counter once.
-``DROP_COUNT`` advances once for each response line and each acknowledgement
-whose tag is not outstanding, and several can arrive in one cycle. An event of
-one core cycle is never missed by the register file. An event that coincides
-with a clearing write is either cleared by it or counted after it. Events that
-happen during ``axil_rst_n`` are not counted.
+advances its counter once. ``DROP_COUNT`` advances once for each response line
+and each acknowledgement whose tag is not outstanding, and several can arrive
+in one cycle. An event of one core cycle is never missed by the register file.
+An event reaches its counter 3 to 5 core cycles after the partition that sees
+it signals it, and a read accepted after that shows it. An increment that
+reaches a counter in the cycle of a clearing write is counted after the clear.
+Events that reach the register file during ``axil_rst_n`` are not counted.
 
 7 Resets
 ========
@@ -540,12 +556,13 @@ happen during ``axil_rst_n`` are not counted.
 Each reset pin is sampled at the rising edges of its own clock, ``rst_n`` on
 ``clk_core`` and ``axil_rst_n`` on ``clk_axil``. Let the pin be sampled low at
 the edges that end cycles a to b of that clock. Every ready of the domain is
-low in cycles a + 1 to b + 1. Every valid that the domain drives is low in
-cycles a + 2 to b + 1, except for the write beat of section 7.2, and an offer
-taken in cycle a + 1 counts as delivered. A transfer accepted by the engine in
-cycle a is discarded with the rest of the domain's work. Cycle b + 2 is the
-first cycle after the reset, and in it every port of the domain accepts a
-transfer under its normal rules.
+low in cycles a + 1 to b + 1. The valids are not gated by the reset. They come
+from port registers that clear at the end of cycle a + 1, so every valid that
+the domain drives is low in cycles a + 2 to b + 1, except for the write beat of
+section 7.2, and an offer taken in cycle a + 1 counts as delivered. A transfer
+accepted by the engine in cycle a is discarded with the rest of the domain's
+work. Cycle b + 2 is the first cycle after the reset, and in it every port of
+the domain accepts a transfer under its normal rules.
 
 7.2 Core reset alone
 --------------------
@@ -557,7 +574,8 @@ switch. It keeps the segment table and every register.
 - Accepted descriptors without a transferred completion are discarded, and
   their destination ranges hold undefined data.
 - Accepted ordering requests without a transferred grant are voided and never
-  granted.
+  granted. Their requesters must send them again after the reset, as the
+  Weywot-SGC integration notes require in section 2.
 - Offers not yet taken on ``cpl``, ``ord_gnt`` and ``fabN_rd_req`` are
   withdrawn.
 - When beat 0 of a write was transferred and beat 1 was not, the port keeps
@@ -569,12 +587,13 @@ switch. It keeps the segment table and every register.
 
 From cycle b + 2, descriptors are accepted when ``ENABLE`` is 1, and ordering
 requests are accepted. Cycles b + 2 to b + 513 at least form the drain window.
-In it no read request, no write and no grant is offered, apart from the end of
-a write line that the reset left open. Responses and
+In it no read request and no grant is offered, and so no write either, apart
+from the end of a write line that the reset left open. Responses and
 acknowledgements that arrive are dropped and counted in ``DROP_COUNT``.
 Descriptors that need no fabric access, with a segment fault or aborted in
-chain, can complete within the window. A table command written during the
-reset ends after it.
+chain, can complete within the window. A table command in progress when the
+reset begins, or written during it, is carried out and ends as usual, and can
+do so while the reset lasts.
 
 7.3 AXI4-Lite reset alone
 -------------------------
@@ -584,20 +603,24 @@ progress gets no response. ``ENABLE`` falls to 0, so ``desc_ready`` is low from
 the start of ``clk_axil`` cycle a + 2 at the latest and stays low until
 software sets ``ENABLE`` again. The core domain finishes every descriptor
 already accepted, and the ordering port goes on. The core's copy of
-``PORT_SEL`` returns to 0 once the engine is idle. A table command in
-progress may or may not take effect.
+``PORT_SEL`` returns to 0 once the reset has ended and the engine is idle. A
+table command in progress takes effect if the core domain had taken it before
+the reset, and then ``TABLE_BUSY`` reads 1 after the reset until it ends, and
+a read's result is not loaded into ``SEG_DATA0`` to ``SEG_DATA3``. Otherwise
+the command is dropped.
 
 7.4 Both resets
 ---------------
 
-While both resets are asserted together, ``clk_axil`` stops and
-``axil_phase`` stays low, so the AXI4-Lite domain takes its reset only on
-``clk_axil`` edges that come while ``rst_n`` is high. ``axil_rst_n`` must span
-at least three such edges, which takes at least 8 core cycles with ``rst_n``
-high. At power-up both pins are asserted, and ``rst_n`` is released at least
-8 core cycles before ``axil_rst_n``. The engine then does everything of
-sections 7.2 and 7.3, except that the fabric write registers clear at once, and
-the segment table holds unknown data after power-up.
+While both resets are asserted together, ``clk_axil`` stops and ``axil_phase``
+stays low, so the AXI4-Lite domain takes its reset only on ``clk_axil`` edges
+that come while ``rst_n`` is high, the first of them just after ``rst_n``
+rises. ``axil_rst_n`` must span at least three such edges, which takes at least
+8 core cycles with ``rst_n`` high. At power-up both pins are asserted for at
+least 8 core cycles with ``clk`` running, and ``rst_n`` is released at least 8
+core cycles before ``axil_rst_n``. The engine then does everything of sections
+7.2 and 7.3, except that the fabric write registers clear at once, and the
+segment table holds unknown data after power-up.
 
 8 Requests that meet
 ====================
@@ -653,6 +676,9 @@ resource, or states that their order is free.
    * - Responses from both ports for one lane in one cycle
      - Both are taken, each into its own buffer. Two acknowledgements in one
        cycle are both taken.
+   * - First beats with one tag on both ports in one cycle
+     - A fault of the fabric. Port 0's line is taken, and port 1's is dropped
+       and counted in ``DROP_COUNT``.
    * - ``ENABLE`` cleared while descriptors wait at the port
      - No descriptor is accepted after the first core cycle of the write
        response. Accepted descriptors complete. Waiting ones stay at the port
@@ -661,15 +687,21 @@ resource, or states that their order is free.
      - The register reads back the new value at once. Routing changes only
        when ``ENABLE`` is 0 and the engine is idle, shown by
        ``PORT_SEL_APPLIED``.
-   * - Counter event and a clearing write in one cycle
-     - The event is either cleared or counted after the clear.
+   * - Counter increment and a clearing write in one cycle
+     - The increment is counted after the clear.
+   * - Completions of several hosts ready in one cycle
+     - Sent one a cycle, round-robin between the hosts.
+   * - Table command and ``rst_n``
+     - The command is carried out and ends as usual, also during the reset
+       (section 7.2).
    * - ``rst_n`` alone in mid-traffic
      - Section 7.2. Descriptors and ordering requests in flight are
        discarded, an open write line is finished, and no request or grant is
        offered during the drain window.
    * - Descriptor or ordering request in the first cycle after ``rst_n``
      - Accepted. A copy starts and a grant is given only after the drain
-       window.
+       window. A request voided by the reset is granted only if it is sent
+       again.
    * - Late response or acknowledgement after ``rst_n``
      - Dropped and counted in ``DROP_COUNT``.
    * - ``axil_rst_n`` alone in mid-traffic

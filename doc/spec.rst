@@ -11,10 +11,11 @@ Weywot-SGC specification
 
 Weywot-SGC is the near-memory scatter-gather copy engine of a CXL memory
 pooling switch. The switch die carries four engines, one for each pair of
-pooled-memory ports, and this specification covers one. It is built in ASAP7
-at a core clock of 1.0625 GHz (941 ps), with about 126,000 cells and 21 SRAM
-macros. The ports, formats, registers and the behaviour seen at the pins are
-specified in the Weywot-SGC interface, which this document does not repeat.
+pooled-memory ports, and this specification covers one. It is built in ASAP7 at
+a core clock of 1.0625 GHz (941 ps), with about 224,000 cells at the first
+synthesis (section 9.1) and 21 SRAM macros. The ports, formats, registers and
+the behaviour seen at the pins are specified in the Weywot-SGC interface, which
+this document does not repeat.
 
 1.1 Levels and instances
 ------------------------
@@ -32,8 +33,8 @@ Level          Contents                                                    Insta
 =============  ==========================================================  ====================
 
 The sizing parameter ``HAZ_ENTRIES`` in the package ``sgc_pkg`` sets the number
-of in-flight copies that the hazard tracker holds. It is 12 until the first
-synthesis confirms it (section 9.1).
+of in-flight copies that the hazard tracker holds. It was set to 8 at the
+first synthesis (section 9.1).
 
 1.2 Revisions
 -------------
@@ -42,12 +43,13 @@ Two revisions are delivered. In the base revision a poisoned read response
 stops its descriptor. In the ECO revision a poisoned line is staged and written
 with ``_poison`` set, and the element runs to its end and reports poisoned data
 on the lane's existing status field. The ECO is made on the routed lane and
-changes the staging write enable and the abort term beside the staging macros,
-about 60 gates and three flops. The clock tree, macros, pins and outlines stay
-frozen, and at most 1.5% of the lane's instances may be added or moved. The
-base revision therefore already holds the poison vector, the rotator's poison
-path, the ``_poison`` write pins, the 2-bit lane status with both poison codes
-and the control logic that maps both codes to completion statuses.
+changes the staging write enable and the abort term beside the staging macros
+(section 4.6), about 60 gates and one flop for each element context of the
+lane. The clock tree, macros, pins and outlines stay frozen, and at most 1.5%
+of the lane's instances may be added or moved. The base revision therefore
+already holds the poison vector, the rotator's poison path, the ``_poison``
+write pins, the 2-bit lane status with both poison codes and the control logic
+that maps both codes to completion statuses.
 
 2 Data formats
 ==============
@@ -63,7 +65,8 @@ four 32-bit beats on consecutive cycles, beat 0 (bits [31:0]) first.
 ==========  ===============  ======================================================
 Bits        Field            Description
 ==========  ===============  ======================================================
-[117:0]     element          Element as in the descriptor
+[117:0]     element          Element as in the descriptor, with ``src_seg`` and
+                             ``dst_seg`` sent as zero
 [121:118]   entry            Hazard entry index
 [127:122]   reserved         Zero
 ==========  ===============  ======================================================
@@ -83,7 +86,8 @@ Code  Lane status          Cause                                    Completion s
 Each table entry of 128 bits is split over two macros. The ``lo`` macro holds
 bits [63:0] and the ``hi`` macro bits [127:64].
 
-A hazard entry holds the fields below.
+A hazard entry holds the fields below. Dispatch keeps the lane of each entry
+beside it.
 
 ====================  =====  ==========================================================
 Field                 Bits   Meaning
@@ -91,13 +95,15 @@ Field                 Bits   Meaning
 valid                 1      entry in use
 source range          80     first and last source line
 destination range     92     first and last destination byte
-lane                  2      lane running the element
-source pointer        40     first source line not yet read into staging
-destination pointer   40     first destination line whose write is not yet
+source pointer        12     first source line not yet read into staging
+destination pointer   12     first destination line whose write is not yet
                              acknowledged
+descriptor slot       4      the descriptor's place in the completion sequencer
+element               1      element 0 or 1 of the descriptor
 ====================  =====  ==========================================================
 
-The RTL may hold the pointers as offsets within the element, with fewer bits.
+An element spans at most 1,025 lines, so a line of the element and its pointer
+are always less than 2,048 apart, and each pointer keeps only its low 12 bits.
 
 3 Control partition
 ===================
@@ -112,7 +118,7 @@ Unit               Function                                                    S
 ``sgc_split``      issues element 0, then element 1, with the header           flops
 ``sgc_segchk``     segment check of both ends of every element                 four ``fakeram_256x64``
 ``sgc_hazard``     copy overlap and ordering checks, ``HAZ_ENTRIES`` entries   flops
-``sgc_dispatch``   sends each granted element to the least loaded lane         flops
+``sgc_dispatch``   sends each granted element to a lane with credit            flops
 ``sgc_cplseq``     completions in descriptor order per host                    flops
 =================  ==========================================================  =======================
 
@@ -121,7 +127,9 @@ Unit               Function                                                    S
 
 The queue holds 64 descriptors in one single-port macro. A flop bypass serves
 an empty queue, and a two-entry prefetch buffer lets writes and reads take
-turns on the single port.
+turns on the single port. The queue takes and gives one descriptor a cycle
+while the bypass serves it, and one every other cycle each way while the macro
+holds descriptors.
 
 3.2 Split and segment check
 ---------------------------
@@ -136,19 +144,22 @@ cycle for element 1's, so that a descriptor is passed or refused whole.
 
 A table write from the register file goes to both copies, and a table read uses
 copy A. Either one takes the macro ports for one cycle and stalls the check in
-that cycle. The rule for the pass, the fault codes and their precedence are in
-the Weywot-SGC interface, section 4.1.
+that cycle. An access overwrites the registered macro outputs, so it waits
+while the compare stage holds an element that the hazard tracker has not taken.
+A write is acknowledged one cycle after it is carried out and a read two
+cycles after. The rule for the pass, the fault codes and their precedence are
+in the Weywot-SGC interface, section 4.1.
 
-The checker keeps, for each host, whether its current gather list is being
-aborted. Segment faults are found in descriptor order at check time, so every
-later descriptor of the list is refused as aborted in chain before it reaches
-the hazard tracker.
+A chain state of 256 bits, one for each host, records whether the host's
+current gather list is being aborted. It is applied at check time and cleared
+by ``rst_n``. Segment faults are found in descriptor order at check time, so
+every later descriptor of the list is refused as aborted in chain before it
+reaches the hazard tracker.
 
 3.3 Hazard tracker
 ------------------
 
-The check-and-insert takes one cycle. The element's ranges come straight from
-flops and are compared with every valid entry in three ways:
+An element is compared with every valid entry in three ways:
 
 - the new destination against the entry's source, by line
 - the new destination against the entry's destination, by byte
@@ -156,11 +167,50 @@ flops and are compared with every valid entry in three ways:
 
 Byte compares of destinations let disjoint writes to one line pass, so a
 gather list with unaligned pieces does not serialize. Two reads never conflict.
-The element is also compared with the held ordering requests and with the
-request that is being compared with the entries in the same cycle. The matches
-are OR-reduced, and with no match and a free entry the element is granted and
-written into the free entry in that cycle. A matching element waits, and the
-queue behind it waits too.
+The element is also compared, over its source lines and destination lines,
+with the line of every held ordering request and of the request in the compare
+stage. With no match and a free entry the element is granted and written into
+the free entry. A matching element waits, and the queue behind it waits too.
+
+Seen from outside, the check-and-insert takes one cycle, so an element checked
+in the cycle after a grant sees the element just granted. Inside it is split
+into two steps, because the compare of every entry, OR reduction, grant and
+entry write in one cycle missed 941 ps by about 470 ps (section 9.3).
+
+- **Conflict ahead.** In every cycle the element that will be in the check
+  register in the next cycle is compared with every valid entry, every held
+  request and the request in the compare stage. That element is the one
+  waiting in the check register, or else the next one from the segment
+  checker, which enters through a skid register. The matches are OR-reduced
+  and registered as ``conflict_q``. A waiting element keeps its match bits,
+  which clear as entries free and requests leave.
+- **Grant.** The element in the check register is granted when ``conflict_q``
+  is clear, it does not meet the entry written in the previous cycle (bypass
+  a), it does not cover the line of the request in the compare stage (bypass
+  b), and a free entry is offered.
+
+The split is safe because only the two bypasses can add a conflict after the
+early compare. Entries are written only by a grant, and the entry written in
+the previous cycle is bypass (a). A request joins only through the compare
+stage, which is bypass (b), and an element that meets it there is ordered after
+the request and waits for its grant. Everything else only shrinks, since
+pointers advance, entries free and held requests leave. A conflict found a
+cycle early is therefore conservative, and its one cost is that a waiting
+element is released a cycle later than with the unsplit check. When what it
+waits for leaves in cycle t (control takes the end of the entry, or grants the
+request), the element can be granted from t + 2. A request without contention
+is granted as before, so the ordering latency of section 9.4 is unchanged.
+
+A third bypass (c) compares the request in the compare stage with the entry
+written in the previous cycle. It is needed only by a request side that reads
+entry state one cycle old. The RTL's request side reads the current entry
+flops, in which that entry is already valid, so the RTL has bypasses (a) and
+(b) and not (c). An entry's valid bit, ranges and pointers are always read from
+the same cycle.
+
+The offered entry takes the ranges of the element in the check register in
+every cycle, granted or not, and only its valid bit waits for the grant. This
+keeps the grant off the wide load enables.
 
 The free entry is chosen from flops. After a grant, the next index is the
 lowest free entry of the valid flops other than the one just written. An entry
@@ -176,64 +226,90 @@ moves the destination pointer on by one line. The end pulse frees the entry.
 3.4 Ordering check
 ------------------
 
-``sgc_hazard`` holds up to four ordering requests (``ORD_HELD``). On arrival a
-request is compared with every entry. An entry holds it when its source range
-contains the line at or past the source pointer, or its destination line range
-contains the line at or past the destination pointer. The mask of holding
-entries is latched, and each bit clears when its entry's pointer passes the
-line or the entry frees, so a freed and reused entry never holds the request.
-The request is granted once its mask is clear. An element that covers a held or arriving request's
-line waits until that request is granted, so copies inserted later never hold
-it. A request waits for an older request to the same line. Of the requests
-ready in one cycle the oldest is granted, one a cycle, and each grant echoes
-its request. ``ord_req_ready`` comes from flops and is low while the held
-requests and the request in the compare stage fill the four places. A place
-freed by a grant can be taken from the next cycle.
+``sgc_hazard`` holds up to four ordering requests (``ORD_HELD``), counting the
+one in the compare stage. A request taken from the top's port register is
+registered in the compare stage and compared there with the current entry
+flops. An entry holds it when its source range contains the line at or past
+the source pointer, or its destination line range contains the line at or
+past the destination pointer, after the pulses and ends that control takes in
+that cycle. The mask of holding entries is latched as formed. Each bit clears
+when its entry's pointer steps past the line or the entry frees, so a freed
+and reused entry never holds the request. A request is eligible once its mask
+is clear, and eligibility is registered, so the grant choice reads flops only.
+
+An element that covers a held or arriving request's line waits until that
+request is granted, so copies inserted later never hold it. Two held requests
+to one line therefore become eligible in the same cycle. The oldest eligible
+request is granted, one a cycle, so a request never overtakes an older one to
+its line and no separate check is kept. Each grant echoes its request and
+leaves through a grant register with a skid register behind it.
+``ord_req_ready`` comes from a flop and is low while the held requests and the
+request in the compare stage fill the four places. A place freed by a grant
+can be taken from the next cycle.
 
 For the drain window of ``DRAIN_CYCLES`` cycles after ``rst_n`` (Weywot-SGC
 interface, section 7.2) no grant is given, because writes of copies cleared by
-the reset can still land.
+the reset can still land. The window counts from the end of control's own
+registered reset, and its end reaches the eligibility register a cycle late.
+Requests voided by ``rst_n`` are never granted, and their requesters send them
+again.
 
 The ordering path has five register stages, listed in section 9.4.
 
 3.5 Dispatch
 ------------
 
-``sgc_dispatch`` sends each granted element with its entry index to the least
-loaded lane. A lane queues up to ``LANE_QUEUE`` = ``ceil(HAZ_ENTRIES / 4)``
-elements (3 at 12 entries), and dispatch waits while every lane queue is full.
-The link to a lane is 32 bits wide, so an element takes four beats.
+``sgc_dispatch`` sends the granted elements in grant order, each with its
+entry index, to a lane. Of the lanes with credit whose link is free or in its
+last beat, it takes the one with the most credit, the lowest index on a tie. A
+lane holds up to ``LANE_QUEUE`` = ``ceil(HAZ_ENTRIES / 4)`` elements (2 at 8
+entries), each from its last link beat until its end pulse, so every lane
+starts with that many credits, and dispatch waits while no lane has one. The
+link to a lane is 32 bits wide, so an element takes four beats.
 
 3.6 Completion sequencer
 ------------------------
 
 ``sgc_cplseq`` keeps up to ``INFLIGHT_DESC`` (16) descriptors in flight in age
-order with their host and status. A descriptor completes once both elements
+order with their host and status. A descriptor is ready once both elements
 have ended or been refused and no older descriptor of the same host is
-outstanding, so completions of different hosts can pass each other. The
-descriptor's status follows the Weywot-SGC interface, sections 4.1 and 4.5.
+outstanding. At most one descriptor of each host is ready at a time, and the
+ready ones are sent round-robin, one a cycle, so completions of different
+hosts can pass each other. When the two elements end differently, poisoned
+read takes precedence over poisoned data, poisoned data over write error, and
+write error over done. The status codes are in the Weywot-SGC interface,
+sections 4.1 and 4.5.
 
-In the base revision a poisoned read ends the whole descriptor. Control
-refuses the sibling element if it has not been dispatched, or sends an abort
-with the sibling's entry index to the sibling's lane. The completion waits
-until both elements have ended.
+In the base revision a poisoned read ends the whole descriptor. A sibling
+element that has not been sent to a lane is refused at dispatch and counts as
+a poisoned read. Otherwise control sends an abort with the sibling's entry
+index to the sibling's lane, only after the element's last link beat, so a
+lane never sees an abort before the element that it names. The completion
+waits until both elements have ended.
 
 3.7 Register side
 -----------------
 
 ``ENABLE`` at 0 lowers ``desc_ready`` at once, through a gate after the top's
-port register, while accepted work and the ordering port go on. ``STATUS.IDLE``
-is 1 only when every accepted descriptor has completed and its completion has
-been sent. It counts descriptors in the top's port register, the queue, the
-prefetch buffer, the splitter, the checker, the hazard input, dispatch, the
-lanes and the sequencer, and it requires that no tag is outstanding. The core's
-copy of ``PORT_SEL`` is loaded only while the engine is disabled and idle. It
-is kept through ``rst_n`` alone and cleared when both resets are asserted.
+port register, while accepted work and the ordering port go on. Control has no
+enable of its own. ``STATUS.IDLE`` is 1 only when every accepted descriptor has
+completed and its completion has been sent. It counts descriptors in the
+queue, the prefetch buffer, the splitter, the checker, the hazard input,
+dispatch, the lanes and the sequencer, including one being accepted in the
+current cycle, and it requires that no tag is outstanding. The top ANDs in its
+own port registers. Idle stays 0 until the drain window after a core reset has
+ended. The core's copy of ``PORT_SEL`` is loaded only while the engine is
+disabled and idle. It is kept through ``rst_n`` alone and cleared when both
+resets are asserted.
 
 A table access arrives as a one-cycle ``tab_req`` with ``tab_we``,
 ``tab_index`` and ``tab_wdata`` stable. ``tab_ack`` pulses for one cycle when
 the access is done, with ``tab_rdata`` valid and held until the next request.
-A table write applies to elements checked after it.
+A ``tab_req`` while a request is pending is ignored. Control answers every
+request, also in its reset, and a request pending when ``rst_n`` is asserted
+is carried out in the reset's first cycle. At power-up ``tab_ack`` is known
+once ``rst_n`` has been held for 3 core cycles. A table write applies to
+elements checked after it.
 
 4 Copy lane partition
 =====================
@@ -246,31 +322,65 @@ captured in flops before use and outputs driven from flops.
 -------------------
 
 ``sgc_rdgen`` splits an element into line reads, at most one every two cycles,
-while a read tag and a staging line are free. It tracks 32 read tags and starts
-the next element as soon as the current one's last read is issued.
+while a read tag and a staging line slot are free. It starts the next element
+as soon as the current one's last read is issued. Of its 32 read tags it
+issues the lowest free one. A tag is released when the first beat of its
+response is in the lane's port register and can be issued again in that
+cycle. The second beat follows on the same port with no other line between,
+so it is placed without the tag.
+
+After ``rst_n`` the lane issues no read for ``DRAIN_CYCLES`` (512) cycles from
+the release of its own registered reset. Writes need no hold, because no line
+can be staged without a read.
 
 4.2 Response inputs and staging
 -------------------------------
 
 Read responses enter on two inputs, one for each fabric port, each with a
-buffer of at least six beats. The buffers drain one beat a cycle into staging.
+buffer of six beats. Each buffer's ready is registered. It is set for the
+next cycle when the count after this cycle is less than 6 minus the present
+ready, which keeps room for the beat that may be taken in this cycle and the
+one after. The two buffers take turns beat by beat into staging, one beat a
+cycle.
 
 ``sgc_stage`` holds 64 lines in four ``fakeregfile_128x64`` (``u_stage0`` to
 ``u_stage3``). Each macro holds 64 bits of a 256-bit beat, and its row is the
 line slot times two plus the beat. One beat is written and one read each cycle.
 A 64-bit poison vector beside the macros holds one bit for each line slot.
+Slots are handed out as a ring in source order, and a slot is freed once the
+rotator has read its last needed beat.
 
 4.3 Rotation and writes
 -----------------------
 
 ``sgc_rotate`` reads staging in source order and rotates by the destination
 offset. Its 32-byte rotator joins the previous beat with the current one and
-makes 32 byte enables, partial on the first and last lines. A destination beat
-is poisoned when a source line that it takes bytes from is poisoned.
+makes 32 byte enables, partial on the first and last lines. It has the five
+stages below.
+
+=====  ==================================================================
+Stage  Work
+=====  ==================================================================
+1      staging read address
+2      macro read
+3      macro output register
+4      join with the previous beat, 16- and 8-byte rotate, byte enables
+       and poison
+5      4-, 2- and 1-byte rotate into the write buffer
+=====  ==================================================================
+
+A destination beat is poisoned when a source line that it takes bytes from is
+poisoned, so ``_poison`` is set on a beat only when that beat writes a byte
+from a poisoned line.
 
 ``sgc_wrgen`` issues the two beats of each line on one of two write outputs,
-one for each fabric port, each with a buffer of at least four beats. It tracks
-32 write tags and their acknowledgements.
+one for each fabric port, each with a buffer of four beats. A buffer place is
+reserved for each beat at the rotator step. It tracks 32 write tags and their
+acknowledgements. A write tag is taken when a line's first beat enters the
+output register. Port 0 takes the lowest free tag and port 1 the highest, and a
+single remaining tag goes to the port with a first beat waiting, alternating on
+a tie. The first write beat of a line leaves about 9 cycles after the second
+response beat that completes it reaches the lane's port.
 
 4.4 Progress reports
 --------------------
@@ -284,24 +394,64 @@ The lane reports to control, each with the element's entry index:
 - an end pulse with the 2-bit status, after every other pulse of the element
   and once all its responses and acknowledgements have arrived
 
-At most one source and one destination pulse go out a cycle. Because pulses
-follow line order, control can move the pointers on by one line a pulse even
-when the two ports finish lines out of order.
+At most one source and one destination pulse go out a cycle. Destination
+lines take places in a ring of 64 in rotator order and leave it in order, which
+keeps the destination pulses in line order. The end pulse comes at least one
+cycle after the last pulse, and its status 2 takes precedence over 1. Because
+pulses follow line order, control can move the pointers on by one line a pulse
+even when the two ports finish lines out of order.
 
 4.5 Poison, abort and drops
 ---------------------------
 
 In the base revision a poisoned read response, or an abort from control,
 stops the element's reads and drops its remaining lines. No further source or
-destination pulse is sent. The element ends, with its status, only after every
-read response and acknowledgement that it has outstanding has arrived, so late
-responses never land in a staging slot that a later element reuses.
+destination pulse is sent. Lines already in the write buffers still go out,
+and a line whose first beat has gone out gets its second beat with every
+strobe and ``_poison`` at zero. The element ends, with its status, only after
+every read response and acknowledgement that it has outstanding has arrived,
+so late responses never land in a staging slot that a later element reuses.
 
-After ``rst_n`` the lane issues no fabric request for ``DRAIN_CYCLES`` cycles.
+An abort is honoured from the cycle of the element's last link beat. An abort
+that meets the element's end leaves status 0. The lane ignores an abort that
+names an entry it no longer holds, and ends an element that is still queued at
+once with status 2.
+
 A response or acknowledgement for a tag that is not outstanding is dropped and
 pulsed on ``evt_drop`` (bit 0 for port 0 responses, bit 1 for port 1
-responses, bits 2 and 3 for the acknowledgements), once for each line or
-acknowledgement.
+responses, bits 2 and 3 for the acknowledgements), once for each line at its
+first beat or for each acknowledgement. When both ports return a first beat
+with one tag in one cycle, port 1's line is dropped.
+
+4.6 Functional ECO
+------------------
+
+The ECO revision changes the signals below, all beside the staging macros of
+the routed lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 28 38
+
+   * - Signal
+     - Base revision
+     - ECO revision
+   * - ``u_stage.stage_write``, the write enable of all four macros
+     - ``write_valid & ~write_poison``
+     - ``write_valid``
+   * - ``u_stage.poison_abort_valid``, which sets ``u_rdgen.ctx_aborted``
+     - ``write_valid & write_poison``
+     - 0
+   * - poisoned-data flag, one new flop for each element context e
+     - none
+     - set by ``write_valid & write_poison & (write_elem == e)``, cleared when
+       ``u_wrgen`` ends element e
+   * - D input of ``ctl_end_status``
+     - aborted ? 2 : write error ? 1 : 0
+     - aborted ? 2 : poisoned data ? 3 : write error ? 1 : 0
+
+A lane has ``LANE_QUEUE`` element contexts, so the ECO adds two flops at 8
+entries. The requirements count three, which matches 12 entries.
 
 5 Top
 =====
@@ -312,25 +462,42 @@ acknowledgement.
 ``sgc_switch`` connects the four lanes to the two fabric ports. A request goes
 to the port that owns its line address (Weywot-SGC interface, section 4.2).
 Each port carries one read-request bus, one write bus and one response bus
-along the south strip. Read requests from the four lanes are taken round-robin
-for each port. The write bus takes whole lines round-robin from the lanes'
-write outputs for that port. Responses are broadcast to every lane's input for
-that port, and the tag's lane field selects the taker. A port's
-``rd_rsp_ready`` depends only on that port's buffer in the lane that the
-response is for, through a skid register at the pin. Acknowledgements are
-routed by the tag's lane field.
+along the south strip. A read request passes a register for its lane in the
+switch, which selects the port by the address bit, and then the port's
+register at the pin, so it takes two cycles from the lane to the pin. The
+switch takes one request every two cycles from each lane, and the requests of
+the four lanes are taken round-robin for each port. The lane register was
+added because the port select, the arbiter and the multiplexer did not fit the
+partition budget of section 9.6 in one cycle. The write bus takes whole lines
+round-robin from the lanes' write outputs for that port, and the lane that may
+write is held in a register. Writes and acknowledgements take one cycle
+through the top. Responses pass one skid register at the pin and are broadcast
+to every lane's input for that port, and the tag's lane field selects the
+taker. A port's ``rd_rsp_ready`` depends only on that port's buffer in the lane
+that the response is for. Acknowledgements are routed by the tag's lane field.
+Every ready that the top gives a lane comes from a flop.
 
-Each port's write register keeps its beat state through ``rst_n`` alone. When
-beat 0 of a line has been sent, the register sends beat 1 before it clears,
-with empty strobes unless that beat was already on offer, because the fabric
-is not reset and waits for the rest of the line.
+Each port's write register keeps its beat state through ``rst_n`` alone,
+because the fabric is not reset and waits for the rest of a line. A beat 1
+already on offer is sent as it is. A beat 1 that is missing after beat 0 has
+been taken goes out with every strobe at zero and ``_last`` high, and a beat 0
+not yet taken is withdrawn. When both resets are asserted the write registers
+clear at once.
 
 5.2 Register file
 -----------------
 
 ``sgc_regs`` is the AXI4-Lite slave on ``clk_axil`` (Weywot-SGC interface,
 section 6). A core-domain event of one core cycle is held until the next rising
-edge of ``clk_axil``, so none is missed.
+edge of ``clk_axil``, so none is missed, and it reaches its counter 3 to 5 core
+cycles after the partition signals it. An increment that arrives with a
+clearing write is counted after the clear.
+
+A table command is handed to control as ``tab_req`` on the core side, and it
+stays issued through ``rst_n`` alone until ``tab_ack`` comes, because control
+answers every request. ``TABLE_BUSY`` is the OR of the command pending on the
+``clk_axil`` side and the request issued on the core side. Only ``SEG_CMD[1:0]``
+is decoded.
 
 5.3 Clock divider
 -----------------
@@ -345,9 +512,13 @@ comes from a port register that duplicates the toggle.
 5.4 Port registers
 ------------------
 
-Every top port has its own register next to its pin. Every ready of a domain is
-gated by that domain's registered reset, so it is low from the reset's first
-cycle and no port accepts a transfer while the logic behind it is in reset.
+Every top port has its own register next to its pin. Descriptors,
+completions, ordering requests and grants each take one register cycle through
+the top. Every ready of a domain is gated by that domain's registered reset, so
+it is low from the reset's first cycle and no port accepts a transfer while the
+logic behind it is in reset. Output valids are not gated. They come from port
+registers that clear in the first cycle of the registered reset, so they are
+low from its second cycle.
 
 6 Memories
 ==========
@@ -407,9 +578,11 @@ edge, so its logic enters and leaves reset one cycle after the top's.
 ordering requests (voided, never granted), the lanes, the sequencer and the
 switch, except for the write beat of section 5.1. It keeps the segment table
 and the register file. The drain window then keeps the lanes from issuing any
-fabric request and control from giving any grant. It lasts longer than the
-fabric's worst round trip, as the Weywot-SGC integration notes require in
-section 2. Descriptors are accepted from the first cycle after the reset.
+read, and so any write, and control from giving any grant. Each partition
+counts its window from the release of its own registered reset. The window
+lasts longer than the fabric's worst round trip, as the Weywot-SGC integration
+notes require in section 2. Descriptors are accepted from the first cycle
+after the reset.
 
 ``axil_rst_n`` alone returns the register file to its defaults, and the core
 domain finishes what it has accepted. While both resets are asserted the
@@ -452,7 +625,9 @@ Level                      Chains  Top bits        Capacity at 1,500 flops
 top                        4       [43:40]         6,000
 =========================  ======  ==============  ===============================
 
-A full load of the longest chain takes 1,500 cycles of 10 ns, 15 us.
+At the first synthesis a lane has 10,253 flops and the top's own logic 3,897,
+within the 12,000 and 6,000 that their chains hold. A full load of the longest
+chain takes 1,500 cycles of 10 ns, 15 us.
 
 7.5 Clock gating
 ----------------
@@ -460,7 +635,8 @@ A full load of the longest chain takes 1,500 cycles of 10 ns, 15 us.
 Clock gates are ``ICGx*`` cells with ``SE`` on ``scan_en``, so every gate is
 open in shift. Gates written in the RTL sit behind ``sgc_clock_gate``.
 Synthesis adds gates on wide enables, such as the staging and hazard entry
-registers.
+registers. In the top's own logic the first synthesis inferred few of them
+(section 9.1).
 
 8 Floorplan
 ===========
@@ -487,7 +663,10 @@ north channel       at most 12 high     control-to-lane links
 
 The width adds up to 15 + 130 + 4 x 10 + 4 x 84 = 521 um and the height to
 45 + 105 + 12 = 162 um. The rest of the 530 by 170 um is margin at the east and
-north edges.
+north edges. These outlines were derived from the plan's sizes. The first
+synthesis found the lane and control larger (section 9.2), so the outlines,
+with the die, are re-derived from the first-synthesis sizes at the first
+placement, and the figures are recorded in the run records.
 
 8.2 Strips and channels
 -----------------------
@@ -562,7 +741,8 @@ project's own scripts measure those that the sign-off command does not.
 =====================  ========================================================
 Item                   Budget
 =====================  ========================================================
-cells                  lane 23,500, control 21,000 at 12 entries, top 11,000
+cells                  lane 42,000, control about 38,400 at 8 entries, top
+                       17,600, from the first synthesis
 core area              (cells + macros) / 0.52 in a lane, / 0.54 in control
 logic per cycle        710 ps with RVT flops, 745 ps with LVT flops
 ordering decision      5 register stages against 6 cycles
@@ -576,31 +756,61 @@ channels               at most 12 um between partitions
 9.1 Cells and HAZ_ENTRIES
 -------------------------
 
-The cell counts below are estimates from the requirements, before timing
-repair and hold buffers.
+The plan estimated 22,000 cells for a lane plus about 1,500 for its response
+and write buffers, 21,000 for control at 12 entries and 11,000 for the top's
+own logic. The first synthesis (Yosys on the ASAP7 cells) found every level
+larger, and its counts below replace those estimates as the planned sizes.
+They are first-synthesis figures, before timing repair and hold buffers, and
+the placement will refine them.
 
-=============  =========  =========================================================
-Level          Cells      Basis
-=============  =========  =========================================================
-``sgc_lane``   23,500     22,000, plus about 1,500 for the response and write buffers
-``sgc_ctrl``   21,000     at ``HAZ_ENTRIES`` = 12
-``sgc_top``    11,000     the top's own logic
-engine         126,000    4 x 23,500 + 21,000 + 11,000
-=============  =========  =========================================================
+=============  ===================  ==================  ========  ==========================
+Level          Plan                 First synthesis     Flops     Main cause
+=============  ===================  ==================  ========  ==========================
+``sgc_lane``   23,500               about 42,000        10,253    response and write
+                                                                  buffers
+``sgc_ctrl``   21,000 at 12         47,400 at 12        not       hazard tracker
+               entries              entries, about      counted
+                                    38,400 at 8
+``sgc_top``    11,000               about 17,600        3,897     enables not clock-gated
+engine         about 126,000        about 224,000
+=============  ===================  ==================  ========  ==========================
 
-The hazard entries move the control partition's size most. Each entry holds
-about 250 flops of ranges and pointers and its share of the range and
-ordering compares, about 1,000 cells (estimate). Control then spans about
-17,000 cells at 8 entries and 25,000 at 16. The check-and-insert is
-synthesized first at 16 entries against 710 ps (section 9.3), and
-``HAZ_ENTRIES`` is then set within 8 to 16 to bring control nearest 21,000
-cells. The value of 12 stands until that first synthesis confirms it.
+In a lane the response and write buffers alone take about 6,600 flops, where
+the plan counted about 1,500 cells for them. A beat carries 256 bits of data,
+so six response beats on each of two ports hold 3,072 data flops, and four
+write beats on each of two ports hold 2,048 more with their addresses and
+strobes beside them.
 
-The requirements state that the line rate holds from 8 entries up, and an
-estimate agrees. A 4 KB element holds its entry for 128
-cycles of reads at half a line a cycle, plus about 136 cycles for its last line
-to return, be written and be acknowledged at a 56-cycle fabric round trip, so
-about 264 cycles (estimate). At one line a cycle an element starts every 64
+Control's largest unit is the hazard tracker, at about 2,300 cells an entry
+against the 1,000 that the plan assumed. Its counts are listed below, with the
+slack of the one-cycle check-and-insert when the hazard tracker was placed on
+its own.
+
+=================  ============  ================================
+``HAZ_ENTRIES``    Hazard cells  Placed slack of check-and-insert
+=================  ============  ================================
+16                 41,023        about -507 ps
+12                 31,816        about -470 ps
+8                  22,839        not run
+=================  ============  ================================
+
+Control at 8 entries is about 47,400 - (31,816 - 22,839) = 38,400 cells
+(estimate). These counts are of the unsplit check-and-insert and treat enable
+flops as multiplexers. Control with the split check of section 3.3 is counted
+again at the next synthesis, and the figure is recorded in the run records.
+
+The top's own logic has an extra read-request register for each lane in the
+switch, a flop behind every ready that it gives a lane, and a register for the
+write grant. Its 17,600 cells were synthesized with few clock gates inferred,
+and about 11,100 remain with the enables of 8 or more flops clock-gated.
+
+``HAZ_ENTRIES`` is set within 8 to 16 to bring control nearest its planned
+21,000 cells. Control exceeds that at every size, so ``HAZ_ENTRIES`` is 8. The
+requirements state that the line rate holds from 8 entries up, and an
+estimate agrees. A 4 KB element holds its entry for 128 cycles of reads at
+half a line a cycle, plus about 136 cycles for its last line to return, be
+written and be acknowledged at a 56-cycle fabric round trip, so about 264
+cycles (estimate). At one line a cycle an element starts every 64
 cycles, so about 4 entries are in use, and one element queued at each of the
 two busy lanes makes about 6. Eight entries leave the rest for overlap waits.
 
@@ -612,23 +822,18 @@ um2 a cell after scan. The macro areas come from the LEF sizes in section 6:
 280.9 um2 for a ``fakeregfile_128x64``, 702.2 um2 for a ``fakeram_256x64`` and
 1,556.1 um2 for the ``fakeram7_64x256``.
 
-=============  ==========  ==========  ==========  ============  ============  ================
-Level          Cells um2   Macros um2  Sum um2     Utilization   Core um2      Outline um
-=============  ==========  ==========  ==========  ============  ============  ================
-``sgc_lane``   3,290       1,124       4,414       52%           8,488         84 x 105 = 8,820
-``sgc_ctrl``   2,940       4,365       7,305       54%           13,528        130 x 105 = 13,650
-=============  ==========  ==========  ==========  ============  ============  ================
+A lane's four macros take 1,124 um2 and control's five take 4,365 um2.
+Control's outline must also hold the 400 um2 keep-out.
 
-The lane outline holds its core area with about 4% to spare for the core
-margin and pin access, and its 48% of free area also takes the hold buffers on
-the macro inputs. The control outline holds its core area with under 1% to
-spare, and the 400 um2 keep-out lies inside it, so the cells and macros fill
-about 55% of the area outside the keep-out. An outline about 133 um wide would
-restore 54% there, and the first control placement decides whether it is
-needed. The die width leaves room for it.
+The outlines of section 8 were derived with this rule from the plan's sizes, a
+lane of 84 by 105 um for 23,500 cells and control of 130 by 105 um for 21,000
+cells at 52% and 54%. At the first-synthesis sizes of section 9.1 the rule
+needs more core area than those outlines give. The outlines are therefore
+re-derived from the first-synthesis sizes at the first placement, and the
+figures are recorded in the run records.
 
-The top's 11,000 cells take about 1,540 um2 in strips of about 26,000 um2. The
-strips are sized by their wiring, not by cell area.
+The strips of the top are about 26,000 um2 and are sized by their wiring, not
+by cell area. The top's 17,600 cells take about 2,460 um2 of them.
 
 9.3 Logic per cycle
 -------------------
@@ -648,9 +853,17 @@ LVT     94 ps          25 ps     752 ps          745 ps
 
 The budgets sit a few picoseconds under the computed figures, to cover the
 derate on the unshared clock leaves and slews worse than assumed. The hazard
-check-and-insert must fit its range compares, OR reduction, grant and entry
-write in one cycle, so the hazard and switch paths get LVT flops, and every
-operand, the free-entry choice and the range ends are precomputed in flops.
+and switch paths get LVT flops, and every operand, the free-entry choice and
+the range ends come from flops.
+
+The hazard check-and-insert was first built with its range compares, OR
+reduction, grant and entry write in one cycle. Placed on its own it missed
+941 ps by about 470 ps at 12 entries and 507 ps at 16, and the compare with
+its OR reduction took 765 ps over 14 logic levels. It is therefore split
+(section 3.3), so that the grant cycle holds only the two bypass compares and
+the grant. The early compare still has the full compare and OR reduction in
+one cycle, now without the grant and entry write, and at 8 entries a shallower
+OR tree. Its placed timing at 8 entries has not been run.
 
 9.4 Ordering decision latency
 -----------------------------
@@ -664,8 +877,8 @@ a request accepted in cycle t, one cycle inside the limit.
 Cycle  Register                                 Level
 =====  =======================================  ==============
 t + 1  ``ord_req`` port register                top
-t + 2  control input register                   ``sgc_ctrl``
-t + 3  compare register, mask latched           ``sgc_ctrl``
+t + 2  request in the compare stage             ``sgc_ctrl``
+t + 3  mask and eligibility registers           ``sgc_ctrl``
 t + 4  grant register, control output           ``sgc_ctrl``
 t + 5  ``ord_gnt`` port register                top
 =====  =======================================  ==============
@@ -683,28 +896,34 @@ writes run at the line rate, reads run at 64/65 of it, 985 lines per 1,000
 cycles. The bar allows for this.
 
 With two lanes busy, each must run at half a line a cycle. A read tag is held
-from its request to the staging of the last response beat, and 32 tags at half
-a line a cycle cover 64 cycles. The engine's own registers take 8 of them.
+from its issue to the first beat of its response in the lane's port register,
+and 32 tags at a read every two cycles cover 64 cycles. The engine's own
+registers take 6 of them.
 
 =========================  ================================================  ======
-Path                       Registers                                         Cycles
+Part of the tag loop       Registers                                         Cycles
 =========================  ================================================  ======
-request                    lane output, switch, top port register            3
-response                   top skid register, switch broadcast, lane         5
-                           input, response buffer, staging write
+lane                       the lane's own registers in the loop              3
+top, request               switch register for the lane, port register       2
+top, response              skid register at the pin                          1
 =========================  ================================================  ======
 
-The line rate therefore holds for a fabric round trip of up to 64 - 8 = 56
-cycles at the pins. A write tag is held from the first beat of its write to its
-acknowledgement. The engine's registers take about 7 cycles of that, one in
-the write buffer, three on the way out and three for the acknowledgement, so
-the same 56 cycles hold for writes. The RTL keeps the engine's share at 8
-cycles or fewer on both. With three or four lanes busy each lane needs only a
-third or a quarter of a line a cycle, and the round trip may grow to 88 or 120
-cycles. The staging buffer
-holds a line from its read to its last use by the rotator, about 70 cycles at
-56, against 64 slots at half a line a cycle, or 128 cycles, so it does not
-limit the rate.
+The line rate therefore holds for a fabric round trip of up to about
+64 - 6 = 58 cycles at the pins, 2 cycles more than the 56 that the Weywot-SGC
+interface states in section 4.4. On the lane's own testbench an aligned
+stream read and wrote 500 lines per 1,000 cycles, and an unaligned one read
+498 and wrote 500. The full rate held while the round trip at the lane's ports
+was 61 cycles or less, and 62 gave about 493 lines. The 58 cycles at the pins
+are derived from that figure and the top's three registers and have not been
+measured at the top, where the workload run checks the rate at 56 cycles.
+
+A write tag is held from the first beat entering the lane's output register to
+its acknowledgement, with one top register each way. The workload run measures
+both directions. With three or four lanes busy each lane needs only a third or
+a quarter of a line a cycle, and the round trip may grow to about 90 or 122
+cycles. The staging buffer holds a line from its read to its last use by the
+rotator, about 70 cycles at 56, against 64 slots at half a line a cycle, or
+128 cycles, so it does not limit the rate.
 
 9.6 Partition port budgets
 --------------------------
@@ -768,11 +987,11 @@ counted by the project's own script.
 10 Model checking of the ordering rules
 =======================================
 
-The ordering rules of ``sgc_hazard`` are model-checked in Murphi before its RTL
-is written, in two models at the smallest size at which two copies and two
-requests meet on one line. The models, their properties and their runs are
-described in "Murphi models of the sgc_hazard ordering rules", which this
-section summarizes.
+The ordering rules of ``sgc_hazard`` are model-checked in Murphi, in two models
+at the smallest size at which two copies and two requests meet on one line.
+The split check-and-insert of section 3.3 was modelled before its RTL. The
+models, their properties and their runs are described in "Murphi models of the
+sgc_hazard ordering rules", which this section summarizes.
 
 The message model holds the entry table, one lane for each entry, the element
 at the check, the held requests with their masks and the writes from before
@@ -782,39 +1001,48 @@ on a held line is in the request's mask, that no grant overtakes an older
 request to its line, that in-flight copies never overlap, that every held
 request can be granted and every waiting element inserted, and that no
 unexpected pulse, end or grant arrives. The pipeline model takes one core
-cycle a step, with every state read from flops. It adds the free-entry choice
-and the entry ownership, and checks that no valid entry is overwritten and that
-control's pointers never run ahead of the lane.
+cycle a step, with every state read from flops. It models the split check with
+its registered conflict bit and bypasses, the free-entry choice, the entry
+ownership and the registered lane pulses, and checks in addition that no valid
+entry is overwritten and that control's pointers never run ahead of the lane.
 
-The sizes and the runs are listed below, on Debian's ``rumur`` with four
-threads for the specified models and one thread for the variants.
+The runs are listed below, on Debian's ``rumur`` 2025.02.02 with four threads,
+on a host shared with other jobs. The specified pipeline model has a request
+side that reads the entry table one cycle old, with bypass (c). The second
+pipeline run has the request side of the RTL, which reads the current entry
+flops without bypass (c).
 
-=================  ================================  =========  =======  ========
-Model              Size                              States     Time     Result
-=================  ================================  =========  =======  ========
-message            4 lines, elements of 1 or 2       1,696,080  66-70 s  no error
-                   lines, 2 entries, 2 held
-                   requests, 2 hosts
-pipeline           3 lines, elements of 1 line,      118,020    44-46 s  no error
-                   2 entries, 2 held requests
-=================  ================================  =========  =======  ========
+==========================================  ================================  =========  =====  ========
+Model                                       Size                              States     Time   Result
+==========================================  ================================  =========  =====  ========
+message                                     4 lines, elements of 1 or 2       1,696,080  68 s   no error
+                                            lines, 2 entries, 2 held
+                                            requests, 2 hosts
+pipeline, request side one cycle old        3 lines, elements of 1 line,      403,285    171 s  no error
+                                            2 entries, 2 held requests
+pipeline, request side on the entry flops   as above                          165,216    67 s   no error
+==========================================  ================================  =========  =====  ========
 
-Each model has switches that restore a rule of the plan as first written. Each
-such variant fails as expected, and each counterexample is a directed test of
+Each model has switches that restore a rule of the plan as first written or
+leave out one bypass of the split check. Each such variant was run on one
+thread and failed as expected, and each counterexample is a directed test of
 the testbench.
 
-===================================  ================================================  ===============================
-Rule restored                        Failure                                           Test
-===================================  ================================================  ===============================
+===================================  ================================================  =================================
+Rule restored or bypass left out     Failure                                           Test
+===================================  ================================================  =================================
 second-lowest free entry             a valid entry is overwritten                      ``ordering_free_entry_reuse``
-no same-cycle compare                a copy on a held line escapes the mask            ``ordering_same_cycle_request``
+no bypass (a)                        two in-flight copies overlap                      ``ordering_back_to_back_overlap``
+no bypass (b)                        a copy on a held line escapes the mask            ``ordering_same_cycle_request``
+no bypass (c), request side one      a copy on a held line escapes the mask            ``ordering_request_after_grant``
+cycle old
 source pulses for each finished      a copy on a held line escapes the mask            ``ordering_src_pulse_order``
 line
 destination pulses for each          a copy on a held line escapes the mask            ``ordering_dst_pulse_order``
 finished line
 grants during the drain window       a host write is granted while an old write can    ``ordering_reset_drain``
                                      still land
-===================================  ================================================  ===============================
+===================================  ================================================  =================================
 
 Both models leave out byte ranges, so unaligned destinations and the byte
 compare of destinations are not modelled, and the stricter line compare stands
@@ -823,8 +1051,13 @@ share a line, descriptors, the segment check, completions, chains, poison,
 backpressure on ``ord_gnt``, lane queues, tags and staging. The message model
 has no cycle timing. The pipeline model was cut to single-line elements to
 stay under five minutes, so the order of pulses within an element rests on
-the message model, and it leaves out ``rst_n``, the drain window and the top's
-port registers, so the six-cycle limit is checked only by the testbench.
+the message model. It leaves out ``rst_n``, the drain window, the top's port
+registers and the grant output register, so the six-cycle limit is checked
+only by the testbench. It does not model a request side that reads an entry's
+fields from different cycles, nor the RTL's use of the pulses and ends taken
+in the same cycle when it forms and clears a mask. That use is safe by the
+argument that such a pulse or end reports a line already finished, and it has
+not been model-checked.
 
 The models settled the points below, which this specification now states.
 
@@ -847,3 +1080,16 @@ The models settled the points below, which this specification now states.
   them again (Weywot-SGC integration notes, section 2).
 - During the drain window descriptors are accepted and elements are inserted
   into entries, but the lanes issue no fabric request and no grant is given.
+- The check-and-insert is split into a registered conflict bit and a grant
+  that needs bypasses (a) and (b) and no other on the element side (section
+  3.3).
+- A request side that reads entry state one cycle old needs bypass (c), and one
+  that reads the entry flops needs no bypass. The RTL reads the entry flops.
+- The request side reads an entry's valid bit, ranges and pointers as of one
+  cycle.
+- The mask of an arriving request is latched as formed. Clearing its bits in
+  the arrival cycle through state one cycle old would drop the bit of bypass
+  (c) at once, and a trial of the pipeline model with that update failed.
+- A waiting element is released a cycle later than with the unsplit check,
+  from t + 2 when what it waits for leaves in cycle t, while an uncontended
+  request is granted as before (section 3.3).
