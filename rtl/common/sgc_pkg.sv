@@ -7,7 +7,7 @@ package sgc_pkg;
   // ---------------------------------------------------------------------------
   // Sizing
   // ---------------------------------------------------------------------------
-  localparam int HAZ_ENTRIES    = 12;
+  localparam int HAZ_ENTRIES    = 8;
   localparam int ENTRY_W        = 4;
   localparam int LANES          = 4;
   localparam int LANE_QUEUE     = (HAZ_ENTRIES + LANES - 1) / LANES;
