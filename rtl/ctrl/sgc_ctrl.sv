@@ -32,7 +32,6 @@ module sgc_ctrl
   output logic [HOST_W-1:0]       ord_gnt_host,
 
   // register file side, core clock domain
-  input  logic                    cfg_enable,
   input  logic                    tab_req,
   input  logic                    tab_we,
   input  logic [SEG_W-1:0]        tab_index,
@@ -415,9 +414,5 @@ module sgc_ctrl
                    & ~cplseq_busy;
     end
   end
-
-  // ENABLE is applied to desc_ready in the top
-  logic unused_enable;
-  assign unused_enable = cfg_enable;
 
 endmodule

@@ -186,9 +186,11 @@ module sgc_segchk
   // stage no longer needs them, and the element behind it waits one cycle. A
   // request pending at a core reset is carried out in the reset's first cycle,
   // so the register file always gets its acknowledgement.
+  // The reset value follows tab_req alone, because a term in the register's
+  // own state would keep an unknown power-up value for good.
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_pending_q <= tab_req & ~table_pending_q;
+      table_pending_q <= tab_req;
     end else if (tab_req & ~table_pending_q) begin
       table_pending_q <= 1'b1;
     end else if (table_go) begin

@@ -107,6 +107,7 @@ module sgc_top
   logic                               axil_clock_phase;
   logic                               core_reset_n;
   logic                               axil_reset_n;
+  logic                               axil_reset_core_n;
   logic                               both_reset;
 
   always_ff @(posedge clk) begin
@@ -117,12 +118,20 @@ module sgc_top
     axil_reset_n <= axil_rst_n;
   end
 
-  assign both_reset = !core_reset_n && !axil_reset_n;
+  // The core-domain logic and the divider take axil_rst_n through a register
+  // on the core clock. A copy on clk_axil alone stays unknown while the divider
+  // holds clk_axil stopped, and the divider would then never leave its reset
+  // in a four-state run.
+  always_ff @(posedge clk) begin
+    axil_reset_core_n <= axil_rst_n;
+  end
+
+  assign both_reset = !core_reset_n && !axil_reset_core_n;
 
   sgc_clkdiv u_clkdiv (
     .clk        (clk),
     .core_rst_n (core_reset_n),
-    .axil_rst_n (axil_reset_n),
+    .axil_rst_n (axil_reset_core_n),
     .scan_en    (scan_en),
     .clk_axil   (clk_axil),
     .phase      (axil_clock_phase),
@@ -208,7 +217,7 @@ module sgc_top
   sgc_regs_core u_regs_core (
     .clk              (clk),
     .rst_n            (core_reset_n),
-    .axil_rst_n       (axil_reset_n),
+    .axil_rst_n       (axil_reset_core_n),
     .phase            (axil_clock_phase),
     .enable           (enable_setting),
     .port_sel         (port_sel_setting),
@@ -320,7 +329,6 @@ module sgc_top
     .ord_gnt_ready    (ctl_ord_gnt_ready),
     .ord_gnt_addr     (ctl_ord_gnt_addr),
     .ord_gnt_host     (ctl_ord_gnt_host),
-    .cfg_enable       (cfg_enable),
     .tab_req          (tab_req),
     .tab_we           (table_write),
     .tab_index        (seg_index),
