@@ -183,14 +183,11 @@ module sgc_segchk
   // Table access
   // ---------------------------------------------------------------------------
   // A table access overwrites the macro outputs, so it waits until the compare
-  // stage no longer needs them, and the element behind it waits one cycle. A
-  // request pending at a core reset is carried out in the reset's first cycle,
-  // so the register file always gets its acknowledgement.
-  // The reset value follows tab_req alone, because a term in the register's
-  // own state would keep an unknown power-up value for good.
+  // stage no longer needs them, and the element behind it waits one cycle. No
+  // request is taken during reset; the register file issues it again after.
   always_ff @(posedge clk) begin
     if (rst) begin
-      table_pending_q <= tab_req;
+      table_pending_q <= 1'b0;
     end else if (tab_req & ~table_pending_q) begin
       table_pending_q <= 1'b1;
     end else if (table_go) begin

@@ -88,10 +88,17 @@ module sgc_regs_core
   logic done_seen;
   logic issue;
 
-  // Control answers every request, also one that meets its reset, so a request
-  // stays issued through rst_n alone until its acknowledgement comes. The
-  // register settings are valid only once the AXI4-Lite domain is out of reset.
-  assign issue = exchange && table_pending && axil_rst_n && !issued && !done_seen && !table_done && !tab_ack;
+  // Control takes no request during its reset, which follows rst_n by one
+  // register. A request cut by rst_n alone is issued again once control is out
+  // of reset. The register settings are valid only once the AXI4-Lite domain
+  // is out of reset.
+  logic core_up;
+
+  always_ff @(posedge clk) begin
+    core_up <= rst_n;
+  end
+
+  assign issue = exchange && table_pending && axil_rst_n && rst_n && core_up && !issued && !done_seen && !table_done && !tab_ack;
 
   always_ff @(posedge clk) begin
     if (both_rst) begin
@@ -101,7 +108,7 @@ module sgc_regs_core
       tab_req <= issue;
       if (issue) begin
         issued <= 1'b1;
-      end else if (tab_ack) begin
+      end else if (tab_ack || !rst_n) begin
         issued <= 1'b0;
       end
     end
