@@ -1,0 +1,150 @@
+# =============================================================================
+# Makefile : flow, views, sign-off and tests of Weywot-SGC
+# =============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+LEVELS         := sgc_lane sgc_ctrl sgc_top
+PARTITIONS     := sgc_lane sgc_ctrl
+ABSTRACT_STAGE ?= 3_place
+
+.DEFAULT_GOAL  := all
+.PHONY: all signoff model test ci
+
+all: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
+
+# -----------------------------------------------------------------------------
+# Stage runner
+# -----------------------------------------------------------------------------
+# A stage runs again when the content of one of its inputs changed, never for
+# a date. Each stamp sits beside the stage's results and chains the stamp of
+# the stage before, so a change reaches every later stage.
+stage    = flow/scripts/stage.py
+orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
+results  = build/$(1)/results/asap7/$(1)/base
+stamp    = $(call results,$(1))/$(2).sha256
+inputs   = $(foreach file,$(1),--input $(file))
+
+rtl_sgc_lane   = $(wildcard rtl/common/*.sv rtl/lane/*.sv)
+rtl_sgc_ctrl   = $(wildcard rtl/common/*.sv rtl/ctrl/*.sv)
+rtl_sgc_top    = $(wildcard rtl/common/*.sv rtl/ctrl/*.sv rtl/lane/*.sv rtl/top/*.sv)
+
+config   = flow/common.mk flow/$(1)/config.mk $(wildcard flow/floorplan/$(1).mk)
+sdc      = $(wildcard constraints/$(1)_*.sdc)
+# a level's own floorplan and grid scripts and those that the levels share
+physical = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/floorplan/$(other)% flow/pdn/$(other)%), \
+             $(wildcard flow/floorplan/*.tcl flow/pdn/*.tcl))
+
+blocks_sgc_lane =
+blocks_sgc_ctrl =
+blocks_sgc_top  = $(foreach block,$(PARTITIONS),$(call stamp,$(block),abstract))
+
+# -----------------------------------------------------------------------------
+# Flow stages of one level
+# -----------------------------------------------------------------------------
+define level_rules
+.PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
+
+netlist-$(1):
+	$(stage) $(call stamp,$(1),netlist) \
+	  $(call inputs,$(rtl_$(1)) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/synth.tcl) -- \
+	  sh -c '$(call orfs,$(1)) clean_synth && $(call orfs,$(1)) $(CURDIR)/$(call results,$(1))/1_2_yosys.v'
+
+synth-$(1): netlist-$(1) $(if $(blocks_$(1)),$(addprefix abstract-,$(PARTITIONS)))
+	$(stage) $(call stamp,$(1),synth) \
+	  $(call inputs,$(call stamp,$(1),netlist) $(blocks_$(1)) $(call config,$(1))) -- \
+	  $(call orfs,$(1)) do-1_synth
+
+floorplan-$(1): synth-$(1)
+	$(stage) $(call stamp,$(1),floorplan) \
+	  $(call inputs,$(call stamp,$(1),synth) $(call config,$(1)) $(call sdc,$(1)) $(call physical,$(1)) \
+	    flow/scripts/scan_swap.tcl flow/scripts/set_rc.tcl) -- \
+	  $(call orfs,$(1)) do-floorplan
+
+place-$(1): floorplan-$(1)
+	$(stage) $(call stamp,$(1),place) \
+	  $(call inputs,$(call stamp,$(1),floorplan) $(call config,$(1)) flow/scripts/global_connect.tcl) -- \
+	  $(call orfs,$(1)) do-place
+
+cts-$(1): place-$(1)
+	$(stage) $(call stamp,$(1),cts) \
+	  $(call inputs,$(call stamp,$(1),place) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/post_cts.tcl) -- \
+	  $(call orfs,$(1)) do-cts
+
+route-$(1): cts-$(1)
+	$(stage) $(call stamp,$(1),route) \
+	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1))) -- \
+	  $(call orfs,$(1)) do-route
+
+final-$(1): route-$(1)
+	$(stage) $(call stamp,$(1),final) \
+	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1))) -- \
+	  $(call orfs,$(1)) do-finish do-gds
+
+# Timing views are written one corner a session.
+abstract-$(1): $(if $(filter 3_place,$(ABSTRACT_STAGE)),place,final)-$(1)
+	$(stage) $(call stamp,$(1),abstract) \
+	  $(call inputs,$(call stamp,$(1),$(if $(filter 3_place,$(ABSTRACT_STAGE)),place,final)) \
+	    $(call config,$(1)) flow/scripts/abstract.tcl) -- \
+	  sh -c 'for corner in slow typical fast; do \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \
+	      CORNERS=$$$$corner SGC_ABSTRACT_CORNERS="slow typical fast" SGC_ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
+	      SGC_ABSTRACT_DIR=$(CURDIR)/build/$(1)/abstract || exit 1; done'
+
+signoff-$(1): final-$(1)
+	signoff run signoff/$(1).toml
+
+clean-$(1):
+	rm -rf build/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# -----------------------------------------------------------------------------
+# Supply feed points of the top, from its final grid
+# -----------------------------------------------------------------------------
+.PHONY: bumps
+signoff-sgc_top: bumps
+
+bumps: final-sgc_top
+	SGC_BUMP_ODB=$(call results,sgc_top)/6_final.odb SGC_BUMP_LAYER=M9 SGC_BUMP_TOML=signoff/sgc_top.toml \
+	  openroad -exit -no_init -threads 4 flow/scripts/bump_sources.tcl
+
+# -----------------------------------------------------------------------------
+# Sign-off of every level, partitions first
+# -----------------------------------------------------------------------------
+# The top is built and judged against views of the routed partitions here.
+signoff:
+	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_lane
+	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_ctrl
+	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_top
+
+# -----------------------------------------------------------------------------
+# Models and tests
+# -----------------------------------------------------------------------------
+model:
+	formal/murphi/run_models.sh
+
+.PHONY: ci-bench ci-model ci-flow ci-faults
+ci-bench:
+	status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out build/ci/$$level.bench || status=1; \
+	done; \
+	exit $$status
+
+ci-model:
+	python3 -m pytest -q tests
+
+ci-flow:
+	scripts/ci_flow_lane.sh
+
+ci-faults:
+	scripts/ci_faults.sh
+
+# Every part runs, and the test fails if any part failed.
+test:
+	status=0; \
+	for part in ci-bench ci-model ci-flow; do $(MAKE) $$part || status=1; done; \
+	exit $$status
+
+ci: test

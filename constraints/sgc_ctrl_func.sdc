@@ -1,0 +1,94 @@
+# =============================================================================
+# sgc_ctrl_func.sdc : control partition, functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk_core -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The queue and table macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64}]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# The flow sets SGC_SCAN_EN_FREE and leaves scan_en free, so that shift paths
+# are repaired for hold together with the functional ones.
+if {![info exists ::env(SGC_SCAN_EN_FREE)]} {
+  # scan shift off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every control port has its own register next to its pin. Of the 913 ps left
+# after setup uncertainty the partition keeps 150 ps: clock to output of
+# SDFHx1 (67 ps at SS) or its setup time (40 ps), one buffer (28 ps), 5%
+# derate, a short wire and 30 ps of skew against the mean arrival. The top
+# gets 763 ps, which leaves it 613 ps between two partition registers (control
+# to the far lane, about 460 um of north channel) and about 690 ps from its
+# own port registers on the west strip.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set edge_budget 763
+
+# descriptor and completion streams
+set stream_inputs  [get_ports -filter "direction == input"  {desc_* cpl_*}]
+set stream_outputs [get_ports -filter "direction == output" {desc_* cpl_*}]
+set_input_delay  {*}$core_clock -max $edge_budget $stream_inputs
+set_input_delay  {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max $edge_budget $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+# ordering requests and grants
+set order_inputs  [get_ports -filter "direction == input"  {ord_*}]
+set order_outputs [get_ports -filter "direction == output" {ord_*}]
+set_input_delay  {*}$core_clock -max $edge_budget $order_inputs
+set_input_delay  {*}$core_clock -min 0 $order_inputs
+set_output_delay {*}$core_clock -max $edge_budget $order_outputs
+set_output_delay {*}$core_clock -min 0 $order_outputs
+
+# register file side: table access, status and events
+set register_inputs  [get_ports -filter "direction == input"  {tab_*}]
+set register_outputs [get_ports -filter "direction == output" {tab_* status_* evt_*}]
+set_input_delay  {*}$core_clock -max $edge_budget $register_inputs
+set_input_delay  {*}$core_clock -min 0 $register_inputs
+set_output_delay {*}$core_clock -max $edge_budget $register_outputs
+set_output_delay {*}$core_clock -min 0 $register_outputs
+
+# lane links: elements and aborts out, progress in
+set lane_inputs  [get_ports -filter "direction == input"  {lane_*}]
+set lane_outputs [get_ports -filter "direction == output" {lane_*}]
+set_input_delay  {*}$core_clock -max $edge_budget $lane_inputs
+set_input_delay  {*}$core_clock -min 0 $lane_inputs
+set_output_delay {*}$core_clock -max $edge_budget $lane_outputs
+set_output_delay {*}$core_clock -min 0 $lane_outputs
+
+# reset and scan
+set_input_delay  {*}$core_clock -max $edge_budget [get_ports {rst_n scan_in*}]
+set_input_delay  {*}$core_clock -min 0 [get_ports {rst_n scan_in*}]
+set_output_delay {*}$core_clock -max $edge_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Where the flow leaves scan_en free, its paths stand for shift, in which the
+# enable has most of a 10 ns cycle, so there it gets the whole functional cycle.
+set scan_enable_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : $edge_budget}]
+set_input_delay  {*}$core_clock -max $scan_enable_budget [get_ports scan_en]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_en]

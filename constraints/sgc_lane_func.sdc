@@ -1,0 +1,84 @@
+# =============================================================================
+# sgc_lane_func.sdc : copy lane partition, functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clock
+# -----------------------------------------------------------------------------
+create_clock -name clk_core -period 941 [get_ports clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The staging macros have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# The flow sets SGC_SCAN_EN_FREE and leaves scan_en free, so that shift paths
+# are repaired for hold together with the functional ones.
+if {![info exists ::env(SGC_SCAN_EN_FREE)]} {
+  # scan shift off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every lane port has its own register next to its pin. Of the 913 ps left
+# after setup uncertainty the lane keeps 150 ps: clock to output of SDFHx1
+# (67 ps at SS) or its setup time (40 ps), one buffer (28 ps), 5% derate, a
+# short wire and 30 ps of skew against the mean arrival. The top gets 763 ps,
+# which leaves it 613 ps between two partition registers (control to the far
+# lane, about 460 um of north channel) and about 690 ps from its own port
+# registers through sgc_switch.
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set edge_budget 763
+
+# element link and progress, control side
+set link_inputs  [get_ports -filter "direction == input"  {ctl_*}]
+set link_outputs [get_ports -filter "direction == output" {ctl_*}]
+set_input_delay  {*}$core_clock -max $edge_budget $link_inputs
+set_input_delay  {*}$core_clock -min 0 $link_inputs
+set_output_delay {*}$core_clock -max $edge_budget $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
+
+# read requests, read responses, writes and acknowledgements, fabric side
+set fabric_inputs  [get_ports -filter "direction == input"  {rdq_* rsp0_* rsp1_* wr0_* wr1_* ack0_* ack1_*}]
+set fabric_outputs [get_ports -filter "direction == output" {rdq_* rsp0_* rsp1_* wr0_* wr1_*}]
+set_input_delay  {*}$core_clock -max $edge_budget $fabric_inputs
+set_input_delay  {*}$core_clock -min 0 $fabric_inputs
+set_output_delay {*}$core_clock -max $edge_budget $fabric_outputs
+set_output_delay {*}$core_clock -min 0 $fabric_outputs
+
+# configuration and event pulses, register file side
+set_input_delay  {*}$core_clock -max $edge_budget [get_ports cfg_port_sel*]
+set_input_delay  {*}$core_clock -min 0 [get_ports cfg_port_sel*]
+set_output_delay {*}$core_clock -max $edge_budget [get_ports evt_drop*]
+set_output_delay {*}$core_clock -min 0 [get_ports evt_drop*]
+
+# reset and scan
+set_input_delay  {*}$core_clock -max $edge_budget [get_ports {rst_n scan_in*}]
+set_input_delay  {*}$core_clock -min 0 [get_ports {rst_n scan_in*}]
+set_output_delay {*}$core_clock -max $edge_budget [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Where the flow leaves scan_en free, its paths stand for shift, in which the
+# enable has most of a 10 ns cycle, so there it gets the whole functional cycle.
+set scan_enable_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : $edge_budget}]
+set_input_delay  {*}$core_clock -max $scan_enable_budget [get_ports scan_en]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_en]

@@ -1,0 +1,99 @@
+# =============================================================================
+# sgc_top_func.sdc : engine top, functional mode
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+create_clock -name clk_core -period 941 [get_ports clk]
+
+# divided AXI4-Lite clock
+set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *clkdiv*" *]
+if {[llength $divider_gate] != 1} {
+  error "expected one clock gate in the clock divider, found [llength $divider_gate]"
+}
+set divider_output [get_pins -of_objects $divider_gate -filter "direction == output"]
+# clk_axil is created on the output of the divider's clock gate, after the
+# toggle register, because a generated clock on a divider register stops the tree builder.
+create_generated_clock -name clk_axil -source [get_ports clk] -divide_by 2 $divider_output
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# The flow sets SGC_SCAN_EN_FREE and leaves scan_en free, so that shift paths
+# are repaired for hold together with the functional ones.
+if {![info exists ::env(SGC_SCAN_EN_FREE)]} {
+  # scan shift off in functional mode
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Drivers and loads
+# -----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk_core]
+set axil_clock [at_mean_arrival clk_axil]
+
+# fabric ports 0 and 1, south edge
+set fabric_inputs  [get_ports -filter "direction == input"  {fab0_* fab1_*}]
+set fabric_outputs [get_ports -filter "direction == output" {fab0_* fab1_*}]
+set_input_delay  {*}$core_clock -max 420 $fabric_inputs
+set_input_delay  {*}$core_clock -min 0 $fabric_inputs
+set_output_delay {*}$core_clock -max 420 $fabric_outputs
+set_output_delay {*}$core_clock -min 0 $fabric_outputs
+
+# ordering requests and grants, west edge
+set order_inputs  [get_ports -filter "direction == input"  {ord_*}]
+set order_outputs [get_ports -filter "direction == output" {ord_*}]
+set_input_delay  {*}$core_clock -max 470 $order_inputs
+set_input_delay  {*}$core_clock -min 0 $order_inputs
+set_output_delay {*}$core_clock -max 470 $order_outputs
+set_output_delay {*}$core_clock -min 0 $order_outputs
+
+# descriptor and completion streams, west edge
+set stream_inputs  [get_ports -filter "direction == input"  {desc_* cpl_*}]
+set stream_outputs [get_ports -filter "direction == output" {desc_* cpl_*}]
+set_input_delay  {*}$core_clock -max 380 $stream_inputs
+set_input_delay  {*}$core_clock -min 0 $stream_inputs
+set_output_delay {*}$core_clock -max 380 $stream_outputs
+set_output_delay {*}$core_clock -min 0 $stream_outputs
+
+# AXI4-Lite, west edge, on clk_axil
+set axil_inputs  [get_ports -filter "direction == input"  {axil_*}]
+set axil_outputs [get_ports -filter "direction == output && name != axil_phase" {axil_*}]
+set_input_delay  {*}$axil_clock -max 750 $axil_inputs
+set_input_delay  {*}$axil_clock -min 0 $axil_inputs
+set_output_delay {*}$axil_clock -max 750 $axil_outputs
+set_output_delay {*}$axil_clock -min 0 $axil_outputs
+
+# The phase output comes from a clk_core register and tells a master on
+# clk_core which core cycles end on a clk_axil edge, so it is timed on clk_core.
+set_output_delay {*}$core_clock -max 750 [get_ports axil_phase]
+set_output_delay {*}$core_clock -min 0 [get_ports axil_phase]
+
+# reset and scan
+set_input_delay  {*}$core_clock -max 380 [get_ports {rst_n scan_in*}]
+set_input_delay  {*}$core_clock -min 0 [get_ports {rst_n scan_in*}]
+set_output_delay {*}$core_clock -max 380 [get_ports scan_out*]
+set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
+
+# Where the flow leaves scan_en free, its paths stand for shift, in which the
+# enable has most of a 10 ns cycle, so there it gets the whole functional cycle.
+set scan_enable_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : 380}]
+set_input_delay  {*}$core_clock -max $scan_enable_budget [get_ports scan_en]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_en]

@@ -1,0 +1,37 @@
+# =============================================================================
+# config.mk : control partition flow settings
+# =============================================================================
+
+export DESIGN_NAME       = sgc_ctrl
+export DESIGN_NICKNAME   = sgc_ctrl
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# -----------------------------------------------------------------------------
+# Sources, constraints and macros
+# -----------------------------------------------------------------------------
+export VERILOG_FILES     = $(RTL_COMMON) $(sort $(wildcard $(RTL_DIR)/ctrl/*.sv))
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/sgc_ctrl_func.sdc
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                           $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The planned outline comes from flow/floorplan/sgc_ctrl.mk. Until it exists
+# the core is sized from the specification's starting utilization.
+ifeq ($(DIE_AREA),)
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 0.8
+export CORE_MARGIN       = 1
+endif
+
+# -----------------------------------------------------------------------------
+# Placement and routing
+# -----------------------------------------------------------------------------
+export MAX_ROUTING_LAYER = M6
+
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 10

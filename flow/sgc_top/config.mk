@@ -1,0 +1,56 @@
+# =============================================================================
+# config.mk : engine top flow settings
+# =============================================================================
+
+export DESIGN_NAME       = sgc_top
+export DESIGN_NICKNAME   = sgc_top
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# -----------------------------------------------------------------------------
+# Sources, constraints and hardened blocks
+# -----------------------------------------------------------------------------
+export VERILOG_FILES     = $(RTL_COMMON) \
+                           $(sort $(wildcard $(RTL_DIR)/ctrl/*.sv)) \
+                           $(sort $(wildcard $(RTL_DIR)/lane/*.sv)) \
+                           $(sort $(wildcard $(RTL_DIR)/top/*.sv))
+export SDC_FILE          = $(PROJECT_ROOT)/constraints/sgc_top_func.sdc
+
+# The memory wrappers are parsed along with the partitions' RTL, so the
+# memories' Liberty is read although the top instantiates none of them.
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# The partitions are black boxes here. Their views are written from their
+# own databases by 'make abstract-sgc_lane' and 'make abstract-sgc_ctrl'.
+export SYNTH_BLACKBOXES  = sgc_lane sgc_ctrl
+BLOCKS_DIR               = $(PROJECT_ROOT)/build
+export ADDITIONAL_LEFS   = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane.lef \
+                           $(BLOCKS_DIR)/sgc_ctrl/abstract/sgc_ctrl.lef
+BLOCK_SLOW_LIBS          = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane_slow.lib \
+                           $(BLOCKS_DIR)/sgc_ctrl/abstract/sgc_ctrl_slow.lib
+BLOCK_FAST_LIBS          = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane_fast.lib \
+                           $(BLOCKS_DIR)/sgc_ctrl/abstract/sgc_ctrl_fast.lib
+BLOCK_TYPICAL_LIBS       = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane_typical.lib \
+                           $(BLOCKS_DIR)/sgc_ctrl/abstract/sgc_ctrl_typical.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# The die, the partitions' places and the strips come from flow/floorplan.
+
+# -----------------------------------------------------------------------------
+# Placement and routing
+# -----------------------------------------------------------------------------
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 5
+
+# -----------------------------------------------------------------------------
+# Final report
+# -----------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the power grid
+# analysis of the final report on the top's straps.
+ifneq ($(wildcard $(PDN_DIR)/sgc_top_layer_rc.tcl),)
+export PRE_FINAL_REPORT_TCL = $(PDN_DIR)/sgc_top_layer_rc.tcl
+endif

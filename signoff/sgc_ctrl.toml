@@ -1,0 +1,64 @@
+# =============================================================================
+# sgc_ctrl.toml : sign-off of the control partition
+# =============================================================================
+
+include = "signoff/sgc_ctrl.limits.toml"
+design  = "designs/sgc_ctrl.json"
+
+[files]
+synth = "build/sgc_ctrl/results/asap7/sgc_ctrl/base/1_2_yosys.v"
+odb   = "build/sgc_ctrl/results/asap7/sgc_ctrl/base/6_final.odb"
+gds   = "build/sgc_ctrl/results/asap7/sgc_ctrl/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgc_ctrl_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgc_ctrl_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every partition port has a register next to its pin, which keeps 150 ps of
+# the cycle. The top takes the other 763 ps (the derivation stands in the
+# functional SDC), and in shift 30% of the period on each side.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.763]
+output_ns = [0.0, 0.763]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the clock gates' test enables join scan_en after the floorplan, and the chains are stitched after placement"

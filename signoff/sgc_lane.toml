@@ -1,0 +1,60 @@
+# =============================================================================
+# sgc_lane.toml : sign-off of the copy lane partition
+# =============================================================================
+
+include = "signoff/sgc_lane.limits.toml"
+design  = "designs/sgc_lane.json"
+
+[files]
+synth = "build/sgc_lane/results/asap7/sgc_lane/base/1_2_yosys.v"
+odb   = "build/sgc_lane/results/asap7/sgc_lane/base/6_final.odb"
+gds   = "build/sgc_lane/results/asap7/sgc_lane/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgc_lane_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Every partition port has a register next to its pin, which keeps 150 ps of
+# the cycle. The top takes the other 763 ps (the derivation stands in the
+# functional SDC), and in shift 30% of the period on each side.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.763]
+output_ns = [0.0, 0.763]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the clock gates' test enables join scan_en after the floorplan, and the chains are stitched after placement"

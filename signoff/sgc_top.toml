@@ -1,0 +1,71 @@
+# =============================================================================
+# sgc_top.toml : sign-off of the engine top
+# =============================================================================
+
+include = "signoff/sgc_top.limits.toml"
+design  = "designs/sgc_top.json"
+
+[files]
+synth = "build/sgc_top/results/asap7/sgc_top/base/1_2_yosys.v"
+odb   = "build/sgc_top/results/asap7/sgc_top/base/6_final.odb"
+gds   = "build/sgc_top/results/asap7/sgc_top/base/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Hardened partitions
+# -----------------------------------------------------------------------------
+[[macro]]
+name = "sgc_lane"
+lef  = "build/sgc_lane/abstract/sgc_lane.lef"
+gds  = "build/sgc_lane/results/asap7/sgc_lane/base/6_final.gds"
+lib  = { slow = "build/sgc_lane/abstract/sgc_lane_slow.lib", typical = "build/sgc_lane/abstract/sgc_lane_typical.lib", fast = "build/sgc_lane/abstract/sgc_lane_fast.lib" }
+
+[[macro]]
+name = "sgc_ctrl"
+lef  = "build/sgc_ctrl/abstract/sgc_ctrl.lef"
+gds  = "build/sgc_ctrl/results/asap7/sgc_ctrl/base/6_final.gds"
+lib  = { slow = "build/sgc_ctrl/abstract/sgc_ctrl_slow.lib", typical = "build/sgc_ctrl/abstract/sgc_ctrl_typical.lib", fast = "build/sgc_ctrl/abstract/sgc_ctrl_fast.lib" }
+
+# -----------------------------------------------------------------------------
+# Memories inside the partitions
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/sgc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/sgc_top_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the clock gates' test enables join scan_en after the floorplan, and the chains are stitched after placement"
+
+# -----------------------------------------------------------------------------
+# Power feed
+# -----------------------------------------------------------------------------
+# Each rail is fed over the footprints of 16 um bumps on a 50 um pitch. The
+# points lie on the top grid's M9 straps and are written by 'make bumps' from
+# the top's final database.
+[power]
+# bump feed points, written by flow/scripts/bump_sources.tcl
+# end of bump feed points
