@@ -58,12 +58,26 @@ set_output_delay {*}$core_clock -max $edge_budget $link_outputs
 set_output_delay {*}$core_clock -min 0 $link_outputs
 
 # read requests, read responses, writes and acknowledgements, fabric side
+# The switch stands in the south strip right below the lane and sends every
+# fabric-side input from a register, over at most about 60 um, so those inputs
+# and the two response readies that the switch registers at once get 450 ps.
+# The write readies drive the load of the lane's write output registers
+# without a register of their own, and the response readies leave through the
+# buffer's count logic, which is why these ports take the shorter top budget.
+# The other outputs reach the switch's request and write registers over the
+# same short distance through one arbiter, so they get 650 ps, and the lane
+# keeps 263 ps to bring them from registers anywhere in its 106 um width.
+set near_budget 450
+set south_output_budget 650
 set fabric_inputs  [get_ports -filter "direction == input"  {rdq_* rsp0_* rsp1_* wr0_* wr1_* ack0_* ack1_*}]
-set fabric_outputs [get_ports -filter "direction == output" {rdq_* rsp0_* rsp1_* wr0_* wr1_*}]
-set_input_delay  {*}$core_clock -max $edge_budget $fabric_inputs
+set fabric_outputs [get_ports -filter "direction == output" {rdq_* wr0_* wr1_*}]
+set fabric_readies [get_ports {rsp0_ready rsp1_ready}]
+set_input_delay  {*}$core_clock -max $near_budget $fabric_inputs
 set_input_delay  {*}$core_clock -min 0 $fabric_inputs
-set_output_delay {*}$core_clock -max $edge_budget $fabric_outputs
+set_output_delay {*}$core_clock -max $south_output_budget $fabric_outputs
 set_output_delay {*}$core_clock -min 0 $fabric_outputs
+set_output_delay {*}$core_clock -max $near_budget $fabric_readies
+set_output_delay {*}$core_clock -min 0 $fabric_readies
 
 # configuration and event pulses, register file side
 set_input_delay  {*}$core_clock -max $edge_budget [get_ports cfg_port_sel*]

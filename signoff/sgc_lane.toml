@@ -33,7 +33,26 @@ sdc  = ["constraints/sgc_lane_shift.sdc"]
 # -----------------------------------------------------------------------------
 # Every partition port has a register next to its pin, which keeps 150 ps of
 # the cycle. The top takes the other 763 ps (the derivation stands in the
-# functional SDC), and in shift 30% of the period on each side.
+# functional SDC), and in shift 30% of the period on each side. The fabric-side
+# ports that the switch drives or reads from a register right below the lane
+# take 450 ps, and the lane keeps the rest for its ready logic. The lane's
+# other fabric-side outputs give the switch 650 ps.
+[[timing.port]]
+name      = ["rsp0_*", "rsp1_*", "ack0_*", "ack1_*", "rdq_ready", "wr0_ready", "wr1_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["rdq_*", "wr0_*", "wr1_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.650]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

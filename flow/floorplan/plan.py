@@ -27,22 +27,26 @@ MACROS = {
 }
 
 # -----------------------------------------------------------------------------
-# Budgets of the architecture plan, section 10
+# Cell areas after scan, from the first synthesis
 # -----------------------------------------------------------------------------
-CELL_AREA = 0.14               # um2 a cell after scan
-PARTITION_DIE_HEIGHT = 105.0   # the row of partitions at the top
+# The plan's 0.14 um2 a cell at 22,000 and 21,000 cells fell short by about
+# half, so the outlines start from areas measured on the real netlists. The
+# lane's is its global-placement area after the scan swap. Control's is its
+# synthesized area grown by the lane's measured scan growth (1.18), until its
+# own placement gives a figure.
 PARTITION_MARGIN = 1.080       # core to die, 20 sites and 4 rows
 MACRO_HALO = 2.0               # rows cut this far around a macro
+TOP_ASPECT = 3.0               # the specification's top rectangle
 
 LEVELS = {
     "sgc_lane": {
-        "cells": 22000 + 1500,
+        "cell_area": 6436.0,
         "macros": {"fakeregfile_128x64": 4},
         "utilization": 0.52,
         "keepout": 0.0,
     },
     "sgc_ctrl": {
-        "cells": 21000,
+        "cell_area": 5174.0 * 1.18,
         "macros": {"fakeram_256x64": 4, "fakeram7_64x256": 1},
         "utilization": 0.54,
         # The monitor keep-out is lent to the switch die, so it is added to
@@ -75,12 +79,12 @@ def um(value):
     return f"{round(value * DBU) / DBU:.3f}"
 
 
-def plan_partition(name, spec, cell_area):
+def plan_partition(name, spec, cell_area, row_height):
     macro_area = sum(MACROS[m][0] * MACROS[m][1] * n for m, n in spec["macros"].items())
-    logic_area = cell_area if cell_area is not None else spec["cells"] * CELL_AREA
+    logic_area = cell_area if cell_area is not None else spec["cell_area"]
     core_target = (logic_area + macro_area) / spec["utilization"] + spec["keepout"]
 
-    die_height = snap_up(PARTITION_DIE_HEIGHT, ROW_HEIGHT)
+    die_height = snap_up(row_height, ROW_HEIGHT)
     core_height = die_height - 2 * PARTITION_MARGIN
     core_width = snap_up(core_target / core_height, SITE_WIDTH)
     die_width = core_width + 2 * PARTITION_MARGIN
@@ -89,7 +93,7 @@ def plan_partition(name, spec, cell_area):
     return {
         "name": name,
         "logic_area": logic_area,
-        "logic_source": "synthesized" if cell_area is not None else "planned",
+        "logic_source": "given" if cell_area is not None else "measured",
         "macro_area": macro_area,
         "core_target": core_target,
         "die": (0.0, 0.0, die_width, die_height),
@@ -216,9 +220,17 @@ def main():
             parser.error(f"bad --cell-area {item}")
         cell_area[level] = float(value)
 
-    lane = plan_partition("sgc_lane", LEVELS["sgc_lane"], cell_area.get("sgc_lane"))
-    ctrl = plan_partition("sgc_ctrl", LEVELS["sgc_ctrl"], cell_area.get("sgc_ctrl"))
-    top = plan_top(lane, ctrl)
+    # row height that brings the top nearest its aspect
+    best = None
+    for step in range(int(100 / ROW_HEIGHT), int(220 / ROW_HEIGHT)):
+        height = step * ROW_HEIGHT
+        lane = plan_partition("sgc_lane", LEVELS["sgc_lane"], cell_area.get("sgc_lane"), height)
+        ctrl = plan_partition("sgc_ctrl", LEVELS["sgc_ctrl"], cell_area.get("sgc_ctrl"), height)
+        top = plan_top(lane, ctrl)
+        error = abs(top["aspect"] - TOP_ASPECT)
+        if best is None or error < best[0]:
+            best = (error, lane, ctrl, top)
+    _, lane, ctrl, top = best
 
     if top["north_channel"] > 12.0 or TOP_CHANNEL > 12.0:
         sys.exit("plan.py: a channel is wider than the specification's 12 um")
