@@ -21,6 +21,11 @@ model = ["models/fakeram7_64x256.sv"]
 name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
+# memories of the rest of the engine, which the top-level bench simulates
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------

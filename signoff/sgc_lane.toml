@@ -17,6 +17,15 @@ gds   = "build/sgc_lane/results/asap7/sgc_lane/base/6_final.gds"
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# memories of the rest of the engine, which the top-level bench simulates
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
 # -----------------------------------------------------------------------------
 # Modes
 # -----------------------------------------------------------------------------
