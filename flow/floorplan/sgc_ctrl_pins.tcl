@@ -25,7 +25,7 @@ set core_top   [expr { double([$core yMax]) / $dbu }]
 # From north to south: register side (toward the table writes), ordering,
 # completions, and descriptors nearest the queue that they fill.
 set host [sgc_ports {
-  desc_* cpl_* ord_req_* ord_gnt_* evt_* status_idle tab_* cfg_enable
+  desc_* cpl_* ord_req_* ord_gnt_* evt_* status_idle tab_*
 }]
 sgc_place_edge west $host [expr { $queue_top + $halo + 1.0 }] [expr { $core_top - 1.0 }] {M4 M6}
 

@@ -77,11 +77,80 @@ module sgc_hazard
 
   // An element spans at most 1,025 lines, and a progress pointer stays within
   // its range plus one, so a line and a pointer of one entry are always less
-  // than 2,048 apart. Pointers are kept and compared in their low 12 bits.
+  // than 2,048 apart. Pointers are kept in their low 12 bits. Whether a line
+  // is at or past the pointer needs all 12, equality needs only the low 11.
   localparam int PTR_W = 12;
+  localparam int EQ_W  = PTR_W - 1;
 
   // ---------------------------------------------------------------------------
-  // Element under check, with a skid register in front
+  // Comparators
+  // ---------------------------------------------------------------------------
+  // Magnitude compares are built as a tree of per-bit greater and equal terms,
+  // so that no adder carry chain sits on the check paths. Each step joins the
+  // group at bit i with the one above it, and only the groups that start at a
+  // multiple of twice the span are used further.
+  function automatic logic at_most(input logic [BYTE_W-1:0] a, input logic [BYTE_W-1:0] b);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = {{(64-BYTE_W){1'b0}}, a & ~b};
+    equal   = {{(64-BYTE_W){1'b1}}, ~(a ^ b)};
+    for (int span = 1; span < 64; span = span * 2) begin
+      greater = (greater >> span) | ((equal >> span) & greater);
+      equal   = (equal >> span) & equal;
+    end
+    return ~greater[0];
+  endfunction
+
+  // line at or past a pointer, both within 2,048 lines of each other
+  function automatic logic at_or_past(input logic [PTR_W-1:0] line, input logic [PTR_W-1:0] pointer);
+    logic below;
+    below = ~at_most(BYTE_W'(pointer[EQ_W-1:0]), BYTE_W'(line[EQ_W-1:0]));
+    return ~(line[EQ_W] ^ pointer[EQ_W] ^ below);
+  endfunction
+
+  // new destination against the other's source by line and its destination by
+  // byte, new source against the other's destination by line
+  function automatic logic overlaps(
+    input logic [LINE_W-1:0] new_src_first,
+    input logic [LINE_W-1:0] new_src_last,
+    input logic [BYTE_W-1:0] new_dst_first,
+    input logic [BYTE_W-1:0] new_dst_last,
+    input logic [LINE_W-1:0] old_src_first,
+    input logic [LINE_W-1:0] old_src_last,
+    input logic [BYTE_W-1:0] old_dst_first,
+    input logic [BYTE_W-1:0] old_dst_last
+  );
+    logic write_read;
+    logic write_write;
+    logic read_write;
+    write_read  = at_most(BYTE_W'(new_dst_first[BYTE_W-1:6]), BYTE_W'(old_src_last))
+                & at_most(BYTE_W'(old_src_first), BYTE_W'(new_dst_last[BYTE_W-1:6]));
+    write_write = at_most(new_dst_first, old_dst_last)
+                & at_most(old_dst_first, new_dst_last);
+    read_write  = at_most(BYTE_W'(new_src_first), BYTE_W'(old_dst_last[BYTE_W-1:6]))
+                & at_most(BYTE_W'(old_dst_first[BYTE_W-1:6]), BYTE_W'(new_src_last));
+    return write_read | write_write | read_write;
+  endfunction
+
+  // element reads or writes the line, destination range in lines
+  function automatic logic covers(
+    input logic [LINE_W-1:0] src_first,
+    input logic [LINE_W-1:0] src_last,
+    input logic [LINE_W-1:0] dst_first,
+    input logic [LINE_W-1:0] dst_last,
+    input logic [LINE_W-1:0] line
+  );
+    logic reads;
+    logic writes;
+    reads  = at_most(BYTE_W'(src_first), BYTE_W'(line))
+           & at_most(BYTE_W'(line), BYTE_W'(src_last));
+    writes = at_most(BYTE_W'(dst_first), BYTE_W'(line))
+           & at_most(BYTE_W'(line), BYTE_W'(dst_last));
+    return reads | writes;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Element under check, with two registers in front
   // ---------------------------------------------------------------------------
   logic                  check_valid_q;
   logic [SLOT_W-1:0]     check_slot_q;
@@ -91,6 +160,14 @@ module sgc_hazard
   logic [BYTE_W-1:0]     check_dst_first_q;
   logic [BYTE_W-1:0]     check_dst_last_q;
 
+  logic                  front_valid_q;
+  logic [SLOT_W-1:0]     front_slot_q;
+  logic                  front_index_q;
+  logic [LINE_W-1:0]     front_src_first_q;
+  logic [LINE_W-1:0]     front_src_last_q;
+  logic [BYTE_W-1:0]     front_dst_first_q;
+  logic [BYTE_W-1:0]     front_dst_last_q;
+
   logic                  skid_valid_q;
   logic [SLOT_W-1:0]     skid_slot_q;
   logic                  skid_index_q;
@@ -98,6 +175,18 @@ module sgc_hazard
   logic [LINE_W-1:0]     skid_src_last_q;
   logic [BYTE_W-1:0]     skid_dst_first_q;
   logic [BYTE_W-1:0]     skid_dst_last_q;
+
+  // conflicts of the element under check, found in the cycle before
+  logic [N-1:0]          entry_hit_q;
+  logic [R-1:0]          held_hit_q;
+
+  // element granted in the cycle before, and the entry it was written to
+  logic                  prev_valid_q;
+  logic [N-1:0]          prev_onehot_q;
+  logic [LINE_W-1:0]     prev_src_first_q;
+  logic [LINE_W-1:0]     prev_src_last_q;
+  logic [BYTE_W-1:0]     prev_dst_first_q;
+  logic [BYTE_W-1:0]     prev_dst_last_q;
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -123,6 +212,7 @@ module sgc_hazard
   logic                  in_ready_q;
   logic                  in_valid_q;
   logic [LINE_W-1:0]     in_line_q;
+  logic [LINE_W-1:0]     in_check_line_q;
   logic [HOST_W-1:0]     in_host_q;
 
   logic [R-1:0]          held_valid_q;
@@ -156,44 +246,34 @@ module sgc_hazard
   assign entry_valid = valid_q;
 
   // ---------------------------------------------------------------------------
-  // Check and insert
+  // Grant
   // ---------------------------------------------------------------------------
+  // The wide compares were made in the cycle before (entry_hit_q, held_hit_q).
+  // Only two things can have joined since: the entry written in the cycle
+  // before, which is compared from its own copy, and the request now in the
+  // compare stage, which is ordered first, so a matching element waits for
+  // its grant.
   logic [LINE_W-1:0]     check_dst_first_line;
   logic [LINE_W-1:0]     check_dst_last_line;
-  logic [N-1:0]          entry_conflict;
-  logic [R-1:0]          held_conflict;
-  logic                  in_conflict;
+  logic                  prev_match;
+  logic                  in_match;
   logic                  grant;
   logic [N-1:0]          entry_write;
 
   assign check_dst_first_line = check_dst_first_q[BYTE_W-1:6];
   assign check_dst_last_line  = check_dst_last_q[BYTE_W-1:6];
 
-  // new destination against the entry's source by line and its destination by
-  // byte, new source against the entry's destination by line
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      entry_conflict[e] = valid_q[e]
-                        & (((check_dst_first_line <= src_last_q[e]) & (src_first_q[e] <= check_dst_last_line))
-                         | ((check_dst_first_q <= dst_last_q[e]) & (dst_first_q[e] <= check_dst_last_q))
-                         | ((check_src_first_q <= dst_last_q[e][BYTE_W-1:6]) & (dst_first_q[e][BYTE_W-1:6] <= check_src_last_q)));
-    end
-  end
+  assign prev_match = overlaps(check_src_first_q, check_src_last_q, check_dst_first_q, check_dst_last_q,
+                               prev_src_first_q, prev_src_last_q, prev_dst_first_q, prev_dst_last_q);
+  assign in_match   = covers(check_src_first_q, check_src_last_q, check_dst_first_line, check_dst_last_line,
+                             in_check_line_q);
 
-  // an element that covers a held or arriving request's line waits for its grant
-  always_comb begin
-    for (int r = 0; r < R; r++) begin
-      held_conflict[r] = held_valid_q[r]
-                       & (((check_src_first_q <= held_line_q[r]) & (held_line_q[r] <= check_src_last_q))
-                        | ((check_dst_first_line <= held_line_q[r]) & (held_line_q[r] <= check_dst_last_line)));
-    end
-  end
-
-  assign in_conflict = in_valid_q
-                     & (((check_src_first_q <= in_line_q) & (in_line_q <= check_src_last_q))
-                      | ((check_dst_first_line <= in_line_q) & (in_line_q <= check_dst_last_line)));
-
-  assign grant       = check_valid_q & free_any_q & (entry_conflict == '0) & (held_conflict == '0) & ~in_conflict;
+  assign grant       = check_valid_q
+                     & free_any_q
+                     & (entry_hit_q == '0)
+                     & (held_hit_q == '0)
+                     & ~(prev_valid_q & prev_match)
+                     & ~(in_valid_q & in_match);
   assign entry_write = grant ? free_onehot_q : '0;
   assign grant_valid = grant;
   assign grant_entry = free_index_q;
@@ -211,10 +291,21 @@ module sgc_hazard
   logic [ENTRY_W-1:0]    lowest_index;
   logic [ENTRY_W-1:0]    lowest_other_index;
 
-  assign avail        = ~valid_q;
-  assign avail_other  = avail & ~free_onehot_q;
-  assign lowest       = avail & (~avail + N'(1));
-  assign lowest_other = avail_other & (~avail_other + N'(1));
+  assign avail       = ~valid_q;
+  assign avail_other = avail & ~free_onehot_q;
+
+  always_comb begin
+    logic below;
+    logic below_other;
+    below       = 1'b0;
+    below_other = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      lowest[e]       = avail[e] & ~below;
+      lowest_other[e] = avail_other[e] & ~below_other;
+      below           = below | avail[e];
+      below_other     = below_other | avail_other[e];
+    end
+  end
 
   always_comb begin
     lowest_index       = '0;
@@ -230,22 +321,38 @@ module sgc_hazard
   end
 
   // ---------------------------------------------------------------------------
-  // Element under check and skid
+  // Element under check, front and skid registers
   // ---------------------------------------------------------------------------
+  // The check register loads only from the front register, so the element
+  // that it will hold next comes straight from flops to the wide compares.
+  // The front register takes the skid register's element first, else the
+  // pushed one. The skid register takes every push and holds it only while
+  // the front register is occupied and stays.
   logic                  check_load;
+  logic                  front_load;
   logic                  take_push;
+  logic [LINE_W-1:0]     front_dst_first_line;
+  logic [LINE_W-1:0]     front_dst_last_line;
 
   assign push_ready = ~skid_valid_q;
   assign take_push  = push_valid & push_ready;
   assign check_load = ~check_valid_q | grant;
+  assign front_load = check_load | ~front_valid_q;
+
+  assign front_dst_first_line = front_dst_first_q[BYTE_W-1:6];
+  assign front_dst_last_line  = front_dst_last_q[BYTE_W-1:6];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       check_valid_q <= 1'b0;
+      front_valid_q <= 1'b0;
       skid_valid_q  <= 1'b0;
     end else begin
       if (check_load) begin
-        check_valid_q <= skid_valid_q | take_push;
+        check_valid_q <= front_valid_q;
+      end
+      if (front_load) begin
+        front_valid_q <= skid_valid_q | take_push;
         skid_valid_q  <= 1'b0;
       end else if (take_push) begin
         skid_valid_q  <= 1'b1;
@@ -255,21 +362,20 @@ module sgc_hazard
 
   always_ff @(posedge clk) begin
     if (check_load) begin
-      if (skid_valid_q) begin
-        check_slot_q      <= skid_slot_q;
-        check_index_q     <= skid_index_q;
-        check_src_first_q <= skid_src_first_q;
-        check_src_last_q  <= skid_src_last_q;
-        check_dst_first_q <= skid_dst_first_q;
-        check_dst_last_q  <= skid_dst_last_q;
-      end else begin
-        check_slot_q      <= push_slot;
-        check_index_q     <= push_index;
-        check_src_first_q <= push_src_line;
-        check_src_last_q  <= push_src_last;
-        check_dst_first_q <= push_dst_byte;
-        check_dst_last_q  <= push_dst_last;
-      end
+      check_slot_q      <= front_slot_q;
+      check_index_q     <= front_index_q;
+      check_src_first_q <= front_src_first_q;
+      check_src_last_q  <= front_src_last_q;
+      check_dst_first_q <= front_dst_first_q;
+      check_dst_last_q  <= front_dst_last_q;
+    end
+    if (front_load) begin
+      front_slot_q      <= skid_valid_q ? skid_slot_q      : push_slot;
+      front_index_q     <= skid_valid_q ? skid_index_q     : push_index;
+      front_src_first_q <= skid_valid_q ? skid_src_first_q : push_src_line;
+      front_src_last_q  <= skid_valid_q ? skid_src_last_q  : push_src_last;
+      front_dst_first_q <= skid_valid_q ? skid_dst_first_q : push_dst_byte;
+      front_dst_last_q  <= skid_valid_q ? skid_dst_last_q  : push_dst_last;
     end
     if (take_push) begin
       skid_slot_q      <= push_slot;
@@ -279,6 +385,74 @@ module sgc_hazard
       skid_dst_first_q <= push_dst_byte;
       skid_dst_last_q  <= push_dst_last;
     end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Conflicts for the next cycle
+  // ---------------------------------------------------------------------------
+  // An entering element is compared with every entry and request that will
+  // still be there in the next cycle. An element that stays keeps its own hit
+  // bits, which only clear as entries free and requests leave, and adds the
+  // two matches that the grant term checked in this cycle. Entries are written
+  // only by a grant, so no other entry can appear while an element waits.
+  logic [R-1:0]          leave;
+  logic [R-1:0]          arrive_slot;
+  logic [N-1:0]          enter_entry_hit;
+  logic [R-1:0]          enter_held_hit;
+  logic [N-1:0]          stay_entry_hit;
+  logic [R-1:0]          stay_held_hit;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      enter_entry_hit[e] = valid_q[e]
+                         & ~end_hit[e]
+                         & overlaps(front_src_first_q, front_src_last_q, front_dst_first_q, front_dst_last_q,
+                                    src_first_q[e], src_last_q[e], dst_first_q[e], dst_last_q[e]);
+      stay_entry_hit[e]  = (entry_hit_q[e] | (prev_valid_q & prev_onehot_q[e] & prev_match))
+                         & ~end_hit[e];
+    end
+  end
+
+  always_comb begin
+    for (int r = 0; r < R; r++) begin
+      if (arrive_slot[r]) begin
+        enter_held_hit[r] = covers(front_src_first_q, front_src_last_q, front_dst_first_line, front_dst_last_line,
+                                   in_line_q);
+        stay_held_hit[r]  = in_match;
+      end else begin
+        enter_held_hit[r] = held_valid_q[r]
+                          & ~leave[r]
+                          & covers(front_src_first_q, front_src_last_q, front_dst_first_line, front_dst_last_line,
+                                   held_line_q[r]);
+        stay_held_hit[r]  = held_hit_q[r] & ~leave[r];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_load) begin
+      entry_hit_q <= enter_entry_hit;
+      held_hit_q  <= enter_held_hit;
+    end else begin
+      entry_hit_q <= stay_entry_hit;
+      held_hit_q  <= stay_held_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prev_valid_q <= 1'b0;
+    end else begin
+      prev_valid_q <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prev_onehot_q    <= free_onehot_q;
+    prev_src_first_q <= check_src_first_q;
+    prev_src_last_q  <= check_src_last_q;
+    prev_dst_first_q <= check_dst_first_q;
+    prev_dst_last_q  <= check_dst_last_q;
   end
 
   // ---------------------------------------------------------------------------
@@ -384,51 +558,58 @@ module sgc_hazard
   // ---------------------------------------------------------------------------
   // Ordering request arrival
   // ---------------------------------------------------------------------------
+  // The mask is formed in the compare stage from this cycle's entry flops, so
+  // the entry written in the cycle before is already in it. An element written
+  // in this same cycle cannot cover the line, because in_match holds it back.
   logic                  accept;
   logic [N-1:0]          arrive_src;
   logic [N-1:0]          arrive_dst;
   logic [R-1:0]          held_free;
-  logic [R-1:0]          arrive_slot;
-  logic [R-1:0]          leave;
   logic [R-1:0]          held_valid_next;
   logic [$clog2(R+1)-1:0] free_count_next;
-  logic [PTR_W-1:0]      in_line_low;
 
   assign ord_req_ready = in_ready_q & ~rst;
   assign accept        = ord_req_valid & ord_req_ready;
-  assign in_line_low   = in_line_q[PTR_W-1:0];
 
-  // entries whose range holds the line at or past their pointer
-  logic [PTR_W-1:0]      in_src_ahead [N];
-  logic [PTR_W-1:0]      in_dst_ahead [N];
-
+  // entries whose range holds the line at or past their pointer, after this
+  // cycle's step
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      in_src_ahead[e] = in_line_low - src_ptr_q[e];
-      in_dst_ahead[e] = in_line_low - dst_ptr_q[e];
-      arrive_src[e]   = valid_q[e]
-                      & ~end_hit[e]
-                      & (src_first_q[e] <= in_line_q)
-                      & (in_line_q <= src_last_q[e])
-                      & ~in_src_ahead[e][PTR_W-1];
-      arrive_dst[e]   = valid_q[e]
-                      & ~end_hit[e]
-                      & (dst_first_q[e][BYTE_W-1:6] <= in_line_q)
-                      & (in_line_q <= dst_last_q[e][BYTE_W-1:6])
-                      & ~in_dst_ahead[e][PTR_W-1];
+      arrive_src[e] = valid_q[e]
+                    & ~end_hit[e]
+                    & at_most(BYTE_W'(src_first_q[e]), BYTE_W'(in_line_q))
+                    & at_most(BYTE_W'(in_line_q), BYTE_W'(src_last_q[e]))
+                    & at_or_past(in_line_q[PTR_W-1:0], src_ptr_q[e])
+                    & ~(src_step[e] & (src_ptr_q[e][EQ_W-1:0] == in_line_q[EQ_W-1:0]));
+      arrive_dst[e] = valid_q[e]
+                    & ~end_hit[e]
+                    & at_most(BYTE_W'(dst_first_q[e][BYTE_W-1:6]), BYTE_W'(in_line_q))
+                    & at_most(BYTE_W'(in_line_q), BYTE_W'(dst_last_q[e][BYTE_W-1:6]))
+                    & at_or_past(in_line_q[PTR_W-1:0], dst_ptr_q[e])
+                    & ~(dst_step[e] & (dst_ptr_q[e][EQ_W-1:0] == in_line_q[EQ_W-1:0]));
     end
   end
 
-  assign held_free   = ~held_valid_q;
-  assign arrive_slot = in_valid_q ? (held_free & (~held_free + R'(1))) : '0;
+  assign held_free = ~held_valid_q;
+
+  always_comb begin
+    logic below;
+    below = 1'b0;
+    for (int r = 0; r < R; r++) begin
+      arrive_slot[r] = in_valid_q & held_free[r] & ~below;
+      below          = below | held_free[r];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Held request upkeep and grant choice
   // ---------------------------------------------------------------------------
-  logic [PTR_W-1:0]      held_src_ahead [R][N];
-  logic [PTR_W-1:0]      held_dst_ahead [R][N];
-  logic [N-1:0]          src_passed [R];
-  logic [N-1:0]          dst_passed [R];
+  // A masked entry's pointer never passes the line without stepping onto it,
+  // so its bit clears on the step taken with the pointer at the line.
+  logic [N-1:0]          src_pass [R];
+  logic [N-1:0]          dst_pass [R];
+  logic [N-1:0]          src_hold_next [R];
+  logic [N-1:0]          dst_hold_next [R];
   logic [R-1:0]          eligible;
   logic [R-1:0]          pick;
   logic                  gnt_space;
@@ -436,25 +617,22 @@ module sgc_hazard
   logic [LINE_W-1:0]     pick_line;
   logic [HOST_W-1:0]     pick_host;
 
-  // a pointer past the line means the entry no longer holds the request
   always_comb begin
     for (int r = 0; r < R; r++) begin
       for (int e = 0; e < N; e++) begin
-        held_src_ahead[r][e] = held_line_q[r][PTR_W-1:0] - src_ptr_q[e];
-        held_dst_ahead[r][e] = held_line_q[r][PTR_W-1:0] - dst_ptr_q[e];
-        src_passed[r][e]     = held_src_ahead[r][e][PTR_W-1];
-        dst_passed[r][e]     = held_dst_ahead[r][e][PTR_W-1];
+        src_pass[r][e] = src_step[e] & (src_ptr_q[e][EQ_W-1:0] == held_line_q[r][EQ_W-1:0]);
+        dst_pass[r][e] = dst_step[e] & (dst_ptr_q[e][EQ_W-1:0] == held_line_q[r][EQ_W-1:0]);
       end
     end
   end
 
-  // the mask is read through this cycle's entry flops, so a request can be
-  // granted in the cycle in which its last entry passes the line
+  // The masks are exact in every cycle, so a request is eligible as soon as
+  // its mask is clear.
   always_comb begin
     for (int r = 0; r < R; r++) begin
       eligible[r] = held_valid_q[r]
-                  & ((src_hold_q[r] & valid_q & ~src_passed[r]) == '0)
-                  & ((dst_hold_q[r] & valid_q & ~dst_passed[r]) == '0)
+                  & (src_hold_q[r] == '0)
+                  & (dst_hold_q[r] == '0)
                   & drain_done;
     end
   end
@@ -480,6 +658,19 @@ module sgc_hazard
 
   assign held_valid_next = (held_valid_q & ~leave) | arrive_slot;
 
+  // masks for the next cycle
+  always_comb begin
+    for (int r = 0; r < R; r++) begin
+      if (arrive_slot[r]) begin
+        src_hold_next[r] = arrive_src;
+        dst_hold_next[r] = arrive_dst;
+      end else begin
+        src_hold_next[r] = src_hold_q[r] & ~end_hit & ~src_pass[r];
+        dst_hold_next[r] = dst_hold_q[r] & ~end_hit & ~dst_pass[r];
+      end
+    end
+  end
+
   always_comb begin
     free_count_next = '0;
     for (int r = 0; r < R; r++) begin
@@ -493,9 +684,9 @@ module sgc_hazard
       in_valid_q   <= 1'b0;
       held_valid_q <= '0;
       for (int r = 0; r < R; r++) begin
-        src_hold_q[r]  <= '0;
-        dst_hold_q[r]  <= '0;
-        older_q[r]     <= '0;
+        src_hold_q[r] <= '0;
+        dst_hold_q[r] <= '0;
+        older_q[r]    <= '0;
       end
     end else begin
       // the request accepted now takes a held slot next cycle, and one more
@@ -504,17 +695,21 @@ module sgc_hazard
       in_valid_q   <= accept;
       held_valid_q <= held_valid_next;
       for (int r = 0; r < R; r++) begin
+        src_hold_q[r] <= src_hold_next[r];
+        dst_hold_q[r] <= dst_hold_next[r];
         if (arrive_slot[r]) begin
-          src_hold_q[r] <= arrive_src;
-          dst_hold_q[r] <= arrive_dst;
-          older_q[r]    <= held_valid_q & ~leave;
+          older_q[r] <= held_valid_q & ~leave;
         end else begin
-          src_hold_q[r] <= src_hold_q[r] & valid_q & ~end_hit & ~src_passed[r];
-          dst_hold_q[r] <= dst_hold_q[r] & valid_q & ~end_hit & ~dst_passed[r];
-          older_q[r]    <= older_q[r] & ~leave;
+          older_q[r] <= older_q[r] & ~leave;
         end
       end
     end
+  end
+
+  // A second copy of the arriving line, loaded in every cycle, feeds only the
+  // grant-cycle compare, away from the load of the arrival compares.
+  always_ff @(posedge clk) begin
+    in_check_line_q <= ord_req_addr;
   end
 
   always_ff @(posedge clk) begin
@@ -570,12 +765,15 @@ module sgc_hazard
     end
   end
 
-  assign busy = check_valid_q | skid_valid_q | (valid_q != '0);
+  assign busy = check_valid_q | front_valid_q | skid_valid_q | (valid_q != '0);
 
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
+  // The grant is checked against the full one-cycle compare of the element
+  // with every valid entry, held request and arriving request.
   logic                  overtakes_same_line;
+  logic                  missed_conflict;
 
   always_comb begin
     overtakes_same_line = 1'b0;
@@ -588,9 +786,29 @@ module sgc_hazard
     end
   end
 
+  always_comb begin
+    missed_conflict = 1'b0;
+    for (int e = 0; e < N; e++) begin
+      if (valid_q[e] & overlaps(check_src_first_q, check_src_last_q, check_dst_first_q, check_dst_last_q,
+                                src_first_q[e], src_last_q[e], dst_first_q[e], dst_last_q[e])) begin
+        missed_conflict = 1'b1;
+      end
+    end
+    for (int r = 0; r < R; r++) begin
+      if (held_valid_q[r] & covers(check_src_first_q, check_src_last_q, check_dst_first_line, check_dst_last_line,
+                                   held_line_q[r])) begin
+        missed_conflict = 1'b1;
+      end
+    end
+    if (in_valid_q & in_match) begin
+      missed_conflict = 1'b1;
+    end
+  end
+
   offered_entry_free : assert property (@(posedge clk) disable iff (rst) (free_onehot_q & valid_q) == '0);
   held_slot_free     : assert property (@(posedge clk) disable iff (rst) ~in_valid_q | (held_valid_q != '1));
   refused_entry_held : assert property (@(posedge clk) disable iff (rst) ~refuse_valid | valid_q[refuse_index]);
   no_same_line_pass  : assert property (@(posedge clk) disable iff (rst) ~overtakes_same_line);
+  no_missed_conflict : assert property (@(posedge clk) disable iff (rst) ~(grant & missed_conflict));
 
 endmodule
