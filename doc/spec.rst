@@ -173,40 +173,46 @@ stage. With no match and a free entry the element is granted and written into
 the free entry. A matching element waits, and the queue behind it waits too.
 
 Seen from outside, the check-and-insert takes one cycle, so an element checked
-in the cycle after a grant sees the element just granted. Inside it is split
-into two steps, because the compare of every entry, OR reduction, grant and
-entry write in one cycle missed 941 ps by about 470 ps (section 9.3).
+in the cycle after a grant sees the entry written by that grant. Inside it is
+split into two steps, because the compare of every entry, OR reduction, grant
+and entry write in one cycle missed 941 ps when the unit was placed alone
+(section 9.3).
 
-- **Conflict ahead.** In every cycle the element that will be in the check
-  register in the next cycle is compared with every valid entry, every held
-  request and the request in the compare stage. That element is the one
-  waiting in the check register, or else the next one from the segment
-  checker, which enters through a skid register. The matches are OR-reduced
-  and registered as ``conflict_q``. A waiting element keeps its match bits,
-  which clear as entries free and requests leave.
-- **Grant.** The element in the check register is granted when ``conflict_q``
-  is clear, it does not meet the entry written in the previous cycle (bypass
-  a), it does not cover the line of the request in the compare stage (bypass
-  b), and a free entry is offered.
+Elements reach the check register through a front register, with a skid
+register behind it that takes a pushed element while the front register is
+occupied. The check register loads only from the front register, so the wide
+compares start from flops. This holds an element one cycle longer than a
+direct load would, and the path still accepts one element a cycle.
 
-The split is safe because only the two bypasses can add a conflict after the
-early compare. Entries are written only by a grant, and the entry written in
-the previous cycle is bypass (a). A request joins only through the compare
-stage, which is bypass (b), and an element that meets it there is ordered after
-the request and waits for its grant. Everything else only shrinks, since
-pointers advance, entries free and held requests leave. A conflict found a
-cycle early is therefore conservative, and its one cost is that a waiting
-element is released a cycle later than with the unsplit check. When what it
-waits for leaves in cycle t (control takes the end of the entry, or grants the
-request), the element can be granted from t + 2. A request without contention
-is granted as before, so the ordering latency of section 9.4 is unchanged.
+- **Hit bits ahead.** In every cycle the element in the front register is
+  compared with each valid entry that does not end in that cycle, each held
+  request that is not granted in that cycle, and the request in the compare
+  stage. One hit bit for each entry and each request place is registered and
+  goes with the element into the check register. While the element waits, a
+  bit clears when its entry ends or its request is granted.
+- **Grant.** In the grant cycle the element is compared with the element
+  granted in the cycle before, from a registered copy of its ranges (bypass
+  a), and with the request in the compare stage (bypass b). It is granted when
+  none of its hit bits is set, neither compare matches and a free entry is
+  offered. If it waits, a match of either compare is added to its bits.
 
-A third bypass (c) compares the request in the compare stage with the entry
-written in the previous cycle. It is needed only by a request side that reads
-entry state one cycle old. The RTL's request side reads the current entry
-flops, in which that entry is already valid, so the RTL has bypasses (a) and
-(b) and not (c). An entry's valid bit, ranges and pointers are always read from
-the same cycle.
+The split is safe because entries are written only by a grant of the element
+under check, and requests join the held places only through the compare stage.
+Every entry or request that can cover the element in the grant cycle has
+therefore been compared, either one cycle earlier or in the grant cycle. A hit
+bit found a cycle early can be out of date only through an entry that has ended
+or a request that has been granted, and those bits clear on the same edge. The
+element is therefore granted in the same cycle as a full compare in the grant
+cycle would grant it, and a request without contention is granted as before.
+
+The pipeline model of section 10 checks this structure with a single
+registered conflict bit, which is conservative, and both bypasses. It shows a
+counterexample when either bypass is removed. The clearing of single hit bits
+as entries end and requests are granted is not modelled. A third bypass (c)
+would be needed only by a request side that reads entry state one cycle old.
+The RTL forms each request's mask from the current entry flops, in which the
+entry written in the previous cycle is already valid, so the RTL has bypasses
+(a) and (b) and not (c).
 
 The offered entry takes the ranges of the element in the check register in
 every cycle, granted or not, and only its valid bit waits for the grant. This
@@ -233,9 +239,14 @@ flops. An entry holds it when its source range contains the line at or past
 the source pointer, or its destination line range contains the line at or
 past the destination pointer, after the pulses and ends that control takes in
 that cycle. The mask of holding entries is latched as formed. Each bit clears
-when its entry's pointer steps past the line or the entry frees, so a freed
-and reused entry never holds the request. A request is eligible once its mask
-is clear, and eligibility is registered, so the grant choice reads flops only.
+when its entry ends or a pulse steps the entry's pointer off the line, so a
+freed and reused entry never holds the request. Pointers are kept in 12 bits,
+and both tests are exact because a set bit means that the pointer is at most
+1,024 lines before the line. A request is eligible in the cycle in which its
+mask is clear and the drain window has ended, read straight from the mask
+flops. The clearing relies on pulses in line order, one step a cycle
+(section 4.4). A pointer that skipped the line would hold the request for
+ever, which fails toward a hang and never toward an early grant.
 
 An element that covers a held or arriving request's line waits until that
 request is granted, so copies inserted later never hold it. Two held requests
