@@ -45,32 +45,40 @@ set_load 5 [all_outputs]
 # gets 763 ps, which leaves it 613 ps between two partition registers (control
 # to the far lane, about 460 um of north channel) and about 690 ps from its
 # own port registers on the west strip.
+#
+# The descriptor, completion, ordering and register-side ports face the top's
+# west strip, whose port registers and register file stand right beside the
+# west edge. Their inputs give the top 450 ps and their outputs 650 ps, so
+# that control can take the stream valids and readies into its wide load
+# enables without a register of its own.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
 set edge_budget 763
+set west_input_budget 450
+set west_output_budget 650
 
 # descriptor and completion streams
 set stream_inputs  [get_ports -filter "direction == input"  {desc_* cpl_*}]
 set stream_outputs [get_ports -filter "direction == output" {desc_* cpl_*}]
-set_input_delay  {*}$core_clock -max $edge_budget $stream_inputs
+set_input_delay  {*}$core_clock -max $west_input_budget $stream_inputs
 set_input_delay  {*}$core_clock -min 0 $stream_inputs
-set_output_delay {*}$core_clock -max $edge_budget $stream_outputs
+set_output_delay {*}$core_clock -max $west_output_budget $stream_outputs
 set_output_delay {*}$core_clock -min 0 $stream_outputs
 
 # ordering requests and grants
 set order_inputs  [get_ports -filter "direction == input"  {ord_*}]
 set order_outputs [get_ports -filter "direction == output" {ord_*}]
-set_input_delay  {*}$core_clock -max $edge_budget $order_inputs
+set_input_delay  {*}$core_clock -max $west_input_budget $order_inputs
 set_input_delay  {*}$core_clock -min 0 $order_inputs
-set_output_delay {*}$core_clock -max $edge_budget $order_outputs
+set_output_delay {*}$core_clock -max $west_output_budget $order_outputs
 set_output_delay {*}$core_clock -min 0 $order_outputs
 
 # register file side: table access, status and events
 set register_inputs  [get_ports -filter "direction == input"  {tab_*}]
 set register_outputs [get_ports -filter "direction == output" {tab_* status_* evt_*}]
-set_input_delay  {*}$core_clock -max $edge_budget $register_inputs
+set_input_delay  {*}$core_clock -max $west_input_budget $register_inputs
 set_input_delay  {*}$core_clock -min 0 $register_inputs
-set_output_delay {*}$core_clock -max $edge_budget $register_outputs
+set_output_delay {*}$core_clock -max $west_output_budget $register_outputs
 set_output_delay {*}$core_clock -min 0 $register_outputs
 
 # lane links: elements and aborts out, progress in

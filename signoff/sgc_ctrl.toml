@@ -42,7 +42,16 @@ sdc  = ["constraints/sgc_ctrl_shift.sdc"]
 # -----------------------------------------------------------------------------
 # Every partition port has a register next to its pin, which keeps 150 ps of
 # the cycle. The top takes the other 763 ps (the derivation stands in the
-# functional SDC), and in shift 30% of the period on each side.
+# functional SDC), and in shift 30% of the period on each side. The ports that
+# face the top's west strip give the top 450 ps on inputs and 650 ps on outputs.
+[[timing.port]]
+name      = ["desc_*", "cpl_*", "ord_*", "tab_*", "status_*", "evt_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.650]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

@@ -46,6 +46,11 @@ BLOCK_TYPICAL_LIBS       = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane_typical.lib 
 export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 5
 
+# The routability estimate counts the area over the partitions as blocked and
+# drove global placement of the strips to diverge (GPL-0305). Without it the
+# strips placed in a minute with no global-route overflow.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------

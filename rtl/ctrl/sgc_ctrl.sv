@@ -270,6 +270,8 @@ module sgc_ctrl
   logic [HAZ_ENTRIES*SLOT_W-1:0] entry_slot;
   logic                          refuse_valid;
   logic [ENTRY_W-1:0]            refuse_entry;
+  logic                          refuse_pick;
+  logic [ENTRY_W-1:0]            refuse_pick_entry;
   logic [EVENTS-1:0]             done_valid;
   logic [EVENTS*SLOT_W-1:0]      done_slot;
   logic [EVENTS-1:0]             done_index;
@@ -347,8 +349,8 @@ module sgc_ctrl
     .entry_free        (entry_free),
     .entry_slot        (entry_slot),
     .slot_poisoned     (slot_poisoned),
-    .refuse_valid      (refuse_valid),
-    .refuse_entry      (refuse_entry),
+    .refuse_valid      (refuse_pick),
+    .refuse_entry      (refuse_pick_entry),
     .end_valid         (end_valid_q),
     .lane_elem_valid   (lane_elem_valid),
     .lane_elem_data    (lane_elem_data),
@@ -356,6 +358,18 @@ module sgc_ctrl
     .lane_abort_entry  (lane_abort_entry),
     .busy              (dispatch_busy)
   );
+
+  // A refused element ends through a register, so that the queue head's table
+  // read and poison lookup do not reach the hazard tracker's end logic in the
+  // same cycle. The entry stays valid for that cycle, which only delays its reuse.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      refuse_valid <= 1'b0;
+    end else begin
+      refuse_valid <= refuse_pick;
+    end
+    refuse_entry <= refuse_pick_entry;
+  end
 
   // ---------------------------------------------------------------------------
   // Completion sequencer
