@@ -127,11 +127,26 @@ module sgc_dispatch
     end
   end
 
-  assign poisoned     = slot_poisoned[read_slot];
-  assign refuse_valid = queue_valid & poisoned;
-  assign refuse_entry = read_entry;
-  assign send         = queue_valid & ~poisoned & (eligible != '0);
-  assign pop          = refuse_valid | send;
+  // The send decision reads a copy of each entry's poison bit registered a
+  // cycle before, which keeps the table lookups off the link load enables. The
+  // copy can be a cycle late either way. An element sent just as its
+  // descriptor is poisoned is aborted below like any sent sibling, and an
+  // element is refused only when the copy and the current bit agree.
+  logic [HAZ_ENTRIES-1:0] entry_poisoned_q;
+  logic                   poisoned_seen;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < HAZ_ENTRIES; e++) begin
+      entry_poisoned_q[e] <= slot_poisoned[entry_slot[SLOT_W*e +: SLOT_W]];
+    end
+  end
+
+  assign poisoned_seen = entry_poisoned_q[read_entry[INDEX_W-1:0]];
+  assign poisoned      = slot_poisoned[read_slot];
+  assign refuse_valid  = queue_valid & poisoned & poisoned_seen;
+  assign refuse_entry  = read_entry;
+  assign send          = queue_valid & ~poisoned_seen & (eligible != '0);
+  assign pop           = refuse_valid | send;
 
   // segment fields are not used by a lane and go out as zero
   assign bundle.reserved      = '0;
