@@ -264,7 +264,6 @@ module sgc_ctrl
   logic [LINE_W-1:0]             read_src_line;
   logic [BYTE_W-1:0]             read_dst_byte;
   logic [LEN_W-1:0]              read_dst_last_low;
-  logic [SLOT_W-1:0]             read_slot;
   logic [HAZ_ENTRIES-1:0]        entry_valid;
   logic [HAZ_ENTRIES-1:0]        entry_free;
   logic [HAZ_ENTRIES*SLOT_W-1:0] entry_slot;
@@ -299,7 +298,6 @@ module sgc_ctrl
     .read_src_line     (read_src_line),
     .read_dst_byte     (read_dst_byte),
     .read_dst_last_low (read_dst_last_low),
-    .read_slot         (read_slot),
     .entry_valid       (entry_valid),
     .entry_free        (entry_free),
     .entry_slot        (entry_slot),
@@ -344,7 +342,6 @@ module sgc_ctrl
     .read_src_line     (read_src_line),
     .read_dst_byte     (read_dst_byte),
     .read_dst_last_low (read_dst_last_low),
-    .read_slot         (read_slot),
     .entry_valid       (entry_valid),
     .entry_free        (entry_free),
     .entry_slot        (entry_slot),

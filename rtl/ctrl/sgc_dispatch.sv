@@ -20,7 +20,6 @@ module sgc_dispatch
   input  logic [LINE_W-1:0]             read_src_line,
   input  logic [BYTE_W-1:0]             read_dst_byte,
   input  logic [LEN_W-1:0]              read_dst_last_low,
-  input  logic [SLOT_W-1:0]             read_slot,
 
   // entry state
   input  logic [HAZ_ENTRIES-1:0]        entry_valid,
@@ -95,7 +94,6 @@ module sgc_dispatch
   logic [LANES-1:0]    eligible;
   logic [LANES-1:0]    best;
   logic [LANE_W-1:0]   best_lane;
-  logic                poisoned;
   logic                send;
   link_elem_t          bundle;
 
@@ -127,31 +125,34 @@ module sgc_dispatch
     end
   end
 
-  // The send decision reads a copy of each entry's poison bit registered a
-  // cycle before, which keeps the table lookups off the link load enables. The
-  // copy can be a cycle late either way. An element sent just as its
-  // descriptor is poisoned is aborted below like any sent sibling, and an
-  // element is refused only when the copy and the current bit agree.
+  // Send and refusal read a copy of each entry's poison bit registered a cycle
+  // before, which keeps the table lookups off the link load enables. A
+  // descriptor is poisoned once and stays so while its elements live, so the
+  // copy is late by at most a cycle. In the cycle after an entry's grant the
+  // copy still belongs to the entry's previous slot and is not trusted. An
+  // element sent before its copy shows poison is aborted below like any sent
+  // sibling, so only a known poisoned element is refused.
   logic [HAZ_ENTRIES-1:0] entry_poisoned_q;
-  logic                   poisoned_seen;
+  logic [HAZ_ENTRIES-1:0] entry_fresh_q;
+  logic                   poisoned_known;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < HAZ_ENTRIES; e++) begin
       entry_poisoned_q[e] <= slot_poisoned[entry_slot[SLOT_W*e +: SLOT_W]];
+      entry_fresh_q[e]    <= grant_valid & (grant_entry == ENTRY_W'(e));
     end
   end
 
-  assign poisoned_seen = entry_poisoned_q[read_entry[INDEX_W-1:0]];
-  assign poisoned      = slot_poisoned[read_slot];
-  assign refuse_valid  = queue_valid & poisoned & poisoned_seen;
-  assign refuse_entry  = read_entry;
-  assign send          = queue_valid & ~poisoned_seen & (eligible != '0);
+  assign poisoned_known = entry_poisoned_q[read_entry[INDEX_W-1:0]] & ~entry_fresh_q[read_entry[INDEX_W-1:0]];
+  assign refuse_valid   = queue_valid & poisoned_known;
+  assign refuse_entry   = read_entry;
+  assign send           = queue_valid & ~poisoned_known & (eligible != '0);
   assign pop           = refuse_valid | send;
 
   // segment fields are not used by a lane and go out as zero
   assign bundle.reserved      = '0;
   assign bundle.entry         = read_entry;
-  assign bundle.elem.len_m1   = read_dst_last_low - read_dst_byte[LEN_W-1:0];
+  assign bundle.elem.len_m1   = '0;
   assign bundle.elem.dst_byte = read_dst_byte;
   assign bundle.elem.src_line = read_src_line;
   assign bundle.elem.dst_seg  = '0;
@@ -181,14 +182,27 @@ module sgc_dispatch
     end
   end
 
+  // The length travels in the last beat, so it is subtracted after the send
+  // from registered ends and joins the bundle on the shift into that beat.
+  localparam int LEN_LSB = ELEM_W - LEN_W - LINK_W * (LINK_BEATS - 1);
+
+  logic [LEN_W-1:0] link_last_q  [LANES];
+  logic [LEN_W-1:0] link_first_q [LANES];
+  logic [LEN_W-1:0] link_len_q   [LANES];
+
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
       if (send & best[l]) begin
         link_data_q[l]  <= BUNDLE_W'(bundle);
         link_entry_q[l] <= read_entry;
+        link_last_q[l]  <= read_dst_last_low;
+        link_first_q[l] <= read_dst_byte[LEN_W-1:0];
+      end else if (link_left_q[l] == 3'd2) begin
+        link_data_q[l]  <= (link_data_q[l] >> LINK_W) | (BUNDLE_W'(link_len_q[l]) << LEN_LSB);
       end else if (link_left_q[l] != 3'd0) begin
         link_data_q[l]  <= link_data_q[l] >> LINK_W;
       end
+      link_len_q[l] <= link_last_q[l] - link_first_q[l];
     end
   end
 

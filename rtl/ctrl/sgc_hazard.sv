@@ -32,7 +32,6 @@ module sgc_hazard
   output logic [LINE_W-1:0]             read_src_line,
   output logic [BYTE_W-1:0]             read_dst_byte,
   output logic [LEN_W-1:0]              read_dst_last_low,
-  output logic [SLOT_W-1:0]             read_slot,
 
   // entry state
   output logic [HAZ_ENTRIES-1:0]        entry_valid,
@@ -533,7 +532,6 @@ module sgc_hazard
   assign read_src_line     = src_first_q[read_index];
   assign read_dst_byte     = dst_first_q[read_index];
   assign read_dst_last_low = dst_last_q[read_index][LEN_W-1:0];
-  assign read_slot         = slot_q[read_index];
 
   always_comb begin
     for (int e = 0; e < N; e++) begin
