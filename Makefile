@@ -62,7 +62,7 @@ floorplan-$(1): synth-$(1)
 
 place-$(1): floorplan-$(1)
 	$(stage) $(call stamp,$(1),place) \
-	  $(call inputs,$(call stamp,$(1),floorplan) $(call config,$(1)) flow/scripts/global_connect.tcl) -- \
+	  $(call inputs,$(call stamp,$(1),floorplan) $(call config,$(1)) flow/scripts/global_connect.tcl flow/scripts/place_repair.tcl) -- \
 	  $(call orfs,$(1)) do-place
 
 cts-$(1): place-$(1)
@@ -128,7 +128,7 @@ model:
 ci-bench:
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out build/ci/$$level.bench || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level.bench || status=1; \
 	done; \
 	exit $$status
 
@@ -141,10 +141,9 @@ ci-flow:
 ci-faults:
 	scripts/ci_faults.sh
 
-# Every part runs, and the test fails if any part failed.
+# Every part runs, the flow beside the benches, and the test fails if any
+# part failed.
 test:
-	status=0; \
-	for part in ci-bench ci-model ci-flow; do $(MAKE) $$part || status=1; done; \
-	exit $$status
+	$(MAKE) -k -j 3 --output-sync=target ci-bench ci-model ci-flow
 
 ci: test

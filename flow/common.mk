@@ -71,6 +71,7 @@ export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scripts/scan_swap.tcl
 # Placement
 # -----------------------------------------------------------------------------
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_connect.tcl
+export PRE_DETAIL_PLACE_TCL   = $(PROJECT_ROOT)/flow/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_connect.tcl
 
 # -----------------------------------------------------------------------------
