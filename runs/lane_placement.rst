@@ -9,7 +9,7 @@ Copy lane, first placements
 1 Runs
 ======
 
-Three placements of ``sgc_lane`` decided its outline and its fabric-side port
+Four placements of ``sgc_lane`` decided its outline and its fabric-side port
 budgets. Each ran synthesis, floorplan, scan swap, global placement with
 timing-driven repair and detailed placement on 4 threads. Timing is at SS in
 mode ``func`` with estimated parasitics, ideal clocks, 28 ps uncertainty and
@@ -21,6 +21,7 @@ Run        Outline (um)              Stage reached          WNS (ps)  TNS (ps)  
 lane-p0    84.7 x 105.0 (plan)       global placement       -165      -28,349      86%
 lane-p1    105.7 x 142.6             detailed placement     -59       -155         52%
 lane-p2    105.7 x 142.6             detailed placement     -6.9      -26          52%
+lane-p3    105.7 x 142.6             detailed placement     0.0       0            52%
 =========  ========================  =====================  ========  ===========  ======
 
 2 lane-p0: the plan's outline
@@ -61,7 +62,20 @@ on the response buffers' ready flops and -6.3 ps on the rotator's beat credit.
 No cell is SLVT (38,851 standard cells). The layout picture is
 ``runs/img/sgc_lane_place.png``.
 
-5 Not yet run
+5 lane-p3: repair on placed cells
+=================================
+
+The flow now repairs setup once more on the placed cells before detailed
+placement (flow/scripts/place_repair.tcl), as the control partition needed.
+On the lane it resized three cells and the last two paths closed::
+
+    final |  0 |  3 |  0 |  0 |  0 | +0.0% |  1.519 | -6104.0 | 0.0 | 0 | u_rspbuf0/ready$_DFF_P_/D
+    tns max 0.00
+    wns max 0.00
+
+The layout picture is ``runs/img/sgc_lane_place.png``.
+
+6 Not yet run
 =============
 
 The clock tree, routing, parasitic extraction and the sign-off timing of this
