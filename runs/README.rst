@@ -1,0 +1,36 @@
+.. =============================================================================
+.. README.rst : table of runs
+.. =============================================================================
+
+====
+Runs
+====
+
+Every flow run that decided something is listed below, with its record. Timing
+is at SS (0.63 V, 100 C) in mode ``func``, with 28 ps setup uncertainty and 5%
+derates, on estimated parasitics and ideal clocks until a clock tree is built.
+Area is the placed standard-cell and macro area that the flow reports. A dash
+means that the stage was not reached.
+
+=========  =======  ====================  ========  ===========  =====  ========  =====  ============
+Run        Commit   Stage reached         WNS (ps)  TNS (ps)     Hold   Overflow  DRC    Area (um2)
+=========  =======  ====================  ========  ===========  =====  ========  =====  ============
+lane-p0    67770d3  global placement      -165      -28,349      --     --        --     7,281
+lane-p1    d71b6d1  detailed placement    -59       -155         --     --        --     7,318
+lane-p2    d71b6d1  detailed placement    -6.9      -26          --     --        --     7,318
+lane-p3    5584fa1  detailed placement    0.0       0            --     --        --     7,318
+ctrl-p1    cafc7f1  detailed placement    -133      -46,919      --     --        --     --
+ctrl-p2    8d9463b  detailed placement    -73       -18,875      --     --        --     --
+ctrl-p3    9456d81  detailed placement    -65       -3,175       --     --        --     --
+ctrl-p4    44b8e7a  detailed placement    -67       -3,887       --     --        --     --
+ctrl-p5    5584fa1  detailed placement    -3.5      -3.5         --     --        --     10,151
+=========  =======  ====================  ========  ===========  =====  ========  =====  ============
+
+Hold, global-route overflow and DRC are judged only after the clock tree and
+routing, which no run has reached yet.
+
+Records:
+
+- ``lane_placement.rst``: lane-p0 to lane-p3.
+- ``ctrl_placement.rst``: ctrl-p1 to ctrl-p5.
+- ``hazard_split.rst``: the hazard tracker's check-and-insert placed alone.
