@@ -24,6 +24,7 @@ ctrl-p2    8d9463b  detailed placement    -73       -18,875      --     --      
 ctrl-p3    9456d81  detailed placement    -65       -3,175       --     --        --     --
 ctrl-p4    44b8e7a  detailed placement    -67       -3,887       --     --        --     --
 ctrl-p5    5584fa1  detailed placement    -3.5      -3.5         --     --        --     10,151
+top-p1     6dc8d81  detailed placement    0.0       0            --     --        --     83,963
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -33,4 +34,7 @@ Records:
 
 - ``lane_placement.rst``: lane-p0 to lane-p3.
 - ``ctrl_placement.rst``: ctrl-p1 to ctrl-p5.
+- ``top_placement.rst``: top-p1, with its WNS under the flow's constraints.
 - ``hazard_split.rst``: the hazard tracker's check-and-insert placed alone.
+- ``first_synthesis.rst``: cell counts of every level and the choice of
+  ``HAZ_ENTRIES``.
