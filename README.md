@@ -1,0 +1,79 @@
+# Weywot-SGC
+
+Weywot-SGC is the near-memory scatter-gather copy engine of a CXL memory
+pooling switch. It takes two-element descriptors on a 256-bit stream, checks
+them against a segment table, holds overlapping copies and host writes in
+order, copies each element through a lane of 64 staging lines onto two 256-bit
+fabric ports, and returns completions in descriptor order per host. It is
+implemented in ASAP7 at a 1.0625 GHz core clock (941 ps) in three levels:
+the copy lane `sgc_lane` (four instances), the control partition `sgc_ctrl`
+and the top `sgc_top`, with 21 SRAM macros.
+
+![sgc_top placed](runs/img/sgc_top_place.png)
+
+The picture shows `sgc_top` after detailed placement (run top-p1): `u_ctrl`
+and `u_lane0` to `u_lane3` in one row with 10 um channels, the west port
+registers and the register file along the west edge, and the switch in the
+south strip under the two lanes above the fabric pins. The placed partitions
+are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
+
+## Status
+
+Not signed off. The RTL of every unit, the testbench, the reference model, the
+model-checked ordering rules, the constraints, synthesis and the floorplans are
+in place, and all three levels are placed at 941 ps. Closed so far: the bench
+at every level (`signoff --only lock,design,bench`), the line rate, the
+ordering latency, the four-state reset runs, and placed timing within the
+placement target. Open: scan stitching, clock trees, routing, GDS, flat
+timing, IR drop, coverage, the mutant bar at the lane and top levels, the
+whole sign-off run and the functional ECO. Open items stand in
+`signoff/pending`.
+
+## Targets and measured results
+
+Each figure names the run that made it and the commit it ran on. Timing is at
+SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Line rate, reads | at least 980 lines per 1,000 cycles | 990 | `signoff --only bench`, workload run, 44b8e7a |
+| Line rate, writes | at least 980 lines per 1,000 cycles | 997 | `signoff --only bench`, workload run, 44b8e7a |
+| Ordering decision | at most 6 cycles after the request | 5 cycles at most, 32 grants | bench ordering run, 9902eb6 |
+| Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
+| Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
+| Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | not run (no clock tree or routing yet) | |
+| Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
+| Control cells | planned 21,000, ceiling 42,000 | 39,107 synthesized at 8 entries, 39,100 placed | first synthesis, ctrl-p5, 5584fa1 |
+| Top cells | planned 11,000, ceiling 22,000 | 17,983 synthesized, 21,452 placed | first synthesis, top-p1, 6dc8d81 |
+| Starting utilization | lane 52%, control 54% | lane 49.9%, control 51% | check_floorplan on lane-p3; ctrl-p5 report |
+| Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
+| Channels | at most 12 um | 10 um, north channel 10.07 um | top-p1, 6dc8d81 |
+| SLVT cells | at most 35% per level | lane 0.01%, control 0.03%, top 0.02% | lane-p3, ctrl-p5, top-p1 |
+| Static IR drop | 3% per rail | not run | |
+| Scan chains | at most 1,500 flops a chain | not stitched yet | |
+| Mutants | 26 of 30 and 14 of 20 | lane 25 of 30 and 18 of 20; top 24 of 30 | `signoff --only mutants`, f97c304 |
+
+## Running
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command's `lock`, `design`, `bench` and `mutants` checks at every level, the
+reference model's tests, the lane's flow through global placement with the
+project's own constraint and floorplan checks, and `signoff run --early` at
+every level. `make signoff` rebuilds every level and runs the whole sign-off.
+`make model` runs the Murphi models (outside CI).
+
+Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and Debian's `rumur`
+for `make model`.
+
+## Documents
+
+- `doc/spec.rst`: the specification, floorplan, clocking and budgets.
+- `doc/interface.rst`: ports, formats, registers and the outcome wherever
+  requests meet.
+- `doc/design_review.rst`: the review findings and the test or run of each.
+- `doc/integration.rst`: integration notes.
+- `formal/murphi/README.rst`: the ordering models and their results.
+- `runs/`: the table of runs and a record of each run that decided something.
