@@ -46,7 +46,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
 | Control cells | planned 21,000, ceiling 42,000 | 39,107 synthesized at 8 entries, 39,100 placed | first synthesis, ctrl-p5, 5584fa1 |
 | Top cells | planned 11,000, ceiling 22,000 | 17,983 synthesized, 21,452 placed | first synthesis, top-p1, 6dc8d81 |
-| Starting utilization | lane 52%, control 54% | lane 49.9%, control 51% | check_floorplan on lane-p3; ctrl-p5 report |
+| Starting utilization | lane 52%, control 54% | lane 49.9%, control 51.9% | check_floorplan on lane-p3 and ctrl-p5 |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 10 um, north channel 10.07 um | top-p1, 6dc8d81 |
 | SLVT cells | at most 35% per level | lane 0.01%, control 0.03%, top 0.02% | lane-p3, ctrl-p5, top-p1 |
