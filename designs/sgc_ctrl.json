@@ -45,10 +45,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sgc_ref.py",
-  "macros": [
-    "fakeram7_64x256",
-    "fakeram_256x64"
-  ],
+  "macros": ["fakeram7_64x256", "fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {
     "config": "flow/sgc_ctrl/config.mk",

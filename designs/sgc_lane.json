@@ -45,9 +45,7 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/sgc_ref.py",
-  "macros": [
-    "fakeregfile_128x64"
-  ],
+  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {
     "config": "flow/sgc_lane/config.mk",

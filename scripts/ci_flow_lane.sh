@@ -10,10 +10,12 @@ flow_home=${FLOW_HOME:-/opt/orfs/flow}
 ci_dir=${CI_DIR:-$root/build/ci}
 started=$(date +%s)
 
+# The flow's own makefile runs one stage at a time, whatever jobs and flags
+# the calling make passes down.
 orfs() {
   local level=$1
   shift
-  make --no-print-directory -f "$flow_home/Makefile" \
+  MAKEFLAGS= MFLAGS= make -j1 --no-print-directory -f "$flow_home/Makefile" \
     DESIGN_CONFIG="$root/flow/$level/config.mk" WORK_HOME="$ci_dir/$level" NUM_CORES=4 "$@"
 }
 

@@ -52,7 +52,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | SLVT cells | at most 35% per level | lane 0.01%, control 0.03%, top 0.02% | lane-p3, ctrl-p5, top-p1 |
 | Static IR drop | 3% per rail | not run | |
 | Scan chains | at most 1,500 flops a chain | not stitched yet | |
-| Mutants | 26 of 30 and 14 of 20 | lane 25 of 30 and 18 of 20; top 24 of 30 | `signoff --only mutants`, f97c304 |
+| Mutants | 26 of 30 and 14 of 20 | lane 25 and 18, control 23 and 15, top 23 and 19 | `make ci` on a clean clone, 6dc8d81 |
 
 ## Running
 
