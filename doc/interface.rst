@@ -591,9 +591,10 @@ In it no read request and no grant is offered, and so no write either, apart
 from the end of a write line that the reset left open. Responses and
 acknowledgements that arrive are dropped and counted in ``DROP_COUNT``.
 Descriptors that need no fabric access, with a segment fault or aborted in
-chain, can complete within the window. A table command in progress when the
-reset begins, or written during it, is carried out and ends as usual, and can
-do so while the reset lasts.
+chain, can complete within the window. Control takes no table access while it
+is in reset. A table command in progress when the reset begins, or written
+during it, is either carried out before the reset reaches control or issued to
+control again once the reset has ended, and it then ends as usual.
 
 7.3 AXI4-Lite reset alone
 -------------------------
@@ -692,8 +693,8 @@ resource, or states that their order is free.
    * - Completions of several hosts ready in one cycle
      - Sent one a cycle, round-robin between the hosts.
    * - Table command and ``rst_n``
-     - The command is carried out and ends as usual, also during the reset
-       (section 7.2).
+     - The command is carried out before the reset reaches control, or after
+       the reset, and ends as usual (section 7.2).
    * - ``rst_n`` alone in mid-traffic
      - Section 7.2. Descriptors and ordering requests in flight are
        discarded, an open write line is finished, and no request or grant is

@@ -316,11 +316,13 @@ resets are asserted.
 A table access arrives as a one-cycle ``tab_req`` with ``tab_we``,
 ``tab_index`` and ``tab_wdata`` stable. ``tab_ack`` pulses for one cycle when
 the access is done, with ``tab_rdata`` valid and held until the next request.
-A ``tab_req`` while a request is pending is ignored. Control answers every
-request, also in its reset, and a request pending when ``rst_n`` is asserted
-is carried out in the reset's first cycle. At power-up ``tab_ack`` is known
-once ``rst_n`` has been held for 3 core cycles. A table write applies to
-elements checked after it.
+A ``tab_req`` while a request is pending is ignored. Control takes no request
+while it is in reset, because no port accepts a transfer while the logic
+behind it is in reset, and a pending request is dropped by the reset. The
+register file's core side issues a request only while neither its own copy of
+``rst_n`` nor the one a register earlier is asserted, and issues a request cut
+by ``rst_n`` again afterwards. A table write applies to elements checked after
+it.
 
 4 Copy lane partition
 =====================
