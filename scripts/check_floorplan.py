@@ -82,7 +82,7 @@ def read_settings(config, names):
 
 
 # -----------------------------------------------------------------------------
-# Database helpers
+# Database queries
 # -----------------------------------------------------------------------------
 class Design:
     def __init__(self, odb, path):

@@ -89,7 +89,7 @@ module sgc_scoreboard
   endfunction
 
   // ---------------------------------------------------------------------------
-  // Memory helpers
+  // Memory access
   // ---------------------------------------------------------------------------
   function automatic bit [511:0] pattern(bit [LINE_W-1:0] line);
     bit [511:0] out;

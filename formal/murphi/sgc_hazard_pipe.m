@@ -102,7 +102,7 @@ var
   lane         : array[lane_t] of lane_rec_t;
 
 -- -----------------------------------------------------------------------------
--- Range helpers
+-- Range functions
 -- -----------------------------------------------------------------------------
 function covers(first : line_t; len : length_t; x : line_t) : boolean;
 begin

@@ -69,7 +69,7 @@ var
   host_waiting : array[host_t] of array[line_t] of count_t;
 
 -- -----------------------------------------------------------------------------
--- Range helpers
+-- Range functions
 -- -----------------------------------------------------------------------------
 function covers(first : line_t; len : length_t; x : line_t) : boolean;
 begin
