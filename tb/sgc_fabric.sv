@@ -66,6 +66,8 @@ module sgc_fabric
   int          wr_ready_pct      = 100;
   int          port_sel          = 0;
   int          poison_beats      = 3;
+  int          rsp_gap_pct       = 0;
+  int          rsp_gap_max       = 0;
   bit          pause_rsp         = 1'b0;
   bit          pause_ack         = 1'b0;
   bit          stall_after_beat0 = 1'b0;
@@ -166,6 +168,7 @@ module sgc_fabric
   bit [BEAT_W-1:0]      rsp_data_q   [2];
   bit                   rsp_last_q   [2];
   bit                   rsp_poison_q [2];
+  int                   rsp_gap_left [2];
   bit                   ack_valid_q  [2];
   bit [FAB_TAG_W-1:0]   ack_tag_q    [2];
   bit                   ack_err_q    [2];
@@ -422,6 +425,10 @@ module sgc_fabric
       if (rsp_valid_q[p] && rd_rsp_ready[p]) begin
         if (!rsp_beat[p]) begin
           rsp_beat[p] = 1'b1;
+          // a read tag is outstanding until the first beat of its response
+          if (!rsp_cur[p].spurious) rd_tag_busy[rsp_cur[p].tag] = 1'b0;
+          // idle cycles between the beats of a line are legal, with nothing else between them
+          if (rsp_gap_pct > 0 && chance(rsp_gap_pct)) rsp_gap_left[p] = 1 + int'(rand32() % rsp_gap_max);
         end else begin
           read_t done;
           done = rsp_cur[p];
@@ -432,7 +439,6 @@ module sgc_fabric
             drops_expected++;
           end
           if (!done.spurious) begin
-            rd_tag_busy[done.tag] = 1'b0;
             if (done.epoch == epoch && rd_line_out.exists(done.addr)) rd_line_out[done.addr]--;
             last_rsp[done.addr] = cycle;
           end
@@ -601,11 +607,16 @@ module sgc_fabric
       end
       req_ready_q[p] = chance(rd_req_ready_pct);
       if (!rsp_busy[p] && !pause_rsp && chance(rsp_valid_pct)) pick_response(p);
-      rsp_valid_q[p]  = rsp_busy[p];
+      if (rsp_gap_left[p] > 0) begin
+        rsp_gap_left[p]--;
+        rsp_valid_q[p] = 1'b0;
+      end else begin
+        rsp_valid_q[p] = rsp_busy[p];
+      end
       rsp_tag_q[p]    = rsp_cur[p].tag;
       rsp_data_q[p]   = rsp_beat[p] ? rsp_line[p][511:256] : rsp_line[p][255:0];
       rsp_last_q[p]   = rsp_beat[p];
-      rsp_poison_q[p] = rsp_busy[p] & rsp_poison[p][rsp_beat[p]];
+      rsp_poison_q[p] = rsp_valid_q[p] & rsp_poison[p][rsp_beat[p]];
       if (stall_left[p] > 0) begin
         stall_left[p]--;
         wr_ready_q[p] = 1'b0;
@@ -638,6 +649,7 @@ module sgc_fabric
       rsp_data_q[p]   = '0;
       rsp_last_q[p]   = 1'b0;
       rsp_poison_q[p] = 1'b0;
+      rsp_gap_left[p] = 0;
       ack_valid_q[p]  = 1'b0;
       ack_tag_q[p]    = '0;
       ack_err_q[p]    = 1'b0;

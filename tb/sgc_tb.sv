@@ -325,6 +325,13 @@ module sgc_tb;
   bit         cpl_wait_q;
   bit [63:0]  cpl_data_q;
 
+  typedef struct {
+    longint at;
+    int     host;
+  } cpl_seen_t;
+
+  cpl_seen_t  cpl_seen [$];
+
   // ---------------------------------------------------------------------------
   // Ordering port
   // ---------------------------------------------------------------------------
@@ -429,7 +436,10 @@ module sgc_tb;
     // completions
     if (started && !reset_reg && cpl_wait_q && (!cpl_valid || cpl_data != cpl_data_q))
       fail("completion withdrawn or changed before it was taken");
-    if (cpl_valid && cpl_ready_q) u_sb.completion(cpl_data);
+    if (cpl_valid && cpl_ready_q) begin
+      u_sb.completion(cpl_data);
+      cpl_seen.push_back('{cycle, int'(cpl_data[7:0])});
+    end
     cpl_wait_q = cpl_valid && !cpl_ready_q && !reset_reg;
     cpl_data_q = cpl_data;
 
@@ -1823,11 +1833,73 @@ module sgc_tb;
     void'(send(1, 1'b0, element(SEG_REVOKE, 1, (longint'(13) << 32) + 300, alloc_dst(1, 5) * 64, 256)));
     wait_idle(2000, "faults revoke");
 
+    run_completion_turns();
+
     check_memory("faults");
     reg_read(REG_FAULT_COUNT, data);
     if (data != u_sb.fault_count) fail($sformatf("FAULT_COUNT reads %0d, expected %0d", data, u_sb.fault_count));
     reg_write(REG_FAULT_COUNT, 32'h1234);
     reg_expect(REG_FAULT_COUNT, 0, "FAULT_COUNT after a clearing write");
+  endtask
+
+  // A ready completion is passed by at most INFLIGHT_DESC - 1 completions of
+  // other hosts, however many the other hosts keep ready. Host 1's copy is
+  // queued behind a varying number of host 2's descriptors, and hosts 2 and 3
+  // then keep faults ready while the port takes about one completion in four
+  // cycles.
+  task automatic run_completion_turns();
+    for (int place = 1; place < INFLIGHT_DESC; place++) begin
+      bit [117:0] opener;
+      bit [117:0] watched;
+      int         first;
+      int         others;
+      longint     t_ack;
+      longint     counted_from;
+
+      // two completions fill the port's output registers
+      cpl_seen.delete();
+      cpl_ready_pct = 0;
+      void'(send(4, 1'b0, element(SEG_TINY_HOST1, 4, 0, 0, 64)));
+      void'(send(4, 1'b0, element(SEG_TINY_HOST1, 4, 0, 0, 64)));
+      wait_accepted(200, "completion turns");
+      wait_cycles(80);
+
+      // host 2's open copy with its faults behind it, then host 1's copy
+      opener = fresh(2, 64);
+      hold_acks(dst_line_of(opener), 1);
+      void'(send(2, 1'b0, opener));
+      for (int i = 1; i < place; i++) void'(send(2, 1'b0, element(SEG_TINY_HOST1, 2, 0, 0, 64)));
+      watched = fresh(1, 64);
+      hold_acks(dst_line_of(watched), 1);
+      first = send(1, 1'b0, watched);
+      wait_accepted(400, "completion turns");
+      wait_written(dst_line_of(watched), 400, "completion turns");
+
+      // other hosts keep completions ready, with at most place + 1 descriptors open
+      release_acks(dst_line_of(opener), 1);
+      cpl_ready_pct = 25;
+      for (int n = 0; n < 60; n++) begin
+        while (desc_valid_q || desc_queue.size() != 0 || u_sb.outstanding() > place) @(negedge clk);
+        void'(send(2 + n % 2, 1'b0, element(SEG_TINY_HOST1, 2 + n % 2, 0, 0, 64)));
+        if (n == 15) release_acks(dst_line_of(watched), 1);
+      end
+      wait_idle(4000, "completion turns");
+      cpl_ready_pct = 100;
+
+      // count from a margin after the copy's acknowledgement
+      t_ack = u_fabric.last_ack.exists(40'(dst_line_of(watched))) ? u_fabric.last_ack[40'(dst_line_of(watched))] : -1;
+      counted_from = t_ack + 30;
+      others       = 0;
+      foreach (cpl_seen[i]) begin
+        if (cpl_seen[i].at > counted_from && cpl_seen[i].at < u_sb.descs[u_sb.elems[first].desc].completed
+            && cpl_seen[i].host != 1) others++;
+      end
+      if (t_ack < 0) fail("completion turns: the watched copy was never acknowledged");
+      else if (others > INFLIGHT_DESC - 1)
+        fail($sformatf("completion turns, place %0d: host 1's ready completion waited for %0d completions of other hosts",
+                       place, others));
+      cpl_seen.delete();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1857,6 +1929,34 @@ module sgc_tb;
       if (u_sb.elems[first + (1 - which)].writes > 512)
         fail($sformatf("poison two lanes: the sibling element wrote %0d lines after the poisoned read",
                        u_sb.elems[first + (1 - which)].writes));
+    end
+
+    // an abort sent for one descriptor never stands for a later sibling's own
+    u_fabric.poison_beats = 0;
+    for (int lanes_held = 0; lanes_held < LANES; lanes_held++) begin
+      bit [117:0] held [$];
+      int         early;
+      int         late;
+      for (int i = 0; i < lanes_held; i++) begin
+        held.push_back(fresh(3, 64));
+        hold_acks(dst_line_of(held[i]), 1);
+        void'(send(3, 1'b0, held[i]));
+      end
+      e0 = fresh(1, 4096);
+      mark_poison(src_of(e0));
+      early = send(1, 1'b0, e0, 1'b1, fresh(1, 65536, 5));
+      e1 = fresh(2, 65536);
+      mark_poison(src_of(e1) + 150);
+      late = send(2, 1'b0, fresh(2, 65536, 9), 1'b1, e1);
+      wait_accepted(200, "poison later sibling");
+      // the held copies only move the later elements to other lanes and entries
+      wait_cycles(150);
+      foreach (held[i]) release_acks(dst_line_of(held[i]), 1);
+      wait_idle(20000, "poison later sibling");
+      if (u_sb.elems[early + 1].writes > 512)
+        fail($sformatf("poison later sibling: the first sibling wrote %0d lines after the poisoned read", u_sb.elems[early + 1].writes));
+      if (u_sb.elems[late].writes > 512)
+        fail($sformatf("poison later sibling: the second sibling wrote %0d lines after the poisoned read", u_sb.elems[late].writes));
     end
 
     // the sibling waits at the hazard check, so it is refused
@@ -2028,11 +2128,35 @@ module sgc_tb;
   task automatic run_backpressure();
     bit [31:0] data;
     set_enable(1'b1);
+
+    // idle cycles between the two beats of every response, one lane at a time
+    u_fabric.rd_jitter        = 0;
+    u_fabric.rd_req_ready_pct = 20;
+    u_fabric.rsp_gap_pct      = 100;
+    u_fabric.rsp_gap_max      = 4;
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit [117:0] held [$];
+      // copies held open on the lower lanes send the element to this one
+      for (int i = 0; i < lane; i++) begin
+        held.push_back(fresh(1, 64));
+        hold_acks(dst_line_of(held[i]), 1);
+        void'(send(1, 1'b0, held[i]));
+      end
+      wait_cycles(100);
+      void'(send(2, 1'b0, fresh(2, 4096, 8 * lane)));
+      wait_cycles(700);
+      foreach (held[i]) release_acks(dst_line_of(held[i]), 1);
+      wait_idle(3000, "backpressure split responses");
+    end
+    check_memory("backpressure split responses");
+
     u_fabric.rd_req_ready_pct = 55;
     u_fabric.rsp_valid_pct    = 60;
     u_fabric.wr_ready_pct     = 50;
     u_fabric.rd_jitter        = 40;
     u_fabric.ack_jitter       = 40;
+    u_fabric.rsp_gap_pct      = 30;
+    u_fabric.rsp_gap_max      = 6;
     desc_gap_pct  = 50;
     cpl_ready_pct = 40;
     ord_gap_pct   = 50;
@@ -2065,6 +2189,8 @@ module sgc_tb;
     u_fabric.rd_jitter        = urange(0, 60);
     u_fabric.ack_jitter       = urange(0, 60);
     u_fabric.poison_beats     = 0;
+    u_fabric.rsp_gap_pct      = 40;
+    u_fabric.rsp_gap_max      = 8;
     cpl_ready_pct = urange(60, 100);
     gnt_ready_pct = urange(60, 100);
     random_traffic(160, 6, 4, 4, 30, 25);
@@ -2407,6 +2533,31 @@ module sgc_tb;
     check_memory("regs");
   endtask
 
+  // Every tag is named twice by a response and twice by an acknowledgement
+  // while nothing is outstanding, so every one must be dropped and counted.
+  task automatic sweep_drops();
+    bit [31:0] data;
+    longint    baseline;
+    longint    deadline;
+    reg_write(REG_DROP_COUNT, 0);
+    baseline = u_fabric.drops_expected;
+    for (int round = 0; round < 2; round++) begin
+      for (int tag = 0; tag < 128; tag++) begin
+        u_fabric.add_spurious_rsp((tag + round) % 2, 7'(tag));
+        u_fabric.add_spurious_ack((tag + round) % 2, 7'(tag));
+      end
+    end
+    deadline = cycle + 4000;
+    while (cycle < deadline && (u_fabric.inject_rsp[0].size() != 0 || u_fabric.inject_rsp[1].size() != 0
+                                || u_fabric.inject_ack[0].size() != 0 || u_fabric.inject_ack[1].size() != 0
+                                || u_fabric.rsp_busy[0] || u_fabric.rsp_busy[1])) @(negedge clk);
+    wait_cycles(40);
+    reg_read(REG_DROP_COUNT, data);
+    if (data != u_fabric.drops_expected - baseline)
+      fail($sformatf("drop sweep: DROP_COUNT reads %0d after %0d answers for tags not outstanding", data,
+                     u_fabric.drops_expected - baseline));
+  endtask
+
   task automatic reg_expect_resp(bit [11:0] addr, bit [1:0] resp);
     bit [31:0] data;
     reg_read(addr, data, resp);
@@ -2521,6 +2672,7 @@ module sgc_tb;
     endcase
 
     wait_idle(20000, "end of run");
+    if (test_name != "workload") sweep_drops();
     if (u_sb.outstanding() != 0) fail("descriptors without completion at the end of the run");
     if (ord_pending.size() != 0) fail("ordering requests without grant at the end of the run");
     $display("run %s: %0d descriptors, %0d completions, %0d grants, %0d requests voided, %0d fabric reads",
