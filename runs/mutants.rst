@@ -28,10 +28,25 @@ sgc_top    first         23 of 30          19 of 20
 sgc_lane   second        26 of 30          19 of 20
 sgc_ctrl   second        22 of 30          17 of 20
 sgc_top    second        26 of 30          20 of 20
+sgc_lane   third         26 of 30          19 of 20
+sgc_ctrl   third         28 of 30          17 of 20
+sgc_top    third         28 of 30          20 of 20
 =========  ============  ================  ================
 
-With the second bench the lane and the top meet both bars, and the control
-partition meets the control-logic bar and misses the other by four. The
+The third bench adds directed checks of the hazard tracker's progress pointers
+at every entry, held lines next to an element, oldest-first grants to one line
+from any held place, a write error from every completion slot and lane, and a
+bound of 15 completions of other hosts passing a ready one. With it every
+level meets both bars. Two survivors of control's control-logic draw in
+``sgc_dispatch`` (an abort naming the wrong entry, and the abort guard
+watching the wrong lane's link) change the outcome at the ports and still owe
+a directed test that places an element on a chosen lane and entry. The
+completion sequencer picks round-robin over its 16 slots rather than between
+hosts, which the interface's wording does not match, and a refusal at dispatch
+can no longer occur at 8 entries; both are open for the next revision.
+
+With the second bench the lane and the top met both bars, and the control
+partition met the control-logic bar and missed the other by four. The
 control partition's draw differs between the two runs because one mutant was
 set aside by the command's rule and redrawn. Each survivor below is owed a
 better test, and the design is not changed to remove one.

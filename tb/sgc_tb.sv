@@ -1335,6 +1335,27 @@ module sgc_tb;
       wait_idle(3000, "overlap entry reuse");
     end
 
+    // a later reader of an open copy's destination waits, whatever the copy's entry
+    for (int entry = 0; entry < HAZ_ENTRIES - 1; entry++) begin
+      held.delete();
+      for (int i = 0; i < entry; i++) begin
+        held.push_back(fresh(3, 64));
+        hold_acks(dst_line_of(held[i]), 1);
+        void'(send(3, 1'b0, held[i]));
+      end
+      a = fresh(1, 256);
+      hold_acks(dst_line_of(a) + 3, 1);
+      void'(send(1, 1'b0, a));
+      wait_written(dst_line_of(a) + 3, 400, "overlap in every entry");
+      b = element(1, 1, dst_line_of(a) + 1, alloc_dst(1, 3) * 64, 128);
+      void'(send(1, 1'b0, b));
+      wait_cycles(200);
+      expect_not_read(src_of(b), $sformatf("overlap in every entry, entry %0d: later copy read before the earlier one ended", entry));
+      release_acks(dst_line_of(a) + 3, 1);
+      foreach (held[i]) release_acks(dst_line_of(held[i]), 1);
+      wait_idle(3000, "overlap in every entry");
+    end
+
     // chains of overlapping copies with random timing
     u_fabric.rd_jitter = 40;
     for (int i = 0; i < 24; i++) begin
@@ -1535,6 +1556,13 @@ module sgc_tb;
     // counterexample scenarios of the ordering models
     run_model_cases();
 
+    // requests held at a full grant output, and requests to one line in any held place
+    run_held_covers();
+    run_same_line_pairs();
+
+    // progress pointers of every entry, with copies running on the other lanes
+    run_pointer_rounds();
+
     check_memory("ordering");
     $display("ordering: %0d grants without contention, the longest %0d cycles after the request", ord_latency_checked,
              ord_latency_max);
@@ -1599,6 +1627,181 @@ module sgc_tb;
       end else begin
         fail($sformatf("ordering replication: copy %0d holds neither the old nor the new line", k));
       end
+    end
+  endtask
+
+  // With ord_gnt_ready low, four grants fill the grant output (control's grant
+  // and skid registers, the top's port register and its skid), and the
+  // requests after them stay held although nothing covers their lines.
+  task automatic fill_grant_output(longint base);
+    gnt_hold_low = 1'b1;
+    for (int k = 0; k < 4; k++) void'(request(base + k, 2));
+    while (ord_valid_q || ord_queue.size() != 0) @(negedge clk);
+    wait_cycles(20);
+  endtask
+
+  task automatic wait_requests_accepted(string what);
+    longint deadline;
+    deadline = cycle + 100;
+    while ((ord_valid_q || ord_queue.size() != 0) && cycle < deadline) @(negedge clk);
+    if (ord_valid_q || ord_queue.size() != 0) fail($sformatf("%s: set-up failed, requests not accepted", what));
+    wait_cycles(10);
+  endtask
+
+  // An element that covers a held request's line must not start before its
+  // grant. The lines lie in the upper half of one 64-line block, and each of
+  // the four held places is tried with an element that reads the line and one
+  // that writes it.
+  task automatic run_held_covers();
+    longint     block;
+    longint     lines [4];
+    int         ids [4];
+    bit [117:0] late;
+
+    block = (alloc_src(1, 192) + 63) / 64 * 64;
+    for (int j = 0; j < 4; j++) lines[j] = block + 40 + 4 * j;
+
+    // elements next to held lines of another block, reading and then writing, do not wait
+    for (int writes = 0; writes < 2; writes++) begin
+      bit [117:0] beside [$];
+      longint     deadline;
+      longint     near [4];
+      near[0] = (alloc_src(1, 192) + 63) / 64 * 64 + 40;
+      for (int k = 1; k < 4; k++) near[k] = near[0] + 4 * k;
+      fill_grant_output(host_base(2) + 64'h7480_0000 + 8 * writes);
+      for (int k = 0; k < 4; k++) ids[k] = request(near[k], 2);
+      wait_requests_accepted("ordering held covers");
+      beside.delete();
+      for (int j = 0; j < 4; j++) begin
+        if (writes == 0) begin
+          beside.push_back(element(SEG_ALL_HOST1, 1, near[j] + 1, alloc_dst(1, 3) * 64, 2 * 64));
+          beside.push_back(element(SEG_ALL_HOST1, 1, near[j] - 2, alloc_dst(1, 3) * 64, 2 * 64));
+        end else begin
+          beside.push_back(element(1, SEG_ALL_HOST1, alloc_src(1, 2), (near[j] + 1) * 64 + 8, 64 + 40));
+          beside.push_back(element(1, SEG_ALL_HOST1, alloc_src(1, 2), (near[j] - 2) * 64 + 8, 64 + 40));
+        end
+      end
+      foreach (beside[i]) void'(send(1, 1'b0, beside[i]));
+      deadline = cycle + 600;
+      foreach (beside[i]) begin
+        while (!was_read(src_of(beside[i])) && cycle < deadline) @(negedge clk);
+        if (!was_read(src_of(beside[i])))
+          fail($sformatf("ordering held covers: an element next to held line %h, %s, waited for the request",
+                         near[i / 2], writes ? "writing" : "reading"));
+      end
+      gnt_hold_low = 1'b0;
+      wait_idle(3000, "ordering held covers");
+    end
+
+    for (int j = 0; j < 4; j++) begin
+      for (int writes = 0; writes < 2; writes++) begin
+        fill_grant_output(host_base(2) + 64'h7400_0000 + 8 * (2 * j + writes));
+        for (int k = 0; k < 4; k++) ids[k] = request(lines[k], 2);
+        wait_requests_accepted("ordering held covers");
+        if (writes == 0) late = element(SEG_ALL_HOST1, 1, lines[j] - 1, alloc_dst(1, 4) * 64 + 8, 3 * 64);
+        else late = element(1, SEG_ALL_HOST1, alloc_src(1, 4), (lines[j] - 1) * 64 + 8, 2 * 64 + 40);
+        void'(send(1, 1'b0, late));
+        wait_accepted(100, "ordering held covers");
+        wait_cycles(150);
+        expect_not_read(src_of(late), $sformatf("ordering held covers, place %0d, %s: element covering a held line started before its grant",
+                                                j, writes ? "write" : "read"));
+        gnt_hold_low = 1'b0;
+        wait_granted(ids[j], 200, "ordering held covers");
+        wait_idle(3000, "ordering held covers");
+      end
+    end
+  endtask
+
+  // A long copy is stopped by a held response near its start, with requests on
+  // a source line, a destination line and a destination line more than 512
+  // lines on. Other copies run meanwhile. Each grant must follow the copy's
+  // last access to its line, and the source request must follow the held
+  // response closely. Copies held open on the lower entries move the long copy
+  // to every entry in turn.
+  task automatic run_pointer_rounds();
+    for (int entry = 0; entry < HAZ_ENTRIES - 1; entry++) begin
+      bit [117:0] held [$];
+      longint     src;
+      longint     dst;
+      longint     t_rsp;
+      int         id_far;
+      int         id_near;
+      int         id_src;
+
+      for (int i = 0; i < entry; i++) begin
+        held.push_back(fresh(3, 64));
+        hold_acks(dst_line_of(held[i]), 1);
+        void'(send(3, 1'b0, held[i]));
+      end
+      src = alloc_src(1, 540);
+      dst = (alloc_dst(1, 2100) + 1023) / 1024 * 1024;
+      hold_rsps(src + 2, 1);
+      void'(send(1, 1'b0, element(SEG_ALL_HOST1, SEG_ALL_HOST1, src, dst * 64, 540 * 64)));
+      wait_read(src + 2, 400, "ordering pointer rounds");
+      wait_cycles(100);
+
+      // the far line is 512 lines past one that the pointer steps over first
+      id_far  = request(dst + 520, 2);
+      id_near = request(dst + 4, 2);
+      id_src  = request(src + 3, 2);
+      wait_requests_accepted("ordering pointer rounds");
+      for (int i = 0; i < HAZ_ENTRIES - 1 - entry && i < 4; i++) void'(send(4, 1'b0, fresh(4, 16 * 64)));
+      wait_accepted(200, "ordering pointer rounds");
+      wait_cycles(20);
+      foreach (held[i]) release_acks(dst_line_of(held[i]), 1);
+      wait_cycles(300);
+      if (granted(id_src) || granted(id_near) || granted(id_far))
+        fail($sformatf("ordering pointer rounds, entry %0d: a request was granted while the copy was stopped before its line", entry));
+
+      release_rsps(src + 2, 1);
+      wait_granted(id_src, 400, $sformatf("ordering pointer rounds, entry %0d, source line", entry));
+      wait_granted(id_near, 400, $sformatf("ordering pointer rounds, entry %0d, near destination line", entry));
+      wait_granted(id_far, 3000, $sformatf("ordering pointer rounds, entry %0d, far destination line", entry));
+      t_rsp = u_fabric.last_rsp.exists(40'(src + 2)) ? u_fabric.last_rsp[40'(src + 2)] : -1;
+      expect_order(t_rsp, taken(id_src), 30, $sformatf("ordering pointer rounds, entry %0d, source line", entry));
+      expect_order(u_fabric.last_ack.exists(40'(dst + 4)) ? u_fabric.last_ack[40'(dst + 4)] : -1, taken(id_near), 0,
+                   $sformatf("ordering pointer rounds, entry %0d, near destination line", entry));
+      expect_order(u_fabric.last_ack.exists(40'(dst + 520)) ? u_fabric.last_ack[40'(dst + 520)] : -1, taken(id_far), 0,
+                   $sformatf("ordering pointer rounds, entry %0d, far destination line", entry));
+      wait_idle(4000, "ordering pointer rounds");
+    end
+  endtask
+
+  // Two requests to one line, the older in the last held place and the younger
+  // in a lower one, become eligible together and are granted in order.
+  task automatic run_same_line_pairs();
+    for (int place = 0; place < ORD_HELD - 1; place++) begin
+      longint     line;
+      bit [117:0] holder;
+      int         older;
+      int         younger;
+      int         dummies [$];
+
+      line   = alloc_src(1, 16) + 4;
+      holder = element(SEG_ALL_HOST1, 1, line - 2, alloc_dst(1, 9) * 64, 8 * 64);
+      hold_rsps(line, 1);
+      void'(send(1, 1'b0, holder));
+      wait_read(line, 400, "ordering same-line pair");
+
+      // the grant output fills, then the held places
+      fill_grant_output(host_base(2) + 64'h7500_0000 + 8 * place);
+      dummies.delete();
+      for (int k = 0; k < place; k++) void'(request(line + 1 + k, 2));
+      for (int k = place; k < ORD_HELD - 1; k++) dummies.push_back(request(host_base(2) + 64'h7600_0000 + 8 * place + k, 2));
+      older = request(line, 3);
+      wait_requests_accepted("ordering same-line pair");
+
+      // the free requests leave, and the younger one takes the lowest free place
+      gnt_hold_low = 1'b0;
+      foreach (dummies[k]) wait_granted(dummies[k], 200, "ordering same-line pair");
+      younger = request(line, 4);
+      wait_requests_accepted("ordering same-line pair");
+      release_rsps(line, 1);
+      wait_granted(younger, 400, "ordering same-line pair");
+      if (!granted(older)) fail($sformatf("ordering same-line pair, place %0d: the older request was not granted", place));
+      else if (granted(younger) && grant_taken[older] >= grant_taken[younger])
+        fail($sformatf("ordering same-line pair, place %0d: the younger request was granted first", place));
+      wait_idle(3000, "ordering same-line pair");
     end
   endtask
 
@@ -1842,6 +2045,16 @@ module sgc_tb;
     reg_expect(REG_FAULT_COUNT, 0, "FAULT_COUNT after a clearing write");
   endtask
 
+  // With cpl_ready low, four completions fill the completion output (control's
+  // output and skid registers, the top's port register and its skid) and leave
+  // their sequencer slots.
+  task automatic fill_completion_output();
+    cpl_ready_pct = 0;
+    for (int k = 0; k < 4; k++) void'(send(4, 1'b0, element(SEG_TINY_HOST1, 4, 0, 0, 64)));
+    wait_accepted(200, "completion output");
+    wait_cycles(80);
+  endtask
+
   // A ready completion is passed by at most INFLIGHT_DESC - 1 completions of
   // other hosts, however many the other hosts keep ready. Host 1's copy is
   // queued behind a varying number of host 2's descriptors, and hosts 2 and 3
@@ -1856,13 +2069,9 @@ module sgc_tb;
       longint     t_ack;
       longint     counted_from;
 
-      // two completions fill the port's output registers
+      // the completion output fills
       cpl_seen.delete();
-      cpl_ready_pct = 0;
-      void'(send(4, 1'b0, element(SEG_TINY_HOST1, 4, 0, 0, 64)));
-      void'(send(4, 1'b0, element(SEG_TINY_HOST1, 4, 0, 0, 64)));
-      wait_accepted(200, "completion turns");
-      wait_cycles(80);
+      fill_completion_output();
 
       // host 2's open copy with its faults behind it, then host 1's copy
       opener = fresh(2, 64);
@@ -1906,6 +2115,7 @@ module sgc_tb;
   // Run: poison
   // ---------------------------------------------------------------------------
   task automatic run_poison();
+    longint     t_err;
     bit [117:0] e0;
     bit [117:0] e1;
     bit [117:0] blocker;
@@ -1959,7 +2169,7 @@ module sgc_tb;
         fail($sformatf("poison later sibling: the second sibling wrote %0d lines after the poisoned read", u_sb.elems[late].writes));
     end
 
-    // the sibling waits at the hazard check, so it is refused
+    // the sibling waits at the hazard check, so it copies nothing
     u_fabric.poison_beats = 0;
     blocker = fresh(1, 128);
     hold_acks(dst_line_of(blocker), 3);
@@ -2008,6 +2218,30 @@ module sgc_tb;
     if (data != u_sb.poison_count) fail($sformatf("POISON_COUNT reads %0d, expected %0d", data, u_sb.poison_count));
     reg_read(REG_WRERR_COUNT, data);
     if (data != u_sb.wrerr_count) fail($sformatf("WRERR_COUNT reads %0d, expected %0d", data, u_sb.wrerr_count));
+
+    // a write error reported in every completion slot, from every lane
+    for (int slot = 0; slot < INFLIGHT_DESC; slot++) begin
+      for (int lane = 0; lane < LANES && lane <= slot; lane++) begin
+        bit [117:0] held [$];
+        fill_completion_output();
+        held.delete();
+        for (int i = 0; i < lane; i++) begin
+          held.push_back(fresh(3, 64));
+          hold_acks(dst_line_of(held[i]), 1);
+          void'(send(3, 1'b0, held[i]));
+        end
+        for (int i = lane; i < slot; i++) void'(send(2, 1'b0, element(SEG_TINY_HOST1, 2, 0, 0, 64)));
+        e0 = fresh(1, 64);
+        mark_err(dst_line_of(e0));
+        void'(send(1, 1'b0, e0));
+        wait_accepted(400, "poison error slots");
+        wait_event("ack", dst_line_of(e0), 600, "poison error slots", t_err);
+        wait_cycles(40);
+        foreach (held[i]) release_acks(dst_line_of(held[i]), 1);
+        cpl_ready_pct = 100;
+        wait_idle(3000, "poison error slots");
+      end
+    end
   endtask
 
   // ---------------------------------------------------------------------------

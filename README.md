@@ -23,11 +23,10 @@ Not signed off. The RTL of every unit, the testbench, the reference model, the
 model-checked ordering rules, the constraints, synthesis and the floorplans are
 in place, and all three levels are placed at 941 ps. Closed so far: the bench
 at every level (`signoff --only lock,design,bench`), the line rate, the
-ordering latency, the four-state reset runs, the mutant check at the lane and
-top levels, and placed timing within the placement target. Open: scan
-stitching, clock trees, routing, GDS, flat timing, IR drop, coverage, the
-mutant bar of the control partition, the whole sign-off run and the
-functional ECO. Open items stand in
+ordering latency, the four-state reset runs, the mutant check at every level,
+and placed timing within the placement target. Open: scan stitching, clock
+trees, routing, GDS, flat timing, IR drop, coverage, the whole sign-off run
+and the functional ECO. Open items stand in
 `signoff/pending`.
 
 ## Targets and measured results
@@ -53,7 +52,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | SLVT cells | at most 35% per level | lane 0.01%, control 0.03%, top 0.02% | lane-p3, ctrl-p5, top-p1 |
 | Static IR drop | 3% per rail | not run | |
 | Scan chains | at most 1,500 flops a chain | not stitched yet | |
-| Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, top 26 and 20; control 22 and 17 (open) | `signoff --only mutants`, second bench of runs/mutants.rst |
+| Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 28 and 17, top 28 and 20 | `signoff --only mutants`, third bench of runs/mutants.rst |
 
 ## Running
 
