@@ -34,6 +34,9 @@ sdc      = $(wildcard constraints/$(1)_*.sdc)
 physical = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/floorplan/$(other)% flow/pdn/$(other)%), \
              $(wildcard flow/floorplan/*.tcl flow/pdn/*.tcl))
 
+# the stage whose database gives the partitions' views
+abstract_from = $(or $(filter place cts,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(ABSTRACT_STAGE)))),final)
+
 blocks_sgc_lane =
 blocks_sgc_ctrl =
 blocks_sgc_top  = $(foreach block,$(PARTITIONS),$(call stamp,$(block),abstract))
@@ -83,9 +86,9 @@ final-$(1): route-$(1)
 	  $(call orfs,$(1)) do-finish do-gds
 
 # Timing views are written one corner a session.
-abstract-$(1): $(if $(filter 3_place,$(ABSTRACT_STAGE)),place,final)-$(1)
+abstract-$(1): $(abstract_from)-$(1)
 	$(stage) $(call stamp,$(1),abstract) \
-	  $(call inputs,$(call stamp,$(1),$(if $(filter 3_place,$(ABSTRACT_STAGE)),place,final)) \
+	  $(call inputs,$(call stamp,$(1),$(abstract_from)) \
 	    $(call config,$(1)) flow/scripts/abstract.tcl) -- \
 	  sh -c 'for corner in slow typical fast; do \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$$$corner \

@@ -94,12 +94,18 @@ set_input_delay  {*}$core_clock -max $edge_budget [get_ports rst_n]
 set_input_delay  {*}$core_clock -min 0 [get_ports rst_n]
 
 # scan
-# Where the flow leaves scan_en free, the scan ports' paths stand for shift,
-# in which they have most of a 10 ns cycle, so there they get the whole
-# functional cycle. The chain heads then get their hold buffers, which the
-# functional budget on scan_in left no room for.
-set scan_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : $edge_budget}]
-set_input_delay  {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
+# In functional mode the scan ports carry the chain between two partitions
+# through the top. Each partition keeps 263 ps of the 913 ps for its chain
+# head's hold buffers and its chain tail's output buffer, and the top has the
+# other 387 ps for the wire between them, so the budget on either side of a
+# pin is 650 ps. The flow leaves scan_en free (SGC_SCAN_EN_FREE), so that the
+# same paths are repaired for shift hold and functional setup together; there
+# scan_en itself is a shift path and has no functional budget.
+set scan_budget 650
+set scan_en_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : $edge_budget}]
+set_input_delay  {*}$core_clock -max $scan_en_budget [get_ports scan_en]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay  {*}$core_clock -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

@@ -91,12 +91,16 @@ set_input_delay  {*}$core_clock -max 380 [get_ports rst_n]
 set_input_delay  {*}$core_clock -min 0 [get_ports rst_n]
 
 # scan
-# Where the flow leaves scan_en free, the scan ports' paths stand for shift,
-# in which they have most of a 10 ns cycle, so there they get the whole
-# functional cycle. The chain heads then get their hold buffers, which the
-# functional budget on scan_in left no room for.
-set scan_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : 380}]
-set_input_delay  {*}$core_clock -max $scan_budget [get_ports {scan_en scan_in*}]
-set_input_delay  {*}$core_clock -min 0 [get_ports {scan_en scan_in*}]
+# The chip's scan ports get the budget of the other chip ports, 380 ps, also
+# in the flow, so that the chain heads' hold buffers are placed within the
+# functional budget. The flow leaves scan_en free (SGC_SCAN_EN_FREE), so that
+# shift hold and functional setup are repaired together; there scan_en itself
+# is a shift path and has no functional budget.
+set scan_budget 380
+set scan_en_budget [expr {[info exists ::env(SGC_SCAN_EN_FREE)] ? 0 : 380}]
+set_input_delay  {*}$core_clock -max $scan_en_budget [get_ports scan_en]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_en]
+set_input_delay  {*}$core_clock -max $scan_budget [get_ports scan_in*]
+set_input_delay  {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]

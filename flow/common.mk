@@ -48,7 +48,7 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_ARGS              = -noabc
 export ADDER_MAP_FILE          =
 export SYNTH_SCRIPT            = $(PROJECT_ROOT)/flow/scripts/synth.tcl
-export SGC_CLOCK_GATE          = ICGx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SGC_CLOCK_GATE          = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SGC_CLOCK_GATE_FLOPS    = 16
 
 # -----------------------------------------------------------------------------
@@ -84,6 +84,13 @@ export POST_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scripts/global_connect.tcl
 # Timing estimates
 # -----------------------------------------------------------------------------
 export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/scripts/set_rc.tcl
+
+# Repair keeps a fifth of the slew and capacitance limits in hand. The limits
+# held at placement on estimated wires, but in run ctrl-r1 the routed wires of
+# the hazard tracker's broadcast nets left 834 pins over the 320 ps slew limit
+# at SS, and the extra slew cost 97 ps of setup after extraction.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 
 # The functional SDCs leave scan_en free where this is set, so that shift
 # paths get hold repair too.

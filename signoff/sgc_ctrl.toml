@@ -52,6 +52,17 @@ output_ns = [0.0, 0.650]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
+# The scan ports carry the chain between two partitions through the top in
+# functional mode too: each partition keeps 263 ps, and the top 387 ps for
+# the wire between (derivation in the functional SDC).
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
 [[timing.port]]
 name      = "*"
 modes     = ["func"]

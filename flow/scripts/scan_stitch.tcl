@@ -248,7 +248,7 @@ foreach bit $chains chain $chain_pieces {
       set latch [new_cell $lockup_cell scan_lockup_$bit $x $y]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect $previous_clock
-      set previous [new_net scan_lockup_$bit]
+      set previous [new_net scan_lockup_${bit}_q]
       [$latch findITerm Q] connect $previous
       puts $report "$bit lockup [$latch getName]"
       incr lockups

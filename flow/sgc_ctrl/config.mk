@@ -33,8 +33,9 @@ endif
 # -----------------------------------------------------------------------------
 export MAX_ROUTING_LAYER = M6
 
-# Hold inside a block reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a block reads a few ps worse in flat timing and after
+# extraction than on the flow's estimates (ctrl-r1: -17 ps at FF in sign-off).
+export HOLD_SLACK_MARGIN = 20
 
 export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export SGC_LAYER_ADJUSTMENT = 0.15

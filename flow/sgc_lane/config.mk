@@ -7,6 +7,10 @@ export DESIGN_NICKNAME   = sgc_lane
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# The lane's detailed routing is the longest stage of the engine; it runs on
+# 8 threads, pinned so that a run repeats exactly.
+export NUM_CORES         = 8
+
 # -----------------------------------------------------------------------------
 # Sources, constraints and macros
 # -----------------------------------------------------------------------------
@@ -31,8 +35,9 @@ endif
 # -----------------------------------------------------------------------------
 export MAX_ROUTING_LAYER = M6
 
-# Hold inside a block reads a few ps worse in flat timing than alone.
-export HOLD_SLACK_MARGIN = 10
+# Hold inside a block reads a few ps worse in flat timing and after
+# extraction than on the flow's estimates.
+export HOLD_SLACK_MARGIN = 20
 
 # The lane's global route with the platform's quarter reserve kept restarting
 # its repair loops over the south channel between the west memories and the

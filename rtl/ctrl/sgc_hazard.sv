@@ -803,10 +803,16 @@ module sgc_hazard
     end
   end
 
-  offered_entry_free : assert property (@(posedge clk) disable iff (rst) (free_onehot_q & valid_q) == '0);
-  held_slot_free     : assert property (@(posedge clk) disable iff (rst) ~in_valid_q | (held_valid_q != '1));
-  refused_entry_held : assert property (@(posedge clk) disable iff (rst) ~refuse_valid | valid_q[refuse_index]);
-  no_same_line_pass  : assert property (@(posedge clk) disable iff (rst) ~overtakes_same_line);
-  no_missed_conflict : assert property (@(posedge clk) disable iff (rst) ~(grant & missed_conflict));
+  // Assertions are judged once a reset has been seen: before it, the state
+  // is whatever the simulator started with. This flag drives nothing but
+  // the assertions.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (rst) reset_seen <= 1'b1;
+
+  offered_entry_free : assert property (@(posedge clk) disable iff (rst || !reset_seen) (free_onehot_q & valid_q) == '0);
+  held_slot_free     : assert property (@(posedge clk) disable iff (rst || !reset_seen) ~in_valid_q | (held_valid_q != '1));
+  refused_entry_held : assert property (@(posedge clk) disable iff (rst || !reset_seen) ~refuse_valid | valid_q[refuse_index]);
+  no_same_line_pass  : assert property (@(posedge clk) disable iff (rst || !reset_seen) ~overtakes_same_line);
+  no_missed_conflict : assert property (@(posedge clk) disable iff (rst || !reset_seen) ~(grant & missed_conflict));
 
 endmodule

@@ -389,6 +389,12 @@ module sgc_rdgen
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_queue_overflow : assert property (@(posedge clk) !rst_n || !link_done || !ctx_valid[ctx_tail]);
+  // Assertions are judged once a reset has been seen: before it, the state
+  // is whatever the simulator started with. This flag drives nothing but
+  // the assertions.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  a_queue_overflow : assert property (@(posedge clk) !reset_seen || !rst_n || !link_done || !ctx_valid[ctx_tail]);
 
 endmodule

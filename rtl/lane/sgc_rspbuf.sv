@@ -105,7 +105,13 @@ module sgc_rspbuf
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_room      : assert property (@(posedge clk) !rst_n || !push_held || (count < COUNT_W'(DEPTH)));
-  a_underflow : assert property (@(posedge clk) !rst_n || !pop || head_valid);
+  // Assertions are judged once a reset has been seen: before it, the state
+  // is whatever the simulator started with. This flag drives nothing but
+  // the assertions.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  a_room      : assert property (@(posedge clk) !reset_seen || !rst_n || !push_held || (count < COUNT_W'(DEPTH)));
+  a_underflow : assert property (@(posedge clk) !reset_seen || !rst_n || !pop || head_valid);
 
 endmodule

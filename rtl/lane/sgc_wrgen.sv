@@ -385,7 +385,13 @@ module sgc_wrgen
   // ---------------------------------------------------------------------------
   // Assertions
   // ---------------------------------------------------------------------------
-  a_second_beat : assert property (@(posedge clk) !rst_n || !(entry_beat & beat_index & ~entry_aborted) || line_open);
-  a_first_beat  : assert property (@(posedge clk) !rst_n || !(entry_beat & ~beat_index) || !line_open);
+  // Assertions are judged once a reset has been seen: before it, the state
+  // is whatever the simulator started with. This flag drives nothing but
+  // the assertions.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  a_second_beat : assert property (@(posedge clk) !reset_seen || !rst_n || !(entry_beat & beat_index & ~entry_aborted) || line_open);
+  a_first_beat  : assert property (@(posedge clk) !reset_seen || !rst_n || !(entry_beat & ~beat_index) || !line_open);
 
 endmodule
