@@ -383,9 +383,12 @@ either had a write error, and else 0.
 Every accepted descriptor gets exactly one completion, unless ``rst_n``
 discards it (section 7.2). A descriptor completes once both elements have
 ended or been refused. Completions of one host leave in the order in which its
-descriptors were accepted. Completions of different hosts can pass each other,
-and when several hosts have a completion ready, the engine sends them
-round-robin between the hosts.
+descriptors were accepted. Completions of different hosts can pass each other.
+The engine holds up to 16 accepted descriptors, each in a slot, and picks among
+the ready completions of different hosts round-robin over the slots, not
+between the hosts. The order between hosts therefore depends on the slots that
+their descriptors took. Once a completion is ready, at most 15 completions of
+other hosts are picked ahead of it.
 
 A gather list is a run of descriptors of one host, each with ``chain`` at 1,
 ended by one with ``chain`` at 0. When a descriptor of a list completes with
@@ -691,7 +694,7 @@ resource, or states that their order is free.
    * - Counter increment and a clearing write in one cycle
      - The increment is counted after the clear.
    * - Completions of several hosts ready in one cycle
-     - Sent one a cycle, round-robin between the hosts.
+     - Sent one a cycle, round-robin over the descriptor slots (section 4.6).
    * - Table command and ``rst_n``
      - The command is carried out before the reset reaches control, or after
        the reset, and ends as usual (section 7.2).

@@ -281,15 +281,18 @@ link to a lane is 32 bits wide, so an element takes four beats.
 3.6 Completion sequencer
 ------------------------
 
-``sgc_cplseq`` keeps up to ``INFLIGHT_DESC`` (16) descriptors in flight in age
-order with their host and status. A descriptor is ready once both elements
-have ended or been refused and no older descriptor of the same host is
-outstanding. At most one descriptor of each host is ready at a time, and the
-ready ones are sent round-robin, one a cycle, so completions of different
-hosts can pass each other. When the two elements end differently, poisoned
-read takes precedence over poisoned data, poisoned data over write error, and
-write error over done. The status codes are in the Weywot-SGC interface,
-sections 4.1 and 4.5.
+``sgc_cplseq`` keeps up to ``INFLIGHT_DESC`` (16) descriptors in flight, each
+in a slot with its host and status. A new descriptor takes the lowest free slot
+and is linked to the youngest descriptor of its host still in flight. A
+descriptor is ready once both elements have ended or been refused and the
+descriptor that it is linked to has left. At most one descriptor of each host
+is ready at a time. The ready ones are picked round-robin over the 16 slots,
+one a cycle, and not between hosts. Completions of different hosts can
+therefore pass each other, and at most 15 others are picked ahead of a ready
+descriptor. When the two elements end differently, poisoned read takes
+precedence over poisoned data, poisoned data over write error, and write error
+over done. The status codes are in the Weywot-SGC interface, sections 4.1 and
+4.5.
 
 In the base revision a poisoned read ends the whole descriptor. A sibling
 element that has not been sent to a lane is refused at dispatch and counts as

@@ -91,4 +91,4 @@ reason = "this branch only feeds the assertion no_same_line_pass and is taken on
 [[coverage.exclude]]
 module = "sgc_regs"
 text   = ["return sum[32] ? '1 : sum[31:0]"]
-reason = "a counter saturates only after 2^32 counted events, hundreds of millions of core cycles at the highest event rate, which no bench run reaches, and the bench may not preset a counter inside the engine"
+reason = "a counter saturates only after 2^32 counted events, hundreds of millions of core cycles at the highest event rate, which no bench run reaches, and a write can only clear a counter, never preset it"

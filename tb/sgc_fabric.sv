@@ -133,6 +133,8 @@ module sgc_fabric
   longint       last_rsp    [bit [LINE_W-1:0]];
   longint       first_wr    [bit [LINE_W-1:0]];
   longint       last_wr     [bit [LINE_W-1:0]];
+  bit           log_wr_lanes;
+  int           wr_lane_log [2][$];
   longint       last_ack    [bit [LINE_W-1:0]];
   int           epoch;
   int           errors;
@@ -482,6 +484,7 @@ module sgc_fabric
           if (wr_line_out.exists(wr_addr[p])) wr_line_out[wr_addr[p]]++;
           else wr_line_out[wr_addr[p]] = 1;
           if (!first_wr.exists(wr_addr[p])) first_wr[wr_addr[p]] = cycle;
+          if (log_wr_lanes) wr_lane_log[p].push_back(int'(wr_tag[p][6:5]));
           if (stall_after_beat0) begin
             stall_left[p] = stall_cycles;
             stall_after_beat0 = 1'b0;
