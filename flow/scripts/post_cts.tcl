@@ -76,6 +76,35 @@ source $::env(SGC_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# -----------------------------------------------------------------------------
+# Divided clock branch
+# -----------------------------------------------------------------------------
+# The tree builder balances the registers behind the divider's clock gate on
+# their own, while the core registers are delayed to meet the partitions'
+# insertion delay (330 ps apart in the first top run). Clock buffers go in
+# ahead of the gate until the mean arrivals of the two clocks agree at SS.
+if {[info exists ::env(SGC_DIVIDED_GATE_PIN)]} {
+  set block [ord::get_db_block]
+  set gate_pin [get_pins $::env(SGC_DIVIDED_GATE_PIN)]
+  set gate_box [[$block findITerm $::env(SGC_DIVIDED_GATE_PIN)] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set gate_xy [list [expr {double([$gate_box xMin]) / $dbu}] [expr {double([$gate_box yMin]) / $dbu}]]
+  set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axil slow]}]
+  utl::info FLW 923 "clk_axil registers [format %.1f $gap] ps ahead of clk_core before balancing"
+  set added 0
+  while {$gap > 12.0 && $added < 40} {
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $gate_pin -location $gate_xy \
+      -buffer_name sgc_divided_delay_$added -net_name sgc_divided_delay_$added
+    incr added
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_axil slow]}]
+  }
+  utl::info FLW 924 "$added clock buffers ahead of the divider's gate, clk_axil now [format %.1f $gap] ps ahead"
+  source $::env(SGC_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+
 # Scan shift paths need a hold buffer at most branch changes, so the
 # buffer budget is raised from the stock fifth of the instances.
 repair_timing_helper -max_buffer_percent 30

@@ -46,6 +46,14 @@ BLOCK_TYPICAL_LIBS       = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane_typical.lib 
 export MAX_ROUTING_LAYER = M7
 export HOLD_SLACK_MARGIN = 5
 
+# Clock tree
+# The partitions' clock pins lie up to 560 um from the clock pin, so the tree
+# builder buffers its wires every 60 um (a lane pin saw 318 ps of slew
+# without). The registers behind the divider's clock gate are balanced to
+# the core registers after the tree (flow/scripts/post_cts.tcl).
+export CTS_BUF_DISTANCE     = 60
+export SGC_DIVIDED_GATE_PIN = u_clkdiv/u_axil_gate/u_icg/CLK
+
 # The routability estimate counts the area over the partitions as blocked and
 # drove global placement of the strips to diverge (GPL-0305). Without it the
 # strips placed in a minute with no global-route overflow.
