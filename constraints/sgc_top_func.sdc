@@ -107,10 +107,11 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
 # In the flow, scan_en reaches the partitions' scan enable trees, which take
 # 520 ps of a core cycle inside a lane. scan_en changes only between shift and
-# capture, under the 100 MHz shift clock, so there its paths get ten core
-# cycles for setup. The sign-off modes hold it at 0 (func) or time it at
-# 10 ns (shift), and never read this exception.
+# capture, under the 100 MHz shift clock, so there its paths get ten cycles
+# of the capturing clock for setup, with hold kept at the launch edge. The
+# sign-off modes hold it at 0 (func) or time it at 10 ns (shift), and never
+# read this exception.
 if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
-  set_multicycle_path 10 -setup -from [get_ports scan_en]
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_multicycle_path 10 -setup -end -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 }

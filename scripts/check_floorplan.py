@@ -820,24 +820,35 @@ def run_faulted(run, fault):
 # -----------------------------------------------------------------------------
 # Main
 # -----------------------------------------------------------------------------
+# A check that cannot run fails on its own row, so the others still report.
+def guarded(name, check):
+    try:
+        return (name, *check())
+    except Exception as error:
+        return (name, "FAIL", f"could not run: {type(error).__name__}: {error}")
+
+
 def run_checks(run):
     design, level = run.design, run.level
-    results = [("outline", *check_outline(design, level, run.settings))]
+    results = [guarded("outline", lambda: check_outline(design, level, run.settings))]
     if level in UTILIZATION:
         if run.final:
-            results.append(("utilization", *check_start_utilization(design, run.start, level)))
+            results.append(guarded("utilization", lambda: check_start_utilization(design, run.start, level)))
         else:
-            results.append(("utilization", *check_utilization(design, level)))
-    results.append(("SLVT", *check_slvt(design)))
+            results.append(guarded("utilization", lambda: check_utilization(design, level)))
+    results.append(guarded("SLVT", lambda: check_slvt(design)))
     if level == "sgc_top":
-        results.append(("aspect", *check_top_outline(design)))
-        results.append(("channels", *check_channels(design)))
+        results.append(guarded("aspect", lambda: check_top_outline(design)))
+        results.append(guarded("channels", lambda: check_channels(design)))
     if level == "sgc_ctrl":
-        results.append(("keep-out", *check_keepout(design)))
-    results.append(("pin sides", *check_pins(design, level)))
-    results.append(("macros", *check_macros(design, level)))
-    results.append(("routing layers", *check_layers(design, level, run.settings, run.final)))
-    every, chains = check_scan(design, run.chain_list, run.final)
+        results.append(guarded("keep-out", lambda: check_keepout(design)))
+    results.append(guarded("pin sides", lambda: check_pins(design, level)))
+    results.append(guarded("macros", lambda: check_macros(design, level)))
+    results.append(guarded("routing layers", lambda: check_layers(design, level, run.settings, run.final)))
+    try:
+        every, chains = check_scan(design, run.chain_list, run.final)
+    except Exception as error:
+        every = chains = ("FAIL", f"could not run: {type(error).__name__}: {error}")
     results.append(("scan flops", *every))
     results.append(("scan chains", *chains))
     return results

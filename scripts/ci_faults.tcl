@@ -15,6 +15,10 @@ switch $::env(FAULT) {
         lappend macros $inst
       }
     }
+    if {[llength $macros] < 3} {
+      puts "FAULT ERROR [llength $macros] macros in $::env(FAULT_IN), three needed"
+      exit 1
+    }
     lassign $macros first second third
     $second setPlacementStatus PLACED
     $second setLocation {*}[$first getLocation]
@@ -33,6 +37,10 @@ switch $::env(FAULT) {
         break
       }
     }
+  }
+  default {
+    puts "FAULT ERROR unknown fault $::env(FAULT)"
+    exit 1
   }
 }
 
