@@ -115,3 +115,12 @@ if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
   set_multicycle_path 10 -setup -end -from [get_ports scan_en]
   set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 }
+
+# The flow's session loads both corners, and there clk_axil's latency takes
+# the slow corner's delay up to the divider at the fast corner too. Hold from
+# clk_core to clk_axil then read 330 ps short, and repair spent thousands of
+# buffers on it. The flow leaves that hold to sign-off, which times each
+# corner in a session of its own.
+if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_axil]
+}
