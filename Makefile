@@ -95,8 +95,13 @@ abstract-$(1): $(abstract_from)-$(1)
 	      CORNERS=$$$$corner SGC_ABSTRACT_CORNERS="slow typical fast" SGC_ABSTRACT_STAGE=$(ABSTRACT_STAGE) \
 	      SGC_ABSTRACT_DIR=$(CURDIR)/build/$(1)/abstract || exit 1; done'
 
+# The command's verdict and the project's own checks of the final database
+# both decide, and both always run.
 signoff-$(1): final-$(1)
-	signoff run signoff/$(1).toml
+	status=0; \
+	signoff run signoff/$(1).toml || status=1; \
+	scripts/level_checks.sh $(1) || status=1; \
+	exit $$$$status
 
 clean-$(1):
 	rm -rf build/$(1)
@@ -149,6 +154,6 @@ ci-faults:
 # Every part runs, the flow beside the benches, and the test fails if any
 # part failed.
 test:
-	$(MAKE) -k -j 3 --output-sync=target ci-bench ci-model ci-flow
+	$(MAKE) -k -j 3 --output-sync=target ci-bench ci-model ci-flow ci-faults
 
 ci: test
