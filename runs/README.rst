@@ -27,11 +27,17 @@ ctrl-p5    5584fa1  detailed placement    -3.5      -3.5         --     --      
 top-p1     6dc8d81  detailed placement    0.0       0            --     --        --     83,963
 lane-r1    5d457c9  detailed routing      -16.1     --           -0.8   0         --     --
 ctrl-r1    5d457c9  GDS, sign-off         -98       -6,037       -17    0         0      10,590
+lane-r2    8b40155  detailed routing      -104.5    -663         --     0         --     --
+ctrl-r2    8b40155  GDS, sign-off         -89.7     -4,458       -7.3   0         0      10,916
+top-r1     32a4675  detailed routing      -585      -25,830      --     0         --     --
+bench-r2   072e4f7  bench, coverage       --        --           --     --        --     --
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
-routing. For ctrl-r1 the slack is the sign-off run's (SS setup, FF hold);
-for lane-r1 it is the flow's at global route, since its routing did not end.
+routing. For ctrl-r1 and ctrl-r2 the slack is the sign-off run's (SS setup,
+FF hold); for lane-r1, lane-r2 and top-r1 it is the flow's at global route,
+since their routing did not end in the session. bench-r2 is the bench,
+coverage and mutant run of every level (``runs/mutants.rst``).
 
 Records:
 
@@ -41,5 +47,7 @@ Records:
 - ``hazard_split.rst``: the hazard tracker's check-and-insert placed alone.
 - ``first_layout.rst``: lane-r1 and ctrl-r1, scan stitching, clock trees,
   routing and control's first sign-off run.
+- ``full_pass.rst``: lane-r2, ctrl-r2 and top-r1, the lane's routing
+  congestion, the top's clock tree and control's second sign-off run.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -665,7 +665,9 @@ module sgc_tb;
     u_axil.step();
 
     apply_resets(want_rst_n, want_axil_rst_n);
-    if (edge_next) axil_rst_seen = !axil_rst_n_q;
+    // With both resets low clk_axil stops, so no edge samples the reset then
+    // and the AXI4-Lite readies keep whatever state they started with.
+    if (edge_next && (rst_n_q || axil_rst_n_q)) axil_rst_seen = !axil_rst_n_q;
 
     if (started && total_errors() > 0 && !finishing) begin
       finishing = 1'b1;

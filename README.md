@@ -21,16 +21,23 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 Not signed off. The RTL of every unit, the testbench, the reference model, the
 model-checked ordering rules, the constraints, synthesis and the floorplans are
-in place. Scan chains are stitched by location at every level (at most 1,348
-flops a chain), and the clock trees of the partitions are built with the SRAM
-clock pins on register leaves. Control is routed to GDS and has its first
-whole `signoff run` (ctrl-r1): routing, DRC, LVS, equivalence, grid, IR,
-power, bench, coverage and mutants pass, and slack, slew, clock slew,
-constant outputs, the RTL comparison and the gate-level runs fail. The lane's
-detailed routing had not converged in run lane-r1, and the top has not been
-run past placement. The RTL is not frozen yet. Open items, with their
-figures, stand in `signoff/pending`, and `runs/first_layout.rst` gives the
-causes found so far.
+in place, and the RTL is frozen at commit 8b40155 (`runs/full_pass.rst`).
+Scan chains are stitched by location at every level, and the partitions'
+clock trees carry the SRAM clock pins on register leaves.
+
+Control is routed to GDS and judged by a whole `signoff run` in both modes
+(run ctrl-r2). Routing, DRC, LVS, equivalence, grid, IR, power, structure,
+crossings, bench, coverage and mutants pass, and the project's own floorplan,
+scan shift and reset checks pass on its final database. Its open items are
+setup (-89.7 ps at SS) and hold (-7.3 ps at FF), slew on the hazard tracker's
+registers, clock slew in two gated branches, the comparison with the RTL and
+the gate-level runs.
+
+The lane's detailed routing does not converge: its west half is too dense for
+the router (run lane-r2), so the lane has no GDS yet. The top was taken to
+detailed routing against the partitions' clock-tree views (run top-r1), and
+has no sign-off run. Flat timing and the IR sum across the levels wait for
+the lane. Open items stand in `signoff/pending` with their figures.
 
 ![sgc_ctrl routed](runs/img/sgc_ctrl_final.png)
 
@@ -47,28 +54,32 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -98 ps (SS), hold -17 ps (FF); lane and top not run | ctrl-r1, 5d457c9 |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | latency 269 to 300 ps at SS, port skew 30 ps, clock slew 83 ps on 18 pins | ctrl-r1, 5d457c9 |
-| Power, control | (workload activity) | 36.5 mW at TT | ctrl-r1, 5d457c9 |
-| Coverage, control | 90% of lines and branches | 100% and 100% | ctrl-r1, bench of 73e60e7 |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -89.7 ps (SS), hold -7.3 ps (FF); lane and top not signed off | ctrl-r2, 8b40155 |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 308 ps at SS, skew 86 ps, port skew 39 ps, clock slew 112 ps at TT on 11 pins | ctrl-r2, 8b40155 |
+| Power, control | (workload activity) | 36.6 mW at TT, 31.9 mW of it in the macros | ctrl-r2, 8b40155 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r2 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
-| Control cells | planned 21,000, ceiling 42,000 | 39,107 synthesized at 8 entries, 39,100 placed | first synthesis, ctrl-p5, 5584fa1 |
+| Control cells | planned 21,000, ceiling 42,000 | 39,095 synthesized at 8 entries, 46,170 routed | ctrl-r2, 8b40155 |
 | Top cells | planned 11,000, ceiling 22,000 | 17,983 synthesized, 21,452 placed | first synthesis, top-p1, 6dc8d81 |
-| Starting utilization | lane 52%, control 54% | lane 49.9%, control 51.9% | check_floorplan on lane-p3 and ctrl-p5 |
+| Starting utilization | lane 52%, control 54% | lane 49.9%, control 51.7% (56.3% routed) | check_floorplan on lane-p3 and on ctrl-r2's final database |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
-| Channels | at most 12 um | 10 um, north channel 10.07 um | top-p1, 6dc8d81 |
-| SLVT cells | at most 35% per level | lane 0.01%, control 0.03%, top 0.02% | lane-p3, ctrl-p5, top-p1 |
-| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.25% VDD, 0.24% VSS; lane and top not run | ctrl-r1, 5d457c9 |
-| Scan chains | at most 1,500 flops a chain | lane 8 of 1,068 to 1,348, control 8 of 646 to 898 | flow FLW-0915 lines, lane-r1 and ctrl-r1, 5d457c9 |
-| Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 28 and 17, top 28 and 20 | `signoff --only mutants`, third bench of runs/mutants.rst |
+| Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
+| SLVT cells | at most 35% per level | lane 0.01%, top 0.02% at placement; control 1.18% routed | lane-p3, top-p1; ctrl-r2 |
+| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%; lane and top not run | ctrl-r2, 8b40155 |
+| Scan chains | at most 1,500 flops a chain | lane 8 of 1,031 to 1,385, control 8 of at most 1,046 | lane-r2 stitching, ctrl-r2 final check, 8b40155 |
+| Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
 
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's `lock`, `design`, `bench` and `mutants` checks at every level, the
+self-tests of the project's own checks on small faulty inputs, the
 reference model's tests, the lane's flow through global placement with the
 project's own constraint and floorplan checks, and `signoff run --early` at
-every level. `make signoff` rebuilds every level and runs the whole sign-off.
+every level. `make signoff` rebuilds every level, runs the whole sign-off and
+then `scripts/level_checks.sh`, the project's own checks of each final
+database (floorplan targets, scan shift and four-state reset on the final
+netlist, and at the top flat timing and the IR sum across the levels).
 `make model` runs the Murphi models (outside CI).
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
