@@ -34,6 +34,9 @@ sdc      = $(wildcard constraints/$(1)_*.sdc)
 physical = $(filter-out $(foreach other,$(filter-out $(1),$(LEVELS)),flow/floorplan/$(other)% flow/pdn/$(other)%), \
              $(wildcard flow/floorplan/*.tcl flow/pdn/*.tcl))
 
+# a level's own hook scripts
+hooks    = $(wildcard flow/$(1)/*.tcl)
+
 # the stage whose database gives the partitions' views
 abstract_from = $(or $(filter place cts,$(patsubst 3_place,place,$(patsubst 4_cts,cts,$(ABSTRACT_STAGE)))),final)
 
@@ -66,7 +69,7 @@ floorplan-$(1): synth-$(1)
 place-$(1): floorplan-$(1)
 	$(stage) $(call stamp,$(1),place) \
 	  $(call inputs,$(call stamp,$(1),floorplan) $(call config,$(1)) flow/scripts/scan_stitch.tcl \
-	    flow/scripts/global_connect.tcl flow/scripts/place_repair.tcl) -- \
+	    flow/scripts/global_connect.tcl flow/scripts/place_repair.tcl $(call hooks,$(1))) -- \
 	  $(call orfs,$(1)) do-place
 
 cts-$(1): place-$(1)
@@ -77,7 +80,7 @@ cts-$(1): place-$(1)
 
 route-$(1): cts-$(1)
 	$(stage) $(call stamp,$(1),route) \
-	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl) -- \
+	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl $(call hooks,$(1))) -- \
 	  $(call orfs,$(1)) do-route
 
 final-$(1): route-$(1)

@@ -10,11 +10,11 @@ First pass through every level
 ======
 
 Runs lane-r2 and ctrl-r2 rebuilt both partitions from synthesis on commit
-8b40155, which is also the RTL freeze (section 6), and run top-r1 built the top on commits 28f9e3e to 32a4675 against
-the partitions' views written from their clock-tree databases (lane-r2 and
-ctrl-r2, stage ``4_cts``). The top was timed at sign-off against the views of
-the routed partitions. The table gives the flow's own figures at SS with the
-flow's constraints (``scan_en`` free); hold excludes the flow's margin.
+8b40155, which is also the RTL freeze (section 6). Run top-r1 built the top
+on commits 28f9e3e to 32a4675 against the partitions' views written from
+their clock-tree databases (``ABSTRACT_STAGE=4_cts`` on make's command
+line). The table gives the flow's own figures at SS with the flow's
+constraints (``scan_en`` free); hold excludes the flow's margin.
 
 =========  =====================  ========  ==========  ==========  ========  ============
 Run        Stage                  WNS (ps)  TNS (ps)    Hold bufs   Overflow  DRT markers
@@ -57,25 +57,27 @@ no overflow at 43% mean use (M3 53%). The detailed router then left 45,149,
 800 on each of M2 to M4), at 25 to 30 minutes a pass on 8 threads and 21 GB.
 That is the behaviour of lane-r1, which had not converged after five hours.
 
-A reserve of 0.30 and then 0.20 in global routing alone (a hook before the
-global router) failed with congestion (GRT-0116): about 1,800 gcells were
-over capacity by one to three horizontal tracks, all in the west half of the
-lane between x = 25 and 53 um, where the response and write buffers of port 0
-and the rotator sit. The lane's placement is therefore too dense there for
-the detailed router, and the cure is in the floorplan, not in the router's
-settings. So that the pass ends, lane-r2 was routed at 0.15 on 12 threads
-with the detailed router stopped after 16 passes
-(``DETAILED_ROUTE_END_ITERATION``).
+A reserve of 0.30 and then 0.20 in global routing alone, set by a hook
+before the global router that was given on make's command line and is not
+kept, failed with congestion (GRT-0116). About 1,800 gcells were over
+capacity by one to three horizontal tracks, all in the west half of the lane
+between x = 25 and 53 um, where the response and write buffers of port 0 and
+the rotator sit. This points to the placement there, not to the router's
+settings. So that the pass ends, lane-r2 was routed again at 0.15 with
+``NUM_CORES=12 DETAILED_ROUTE_END_ITERATION=16`` on make's command line, so
+that the detailed router stops after 16 passes. flow/sgc_lane/config.mk keeps
+8 threads and no cap.
 
 At global route the lane's worst path ran from the ``wr1_ready`` input into a
 clock gate of write buffer 1: the enable net had 370 ps of slew and 123 ps of
 wire, and the gate's setup took 85 ps. The chains' hold buffers (HB cells)
 drive some long scan connections, which left 732 ps of slew at one SI pin.
-Both want the same cure as the congestion, a placement that keeps the write
-and response buffers of a port together.
+Both may ease with the same placement change.
 
-When this record was written the capped run was still in its third pass. Its
-outcome belongs to the next record.
+The capped run reached its fourth pass (14,839 violations at 30% of it) and
+was then killed by the kernel for want of memory (22 GB), when a CI check was
+started beside it and the top's detailed routing. The lane therefore has no
+routed database from this pass.
 
 4 Top clock tree
 ================

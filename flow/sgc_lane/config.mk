@@ -36,12 +36,27 @@ endif
 export MAX_ROUTING_LAYER = M6
 
 # Hold inside a block reads a few ps worse in flat timing and after
-# extraction than on the flow's estimates.
-export HOLD_SLACK_MARGIN = 20
+# extraction than on the flow's estimates, so repair keeps 10 ps in hand.
+# At 20 ps the repair after the tree stopped at its area limit (+10.1%) with
+# 6,223 hold buffers and hold still missed by 16 ps: 6,101 of the scan
+# connections had met hold with 10 to 20 ps to spare at FF, beside the 8 ps
+# of hold uncertainty, and took most of the buffers.
+export HOLD_SLACK_MARGIN = 10
 
 # The lane's global route with the platform's quarter reserve kept restarting
 # its repair loops over the south channel between the west memories and the
-# centre (fabric side); the global router is given more of each layer, as for
-# control, and the detailed router takes up the rest.
+# centre (fabric side); the floorplan gives the global router more of each
+# layer, as for control.
 export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export SGC_LAYER_ADJUSTMENT = 0.15
+
+# With 0.15 everywhere the detailed router did not converge (run lane-r2), and
+# more reserve overflowed the west half, which the placer had packed since it
+# saw no congestion there. The placer now sees a reserve of 0.30 and spreads
+# to a density of 0.54; the global router then keeps M2 and M3 for pin access
+# and moves wires up (flow/sgc_lane/place_layers.tcl, route_layers.tcl).
+export PLACE_DENSITY              = 0.54
+export PRE_GLOBAL_PLACE_TCL       = $(PROJECT_ROOT)/flow/sgc_lane/place_layers.tcl
+export SGC_PLACE_LAYER_ADJUSTMENT = 0.30
+export PRE_GLOBAL_ROUTE_TCL       = $(PROJECT_ROOT)/flow/sgc_lane/route_layers.tcl
+export SGC_ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15
