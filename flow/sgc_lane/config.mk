@@ -59,4 +59,4 @@ export PLACE_DENSITY              = 0.54
 export PRE_GLOBAL_PLACE_TCL       = $(PROJECT_ROOT)/flow/sgc_lane/place_layers.tcl
 export SGC_PLACE_LAYER_ADJUSTMENT = 0.30
 export PRE_GLOBAL_ROUTE_TCL       = $(PROJECT_ROOT)/flow/sgc_lane/route_layers.tcl
-export SGC_ROUTE_LAYER_ADJUSTMENT = M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.15
+export SGC_ROUTE_LAYER_ADJUSTMENT = M2 0.35 M3 0.3 M4 0.15 M5 0.15 M6 0.15
