@@ -26,20 +26,28 @@ Scan chains are stitched by location at every level, and the partitions'
 clock trees carry the SRAM clock pins on register leaves.
 
 Control is routed to GDS and judged by a whole `signoff run` in both modes
-(run ctrl-r2). Routing, DRC, LVS, equivalence, grid, IR, power, structure,
-crossings, bench, coverage and mutants pass, and the project's own floorplan,
-scan shift and reset checks pass on its final database. Its open items are
-setup (-89.7 ps at SS) and hold (-7.3 ps at FF), slew on the hazard tracker's
-registers, clock slew in two gated branches, the comparison with the RTL and
-the gate-level runs.
+(runs ctrl-r2 and ctrl-r3, the same figures). Routing, DRC, LVS,
+equivalence, grid, IR, power, structure, crossings, bench, gate-level runs,
+coverage and mutants pass, and the project's own floorplan, scan shift and
+reset checks pass on its final database. Its open items are setup
+(-89.7 ps at SS) and hold (-7.3 ps at FF), slew on the hazard tracker's
+registers, clock slew in two gated branches, and the comparison with the RTL,
+whose register pairs are thrown off by arrays that synthesis turned into
+memories and renamed (`runs/routing_pass.rst`).
 
-The lane's detailed routing does not converge: its west half is too dense for
-the router (run lane-r2), so the lane has no GDS yet. The top was taken to
-detailed routing against the partitions' clock-tree views (run top-r1), and
-has no sign-off run. Flat timing and the IR sum across the levels wait for
-the lane. Open items stand in `signoff/pending` with their figures.
+The lane's placement was spread and its global routing reserve set per layer
+(run lane-r3): global routing has no overflow and setup is -10.3 ps there,
+against -104.5 ps in lane-r2, and detailed routing fell from 27,795
+violations to 41 in eight passes but had not ended when this pass stopped, so
+the lane has no GDS yet. The top was taken to global routing against the
+partitions' clock-tree views (run top-r2, setup -452.9 ps under the flow's
+constraints) and has no GDS or sign-off run. Flat timing and the IR sum
+across the levels wait for the lane and the top. Open items stand in
+`signoff/pending` with their figures.
 
 ![sgc_ctrl routed](runs/img/sgc_ctrl_final.png)
+
+![sgc_lane after global routing, run lane-r3](runs/img/sgc_lane_grt.png)
 
 ## Targets and measured results
 
@@ -54,9 +62,10 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -89.7 ps (SS), hold -7.3 ps (FF); lane and top not signed off | ctrl-r2, 8b40155 |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 308 ps at SS, skew 86 ps, port skew 39 ps, clock slew 112 ps at TT on 11 pins | ctrl-r2, 8b40155 |
-| Power, control | (workload activity) | 36.6 mW at TT, 31.9 mW of it in the macros | ctrl-r2, 8b40155 |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -89.7 ps (SS), hold -7.3 ps (FF); lane and top not signed off | ctrl-r2, 8b40155; ctrl-r3, dbff579 (the same) |
+| Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 308 ps at SS, skew 86 ps, port skew 39 ps, clock slew 112 ps at TT on 11 pins | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
+| Power, control | (workload activity) | 36.6 mW at TT, 31.9 mW of it in the macros | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r2 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
 | Control cells | planned 21,000, ceiling 42,000 | 39,095 synthesized at 8 entries, 46,170 routed | ctrl-r2, 8b40155 |
@@ -65,8 +74,8 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
 | SLVT cells | at most 35% per level | lane 0.01%, top 0.02% at placement; control 1.18% routed | lane-p3, top-p1; ctrl-r2 |
-| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%; lane and top not run | ctrl-r2, 8b40155 |
-| Scan chains | at most 1,500 flops a chain | lane 8 of 1,031 to 1,385, control 8 of at most 1,046 | lane-r2 stitching, ctrl-r2 final check, 8b40155 |
+| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%; lane and top not run | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
+| Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 1,046 | lane-r3 stitching, e31adeb; ctrl-r3 final check, dbff579 |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
 
 ## Running
