@@ -32,15 +32,14 @@ ctrl-r2    8b40155  GDS, sign-off         -89.7     -4,458       -7.3   0       
 top-r1     32a4675  detailed routing      -585      -25,830      --     0         --     --
 bench-r2   072e4f7  bench, coverage       --        --           --     --        --     --
 ctrl-r3    dbff579  GDS, sign-off         -89.7     -4,458       -7.3   0         0      10,916
-lane-r3    e31adeb  detailed routing      -10.3     -19.7        --     0         --     8,046
-top-r2     949cd6c  detailed routing      -452.9    -20,716      --     0         --     --
+lane-r3    e31adeb  GDS, sign-off         -35.0     -1,431       -7.9   0         0      7,989
+top-r2     949cd6c  global routing        -452.9    -20,716      --     0         --     --
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
-routing. For ctrl-r1 to ctrl-r3 the slack is the sign-off run's (SS setup,
+routing. For ctrl-r1 to ctrl-r3 and lane-r3 the slack is the sign-off run's (SS setup,
 FF hold); for lane-r1, lane-r2 and top-r1 it is the flow's at global route,
-since their routing did not end in the session; the same holds for lane-r3
-and top-r2. bench-r2 is the bench,
+since their routing did not end in the session; the same holds for top-r2. bench-r2 is the bench,
 coverage and mutant run of every level (``runs/mutants.rst``).
 
 Records:
@@ -54,6 +53,7 @@ Records:
 - ``full_pass.rst``: lane-r2, ctrl-r2 and top-r1, the lane's routing
   congestion, the top's clock tree and control's second sign-off run.
 - ``routing_pass.rst``: lane-r3, ctrl-r3 and top-r2, the lane's placement,
-  hold margin and routing reserve, and the cause of control's ``rtl`` check.
+  hold margin and routing reserve, its first GDS and sign-off run, and the
+  cause of control's ``rtl`` check.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -21,7 +21,8 @@ Run        Commit   Stage                  WNS (ps)  TNS (ps)    Hold bufs   Ove
 =========  =======  =====================  ========  ==========  ==========  ========  ============
 lane-r3    e31adeb  clock tree             --        --          559         --        --
 lane-r3    e31adeb  global route           -10.3     -19.7       159         0         --
-lane-r3    e31adeb  detailed route         --        --          --          --        41 (8 passes)
+lane-r3    e31adeb  detailed route         --        --          --          --        0 (9 passes)
+lane-r3    e31adeb  final                  -23.3     -582        --          --        0
 ctrl-r3    dbff579  global route           -26.1     -26.9       158         0         --
 ctrl-r3    dbff579  detailed route         --        --          --          --        0 (10 passes)
 ctrl-r3    dbff579  final                  -89.7     -4,601      --          --        0
@@ -103,8 +104,8 @@ south edge.
 4 Lane detailed routing
 =======================
 
-The detailed router of lane-r3 ran on 8 threads at up to 19.7 GB. Its passes
-left these violations (minutes a pass in brackets):
+The detailed router of lane-r3 ran on 8 threads for 2 hours 18 minutes, at
+up to 20.1 GB. Its passes left these violations:
 
 =====  ==========  ========
 Pass   Violations  Minutes
@@ -117,6 +118,7 @@ Pass   Violations  Minutes
 5      47          18.2
 6      41          6.5
 7      41          6.5
+8      0           24.7
 =====  ==========  ========
 
 Lane-r2 had left 45,149, 15,536 and 14,276 after its first three passes. The
@@ -125,19 +127,57 @@ keep-out, 5 shorts (two of them with VDD), 3 end-of-line spacing and 2 cut
 spacing (the router's report at pass 5), 36 of the 47 at x = 20 to 50 um and
 y = 30 to 60 um, the north end of the congested band of section 3.
 
-The router was still in its ninth pass when this pass of the engine had to
-stop, so the lane has no routed database, GDS, views of its routed database
-or sign-off run from lane-r3. Its picture after global routing is
-``runs/img/sgc_lane_grt.png``.
+The ninth pass ended with no violation. After the final stage the flow's own
+report gave setup -23.3 ps (TNS -582 ps) at SS and 44 hold endpoints; the
+picture of the routed lane is ``runs/img/sgc_lane_final.png``. Views of the
+routed lane and of control were then written from their final databases
+(``make ABSTRACT_STAGE=6_final abstract-sgc_lane abstract-sgc_ctrl``), one
+corner a session; the top has not yet been built on them.
+
+``signoff run signoff/sgc_lane.toml -j 6 --out build/signoff/sgc_lane_r3
+--record`` judged the routed lane in both modes:
+
+It ended FAIL: 24 checks passed and three failed, whose items now stand in
+signoff/pending (the lane had no rows of its own before this run):
+
+=================  ====================================================================
+Check              Result (lane-r3)
+=================  ====================================================================
+slack              setup -35.0 ps at SS from the ``wr0_ready`` input into a clock gate
+                   of write buffer 0, 103 of 20,264 endpoints, TNS -1.43 ns; outputs
+                   ``wr0_data`` -3.2 ps (3 endpoints); hold -7.9 ps at FF from the
+                   ``ctl_elem_data`` inputs, 39 endpoints
+electrical         106 pins over the 320 ps slew limit at SS (73 at TT, 70 at FF), worst
+                   711 ps at ``u_wrbuf1/data_store[2][41]`` SI
+clocks             clock slew 157 ps at TT (limit 60) on 23 of 9,952 clock pins, worst
+                   ``u_wrbuf1/side_store[0][22]``; mean latency 316 ps at SS, skew
+                   105 ps, port skew 35 ps
+rtl, equiv         pass: the lane has no arrays that synthesis renames
+drc, lvs, routing  0 violations, 0 router markers; LVS traced to the cells' pins
+gatesim            24 of 24 runs pass
+power, IR          53.7 mW at TT on the workload, 39.5 mW of it in the memories; drop
+                   0.41% (limit 0.5%)
+coverage           lines and branches 100%; mutants 26 of 30 and 19 of 20 (bars 85%
+                   and 70%)
+=================  ====================================================================
+
+The worst setup path and the worst slew and clock-slew pins lie in the write
+buffers, whose logic fills the band of section 3. The whole list of slew
+misses was not sorted by unit in this pass.
+
+``scripts/level_checks.sh sgc_lane`` passed on the final database:
+utilization 50.0% at the start and 54.9% routed, SLVT 1.12% of 44,464
+cells, 1,349 pins on their edges, the four memories fixed on tracks with
+their pins toward the logic, 8 chains of at most 1,360 flops, the scan shift
+through every chain (143 s) and 32 checks of the four-state reset simulation.
 
 7 Next
 ======
 
 - Lane: spread the write buffers of the two ports apart and away from the
   response buffer of port 0 (placement regions, or the port order on the
-  south edge), so that the band of section 3 empties; give each staging
-  memory clock pin a buffer of its own; cap the detailed router's passes only
-  once it converges.
+  south edge), so that the band of section 3 empties and routing takes less
+  than two hours; give each staging memory clock pin a buffer of its own.
 - Control: keep the sequencer's and the dispatcher's arrays out of memory
   inference and run ``rtl`` again; repair setup on the extracted wires after
   detailed routing (the hazard tracker loses 64 ps there).

@@ -14,3 +14,18 @@ sgc_ctrl,setup_slack_ns,-0.08974
 sgc_ctrl,synth_cells,39095
 sgc_ctrl,timed_endpoints,28186
 sgc_ctrl,wire_length_um,433708
+sgc_lane,bench_cycles,11627
+sgc_lane,bench_rd_lines_per_kcycle,990
+sgc_lane,bench_wr_lines_per_kcycle,997
+sgc_lane,cell_area_um2,6865.63
+sgc_lane,core_area_um2,14541.5
+sgc_lane,die_area_um2,15073.2
+sgc_lane,excepted_endpoints,0
+sgc_lane,exceptions,2
+sgc_lane,hold_slack_ns,-0.007936
+sgc_lane,period_ns,0.941
+sgc_lane,power_mw,53.7018
+sgc_lane,setup_slack_ns,-0.035016
+sgc_lane,synth_cells,39134
+sgc_lane,timed_endpoints,42026
+sgc_lane,wire_length_um,486359

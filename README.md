@@ -32,22 +32,26 @@ coverage and mutants pass, and the project's own floorplan, scan shift and
 reset checks pass on its final database. Its open items are setup
 (-89.7 ps at SS) and hold (-7.3 ps at FF), slew on the hazard tracker's
 registers, clock slew in two gated branches, and the comparison with the RTL,
-whose register pairs are thrown off by arrays that synthesis turned into
-memories and renamed (`runs/routing_pass.rst`).
+whose register pairs appear to be thrown off by arrays that synthesis turned
+into memories and renamed; a run that confirms this is still owed
+(`runs/routing_pass.rst`).
 
-The lane's placement was spread and its global routing reserve set per layer
-(run lane-r3): global routing has no overflow and setup is -10.3 ps there,
-against -104.5 ps in lane-r2, and detailed routing fell from 27,795
-violations to 41 in eight passes but had not ended when this pass stopped, so
-the lane has no GDS yet. The top was taken to global routing against the
+The lane is routed to GDS and judged by a whole `signoff run` in both modes
+(run lane-r3), after its placement was spread and its global routing reserve
+set per layer. Routing, DRC, LVS, equivalence, the comparison with the RTL,
+grid, IR, power, gate-level runs, coverage and mutants pass, and the
+project's own floorplan, scan shift and reset checks pass on its final
+database. Its failed items, now listed, are setup (-35.0 ps at SS) and hold
+(-7.9 ps at FF), slew (106 pins, the worst in the write buffers) and clock
+slew (23 pins). The top was taken to global routing against the
 partitions' clock-tree views (run top-r2, setup -452.9 ps under the flow's
 constraints) and has no GDS or sign-off run. Flat timing and the IR sum
-across the levels wait for the lane and the top. Open items stand in
+across the levels wait for the top. Open items stand in
 `signoff/pending` with their figures.
 
 ![sgc_ctrl routed](runs/img/sgc_ctrl_final.png)
 
-![sgc_lane after global routing, run lane-r3](runs/img/sgc_lane_grt.png)
+![sgc_lane routed, run lane-r3](runs/img/sgc_lane_final.png)
 
 ## Targets and measured results
 
@@ -62,19 +66,21 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -89.7 ps (SS), hold -7.3 ps (FF); lane and top not signed off | ctrl-r2, 8b40155; ctrl-r3, dbff579 (the same) |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -89.7 ps (SS), hold -7.3 ps (FF); lane: setup -35.0 ps (SS), hold -7.9 ps (FF); top not signed off | ctrl-r2, 8b40155; ctrl-r3, dbff579 (the same); lane-r3, e31adeb |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 308 ps at SS, skew 86 ps, port skew 39 ps, clock slew 112 ps at TT on 11 pins | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
 | Power, control | (workload activity) | 36.6 mW at TT, 31.9 mW of it in the macros | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r2 |
+| Power, lane | (workload activity) | 53.7 mW at TT, 39.5 mW of it in the macros | lane-r3, e31adeb |
+| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 316 ps at SS, skew 105 ps, port skew 35 ps, clock slew 157 ps at TT on 23 pins | lane-r3, e31adeb |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r2 and ctrl-r3, the lane in lane-r3 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
 | Control cells | planned 21,000, ceiling 42,000 | 39,095 synthesized at 8 entries, 46,170 routed | ctrl-r2, 8b40155 |
 | Top cells | planned 11,000, ceiling 22,000 | 17,983 synthesized, 21,452 placed | first synthesis, top-p1, 6dc8d81 |
-| Starting utilization | lane 52%, control 54% | lane 49.9%, control 51.7% (56.3% routed) | check_floorplan on lane-p3 and on ctrl-r2's final database |
+| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.7% (56.3% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r3 (dbff579) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 0.01%, top 0.02% at placement; control 1.18% routed | lane-p3, top-p1; ctrl-r2 |
-| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%; lane and top not run | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
+| SLVT cells | at most 35% per level | lane 1.12% and control 1.18% routed; top 0.02% at placement | lane-r3, ctrl-r3; top-p1 |
+| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%, lane 0.41%; top not run | ctrl-r2, 8b40155; ctrl-r3, dbff579; lane-r3, e31adeb |
 | Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 1,046 | lane-r3 stitching, e31adeb; ctrl-r3 final check, dbff579 |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
 
