@@ -44,6 +44,11 @@ blocks_sgc_lane =
 blocks_sgc_ctrl =
 blocks_sgc_top  = $(foreach block,$(PARTITIONS),$(call stamp,$(block),abstract))
 
+# the partitions' layouts, merged into the top's GDS
+gds_sgc_lane =
+gds_sgc_ctrl =
+gds_sgc_top  = $(foreach block,$(PARTITIONS),$(CURDIR)/$(call results,$(block))/6_final.gds)
+
 # -----------------------------------------------------------------------------
 # Flow stages of one level
 # -----------------------------------------------------------------------------
@@ -52,7 +57,8 @@ define level_rules
 
 netlist-$(1):
 	$(stage) $(call stamp,$(1),netlist) \
-	  $(call inputs,$(rtl_$(1)) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/synth.tcl) -- \
+	  $(call inputs,$(rtl_$(1)) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/synth.tcl \
+	    $(wildcard flow/$(1)/synth.tcl)) -- \
 	  sh -c '$(call orfs,$(1)) clean_synth && $(call orfs,$(1)) $(CURDIR)/$(call results,$(1))/1_2_yosys.v'
 
 synth-$(1): netlist-$(1) $(if $(blocks_$(1)),$(addprefix abstract-,$(PARTITIONS)))
@@ -85,8 +91,8 @@ route-$(1): cts-$(1)
 
 final-$(1): route-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1))) -- \
-	  $(call orfs,$(1)) do-finish do-gds
+	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.
 abstract-$(1): $(abstract_from)-$(1)

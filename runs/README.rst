@@ -34,12 +34,15 @@ bench-r2   072e4f7  bench, coverage       --        --           --     --      
 ctrl-r3    dbff579  GDS, sign-off         -89.7     -4,458       -7.3   0         0      10,916
 lane-r3    e31adeb  GDS, sign-off         -35.0     -1,431       -7.9   0         0      7,989
 top-r2     949cd6c  global routing        -452.9    -20,716      --     0         --     --
+top-r3     ec91565  GDS, sign-off         -500.1    -16,870      -177   0         15     84,539
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
 routing. For ctrl-r1 to ctrl-r3 and lane-r3 the slack is the sign-off run's (SS setup,
 FF hold); for lane-r1, lane-r2 and top-r1 it is the flow's at global route,
-since their routing did not end in the session; the same holds for top-r2. bench-r2 is the bench,
+since their routing did not end in the session; the same holds for top-r2.
+For top-r3 the slack is the sign-off run's (SS setup and hold), DRC is the
+detailed router's marker count, and the area includes the five partitions. bench-r2 is the bench,
 coverage and mutant run of every level (``runs/mutants.rst``).
 
 Records:
@@ -55,5 +58,8 @@ Records:
 - ``routing_pass.rst``: lane-r3, ctrl-r3 and top-r2, the lane's placement,
   hold margin and routing reserve, its first GDS and sign-off run, and the
   cause of control's ``rtl`` check.
+- ``top_pass.rst``: top-r3, the top's first GDS and sign-off run on the
+  routed partitions' views, flat timing, the confirmed cause of control's
+  ``rtl`` check, and a repair after routing that was taken out again.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -29,3 +29,18 @@ sgc_lane,setup_slack_ns,-0.035016
 sgc_lane,synth_cells,39134
 sgc_lane,timed_endpoints,42026
 sgc_lane,wire_length_um,486359
+sgc_top,bench_cycles,11627
+sgc_top,bench_rd_lines_per_kcycle,990
+sgc_top,bench_wr_lines_per_kcycle,997
+sgc_top,cell_area_um2,3593.4
+sgc_top,core_area_um2,125838
+sgc_top,die_area_um2,129409
+sgc_top,excepted_endpoints,0
+sgc_top,exceptions,2
+sgc_top,hold_slack_ns,-0.187043
+sgc_top,period_ns,0.941
+sgc_top,power_mw,272.51
+sgc_top,setup_slack_ns,-0.500116
+sgc_top,synth_cells,17975
+sgc_top,timed_endpoints,24176
+sgc_top,wire_length_um,937428

@@ -57,6 +57,11 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 # Partitions
 # -----------------------------------------------------------------------------
 # Each partition's supply pins are its M6 straps, crossed by the M7 straps.
+# The top's own M5 and M6 straps stop 1 um short of a partition. Cut at its
+# edge, a VSS strap on M6 ended 0.128 um from control's M6 pins on the west
+# edge, and detailed routing of the top kept 15 shorts and spacing misses
+# there (run top-r3). The rows end 2 um from a partition, so no cell loses
+# its rails.
 set partitions {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -65,5 +70,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
-  -grid_over_boundary
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -18,6 +18,14 @@ export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 # -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+# Arrays stay flops of their own words (flow/sgc_ctrl/synth.tcl), which then
+# sources the common script.
+export SGC_SYNTH_SCRIPT  = $(PROJECT_ROOT)/flow/scripts/synth.tcl
+export SYNTH_SCRIPT      = $(PROJECT_ROOT)/flow/sgc_ctrl/synth.tcl
+
+# -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
 # The planned outline comes from flow/floorplan/sgc_ctrl.mk. Until it exists
