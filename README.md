@@ -56,6 +56,10 @@ markers come from a top M6 strap that ended 0.128 um from control's pins; the
 top's grid now stops 1 um short of the partitions, and the top has not been
 rebuilt on it. Flat timing across the hierarchy misses in both modes
 (-437.0 ps setup into `u_lane3` at SS, -169.4 ps hold out of `u_ctrl`).
+The project's own checks of the top's final database pass SLVT, aspect,
+channels, chains and layers, and fail on two fabric pins that are not under
+their lane; its scan shift and four-state reset simulations had not ended
+when this status was written.
 
 The cause of control's failed comparison with the RTL is confirmed: synthesis
 joined and trimmed the words of arrays that it made memories of, and named
