@@ -58,8 +58,10 @@ rebuilt on it. Flat timing across the hierarchy misses in both modes
 (-437.0 ps setup into `u_lane3` at SS, -169.4 ps hold out of `u_ctrl`).
 The project's own checks of the top's final database pass SLVT, aspect,
 channels, chains and layers, and fail on two fabric pins that are not under
-their lane; its scan shift and four-state reset simulations had not ended
-when this status was written.
+their lane. The scan shift passes through all 44 chains of the whole engine.
+The four-state reset simulation fails: in the joint reset the AXI4-Lite
+readies and valids are unknown for their first 3 to 5 cycles, before the
+divided clock's first edge.
 
 The cause of control's failed comparison with the RTL is confirmed: synthesis
 joined and trimmed the words of arrays that it made memories of, and named
