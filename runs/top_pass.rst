@@ -196,7 +196,16 @@ new or changed. Routing them again failed each time:
   and the second took longer than a pass of the lane's full routing, so it
   was stopped.
 
-8 Next
+8 IR sum
+========
+
+``scripts/ir_sum.py`` added the top's drop at each partition's supply pins
+to the partition's own drop from its sign-off run. Control's rails reach
+2.21% and 2.23%, and seven of the eight lane rails exceed 3%, worst
+``u_lane3`` VSS at 4.48% (28.97 mV from the top's grid and 2.36 mV in the
+lane). The top's grid, not the lanes', takes most of it.
+
+9 Next
 ======
 
 - Top: build it again with the grid's halo, then judge the clock gates of

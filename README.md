@@ -107,7 +107,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
 | SLVT cells | at most 35% per level | lane 1.12%, control 1.18% and top 3.61% routed | lane-r3, ctrl-r3, top-r3 |
-| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%, lane 0.41%; top alone 4.14% (VSS) and 3.64% (VDD) | ctrl-r2, 8b40155; ctrl-r3, dbff579; lane-r3, e31adeb; top-r3, ec91565 |
+| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%, lane 0.41%; top alone 4.14% (VSS) and 3.64% (VDD); summed at each partition, worst 4.48% (u_lane3 VSS), control 2.23% | ctrl-r2, 8b40155; ctrl-r3, dbff579; lane-r3, e31adeb; top-r3, ec91565 |
 | Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 1,046 | lane-r3 stitching, e31adeb; ctrl-r3 final check, dbff579 |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
 
