@@ -7,6 +7,12 @@ module sgc_regs
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  // axil_rst_n as it comes from the port. The readies and valids are low
+  // while it is asserted, also before clk_axil's first edge has loaded rst_n:
+  // in a reset of both domains the divider holds clk_axil stopped, and the
+  // four-state reset simulation of run top-r3 found them unknown for the
+  // first 3 to 5 cycles after rst_n ended.
+  input  logic                        port_rst_n,
 
   // AXI4-Lite slave
   input  logic                        axil_awvalid,
@@ -93,9 +99,9 @@ module sgc_regs
   logic [1:0]           b_resp;
   logic                 write_fire;
 
-  assign axil_awready = rst_n && !aw_held;
-  assign axil_wready  = rst_n && !w_held;
-  assign axil_bvalid  = b_pending;
+  assign axil_awready = port_rst_n && rst_n && !aw_held;
+  assign axil_wready  = port_rst_n && rst_n && !w_held;
+  assign axil_bvalid  = port_rst_n && b_pending;
   assign axil_bresp   = b_resp;
 
   assign write_fire   = aw_held && w_held && (!b_pending || axil_bready);
@@ -239,8 +245,8 @@ module sgc_regs
   logic [31:0]          read_value;
   logic [31:0]          status;
 
-  assign axil_arready = rst_n && !ar_held;
-  assign axil_rvalid  = r_pending;
+  assign axil_arready = port_rst_n && rst_n && !ar_held;
+  assign axil_rvalid  = port_rst_n && r_pending;
   assign axil_rdata   = r_data;
   assign axil_rresp   = r_resp;
 

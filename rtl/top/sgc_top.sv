@@ -180,6 +180,7 @@ module sgc_top
   sgc_regs u_regs (
     .clk              (clk_axil),
     .rst_n            (axil_reset_n),
+    .port_rst_n       (axil_rst_n),
     .axil_awvalid     (axil_awvalid),
     .axil_awready     (axil_awready),
     .axil_awaddr      (axil_awaddr),
