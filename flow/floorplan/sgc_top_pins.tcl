@@ -9,18 +9,31 @@ set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
 
 # The partitions are placed after this, so their spans come from the same
-# plan: the west strip, u_ctrl, then each lane after one channel.
-set ctrl_width [expr { double([[$db findMaster sgc_ctrl] getWidth]) / $dbu }]
-set lane_width [expr { double([[$db findMaster sgc_lane] getWidth]) / $dbu }]
+# plan: the west strip, u_ctrl, then each lane after one channel, each origin
+# rounded down to the 0.432 um grid exactly as flow/floorplan/sgc_top_macros.tcl
+# does. Without the rounding the spans ran up to 1.3 um east of the placed
+# lanes, and two fabric pins fell outside u_lane2 (run top-r3).
+set ctrl_width [[$db findMaster sgc_ctrl] getWidth]
+set lane_width [[$db findMaster sgc_lane] getWidth]
 set row_height [expr { double([[$db findMaster sgc_ctrl] getHeight]) / $dbu }]
-set lane_x0    [expr { $::env(SGC_WEST_STRIP) + $ctrl_width + $::env(SGC_CHANNEL) }]
-set lane_pitch [expr { $lane_width + $::env(SGC_CHANNEL) }]
 set row_bottom $::env(SGC_SOUTH_STRIP)
 
+set grid_x     [expr { round(0.432 * $dbu) }]
+set channel    [expr { round($::env(SGC_CHANNEL) * $dbu) }]
+set origin     [expr { [[$block getDieArea] xMin] + round($::env(SGC_WEST_STRIP) * $dbu) }]
+set origin     [expr { ($origin / $grid_x) * $grid_x }]
+set lane_left  {}
+set origin     [expr { $origin + $ctrl_width + $channel }]
+foreach index {0 1 2 3} {
+  set origin [expr { ($origin / $grid_x) * $grid_x }]
+  lappend lane_left $origin
+  set origin [expr { $origin + $lane_width + $channel }]
+}
+
 proc lane_span { index } {
-  upvar lane_x0 x0 lane_pitch pitch lane_width width
-  set left [expr { $x0 + $index * $pitch }]
-  return [list $left [expr { $left + $width }]]
+  upvar lane_left lefts lane_width width dbu dbu
+  set left [lindex $lefts $index]
+  return [list [expr { double($left) / $dbu }] [expr { double($left + $width) / $dbu }]]
 }
 
 # -----------------------------------------------------------------------------
