@@ -45,5 +45,14 @@ export MAX_ROUTING_LAYER = M6
 # extraction than on the flow's estimates (ctrl-r1: -17 ps at FF in sign-off).
 export HOLD_SLACK_MARGIN = 20
 
+# 10 threads, pinned so that a run repeats exactly: control's detailed route
+# took 2.5 h on 6 threads (ctrl-r3) and is the longest stage before the top.
+export NUM_CORES         = 10
+
+# The routed hazard tracker's broadcast nets kept 117 pins over the 320 ps
+# slew limit at SS with the shared margin of 20% (ctrl-r2, ctrl-r3), against
+# 834 with none (ctrl-r1): repair here keeps 30% of the limit in hand.
+export SLEW_MARGIN       = 30
+
 export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export SGC_LAYER_ADJUSTMENT = 0.15
