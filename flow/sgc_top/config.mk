@@ -59,6 +59,10 @@ export SGC_DIVIDED_GATE_PIN = u_clkdiv/u_axil_gate/u_icg/CLK
 # strips placed in a minute with no global-route overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Chains are stitched as at the partitions, and the lockup latches then move
+# to the ungated clock (flow/sgc_top/scan_stitch.tcl).
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/sgc_top/scan_stitch.tcl
+
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------
