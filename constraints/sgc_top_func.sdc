@@ -36,6 +36,17 @@ if {![info exists ::env(SGC_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# The flow times both corners in one session, where clk_axil keeps the slow
+# corner's latency up to the divider at the fast corner too. Hold from
+# axil_rst_n, an input on clk_axil, then read -252 ps into its core-clock
+# register (run top-r3, sign-off +53.5 ps) and -389 ps to the AXI4-Lite
+# readies and valids that it forces low, and repair added buffers on those
+# paths without end. The flow leaves their hold to sign-off, which times one
+# corner at a time and judges it without this line.
+if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
+  set_false_path -hold -from [get_ports axil_rst_n]
+}
+
 # -----------------------------------------------------------------------------
 # Drivers and loads
 # -----------------------------------------------------------------------------

@@ -16,13 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Sized for the lane row at 4.5 W/mm2: four 4 mW staging macros and about
 # 14 mW of logic and clock in each 84.7 x 105 um lane, plus a third. Each
 # rail's 16 um bumps stand 50 um apart, so one bump feeds 2,500 um2, 11.3 mW
-# or 16 mA at 0.7 V. M8 and M9 straps of 1.6 um every 10 um per rail, at
-# 0.4 ohm a square, spread it as a sheet of 2.5 ohm a square; from a pad of
-# 9 um equivalent radius to a cell of 28 um that is 4.4 mV. M7 straps of
-# 0.544 um every 10 um per rail carry each column at most 5 um to an M8
-# strap, 0.6 mV more. The top's grid thus uses about 5 mV (0.75%) of its
-# 2.5% share, which leaves room for the uneven macro power and the edge bumps.
-set m7_pitch 10.0
+# or 16 mA at 0.7 V. Static analysis draws each partition's current from its
+# M6 supply pins, so the path from the bumps down to those pins sets the drop
+# at a lane. With M7 every 10 um and M8 and M9 straps of 1.6 um, run top-r3
+# read 20 mV (2.9%) at the lanes against the top's share of 2.5%. M7 every
+# 5 um, M8 at its widest (2.0 um) and M9 at 3.2 um read 12.7 mV in a copy
+# of that database, at the cost of 14% more of M7's tracks.
+set m7_pitch 5.0
 set m8_pitch 10.0
 set m9_pitch 10.0
 
@@ -40,11 +40,18 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.70 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
+
+# One more M6 pair under the row of partitions, where the 10.8 um pitch left
+# the south strip's top rows, with the switch's response registers, on M5
+# alone for 7 um (17 mV in run top-r3, 10.4 mV with the pair).
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 49.113 \
+  -number_of_straps 1
+
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr { $m7_pitch / 2 - 0.544 }] \
   -pitch $m7_pitch -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing [expr { $m8_pitch / 2 - 1.600 }] \
+add_pdn_stripe -grid top -layer M8 -width 2.000 -spacing [expr { $m8_pitch / 2 - 2.000 }] \
   -pitch $m8_pitch -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing [expr { $m9_pitch / 2 - 1.600 }] \
+add_pdn_stripe -grid top -layer M9 -width 3.200 -spacing [expr { $m9_pitch / 2 - 3.200 }] \
   -pitch $m9_pitch -offset 2.0 -snap_to_grid
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
