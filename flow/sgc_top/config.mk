@@ -7,6 +7,9 @@ export DESIGN_NICKNAME   = sgc_top
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
+# 10 threads, pinned so that a run repeats exactly.
+export NUM_CORES         = 10
+
 # -----------------------------------------------------------------------------
 # Sources, constraints and hardened blocks
 # -----------------------------------------------------------------------------
