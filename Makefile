@@ -5,7 +5,10 @@
 FLOW_HOME      ?= /opt/orfs/flow
 LEVELS         := sgc_lane sgc_ctrl sgc_top
 PARTITIONS     := sgc_lane sgc_ctrl
-ABSTRACT_STAGE ?= 3_place
+# The partitions' views come from their routed databases. A top that starts
+# early can take them from placement (ABSTRACT_STAGE=3_place) or the tree
+# (4_cts); a target run with another stage than the last rewrites the views.
+ABSTRACT_STAGE ?= 6_final
 
 .DEFAULT_GOAL  := all
 .PHONY: all signoff model test ci

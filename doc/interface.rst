@@ -567,6 +567,11 @@ accepted by the engine in cycle a is discarded with the rest of the domain's
 work. Cycle b + 2 is the first cycle after the reset, and in it every port of
 the domain accepts a transfer under its normal rules.
 
+The AXI4-Lite port adds one rule: ``axil_awready``, ``axil_wready``,
+``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are also held low by the
+``axil_rst_n`` pin itself for as long as it is low, without a register in
+between.
+
 7.2 Core reset alone
 --------------------
 
@@ -624,7 +629,9 @@ rises. ``axil_rst_n`` must span at least three such edges, which takes at least
 least 8 core cycles with ``clk`` running, and ``rst_n`` is released at least 8
 core cycles before ``axil_rst_n``. The engine then does everything of sections
 7.2 and 7.3, except that the fabric write registers clear at once, and the
-segment table holds unknown data after power-up.
+segment table holds unknown data after power-up. The AXI4-Lite readies and
+``axil_bvalid`` and ``axil_rvalid`` are low from the cycle in which
+``axil_rst_n`` is low, before the first ``clk_axil`` edge (section 7.1).
 
 8 Requests that meet
 ====================
