@@ -35,14 +35,16 @@ ctrl-r3    dbff579  GDS, sign-off         -89.7     -4,458       -7.3   0       
 lane-r3    e31adeb  GDS, sign-off         -35.0     -1,431       -7.9   0         0      7,989
 top-r2     949cd6c  global routing        -452.9    -20,716      --     0         --     --
 top-r3     ec91565  GDS, sign-off         -500.1    -16,870      -177   0         15     84,539
+ctrl-r4    6e0e6d9  GDS, sign-off         -93.0     -2,083       -31.6  0         0      10,920
+top-r4     63eb3ec  GDS, sign-off         -324.4    -90,990      -179   0         0      84,600
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
 routing. For ctrl-r1 to ctrl-r3 and lane-r3 the slack is the sign-off run's (SS setup,
 FF hold); for lane-r1, lane-r2 and top-r1 it is the flow's at global route,
 since their routing did not end in the session; the same holds for top-r2.
-For top-r3 the slack is the sign-off run's (SS setup and hold), DRC is the
-detailed router's marker count, and the area includes the five partitions. bench-r2 is the bench,
+For top-r3 and top-r4 the slack is the sign-off run's (SS setup and hold), DRC is the
+detailed router's marker count, and the area includes the five partitions. For ctrl-r4 the hold is at SS. bench-r2 is the bench,
 coverage and mutant run of every level (``runs/mutants.rst``).
 
 Records:
@@ -61,5 +63,8 @@ Records:
 - ``top_pass.rst``: top-r3, the top's first GDS and sign-off run on the
   routed partitions' views, flat timing, the confirmed cause of control's
   ``rtl`` check, and a repair after routing that was taken out again.
+- ``rebuild_pass.rst``: ctrl-r4 and top-r4, the RTL change of the freeze,
+  the top's grid, bump model, pins and lockup latch, and a threshold-voltage
+  swap on the routed lane that was not taken.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -178,7 +178,9 @@ the four-state simulation.
 The RTL is frozen at commit 8b40155, whose last change guards the lanes' and
 the hazard tracker's assertions until a reset has been seen. From here an RTL
 change needs a reason from a report, a review or a failing test, written in its
-commit and here. Two findings stand without an RTL change. The dispatcher's
+commit and here. One such change followed, commit 5563d99, on the
+reset of the AXI4-Lite outputs (``rebuild_pass.rst``), and the RTL is frozen
+there. Two findings stand without an RTL change. The dispatcher's
 refusal of a sibling element never happens, since a lane always has credit for
 every hazard entry (runs/mutants.rst), and the lane's ``open_seq`` is never
 read.

@@ -32,15 +32,15 @@ sgc_lane,wire_length_um,486359
 sgc_top,bench_cycles,11627
 sgc_top,bench_rd_lines_per_kcycle,990
 sgc_top,bench_wr_lines_per_kcycle,997
-sgc_top,cell_area_um2,3593.4
+sgc_top,cell_area_um2,3898.93
 sgc_top,core_area_um2,125838
 sgc_top,die_area_um2,129409
 sgc_top,excepted_endpoints,0
 sgc_top,exceptions,2
-sgc_top,hold_slack_ns,-0.187043
+sgc_top,hold_slack_ns,-0.179168
 sgc_top,period_ns,0.941
-sgc_top,power_mw,272.51
-sgc_top,setup_slack_ns,-0.500116
-sgc_top,synth_cells,17975
-sgc_top,timed_endpoints,24176
-sgc_top,wire_length_um,937428
+sgc_top,power_mw,273.203
+sgc_top,setup_slack_ns,-0.324365
+sgc_top,synth_cells,17890
+sgc_top,timed_endpoints,24174
+sgc_top,wire_length_um,958318

@@ -21,58 +21,47 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 Not signed off. The RTL of every unit, the testbench, the reference model, the
 model-checked ordering rules, the constraints, synthesis and the floorplans are
-in place, and the RTL is frozen at commit 8b40155 (`runs/full_pass.rst`).
-Scan chains are stitched by location at every level, and the partitions'
-clock trees carry the SRAM clock pins on register leaves.
+in place. The RTL is frozen at commit 5563d99, whose change, made after the
+first freeze at 8b40155, forces the AXI4-Lite readies and valids low from the
+`axil_rst_n` pin (`runs/rebuild_pass.rst`, section 3). Scan chains are
+stitched by location at every level, and the partitions' clock trees carry
+the SRAM clock pins on register leaves.
 
 Control is routed to GDS and judged by a whole `signoff run` in both modes
-(runs ctrl-r2 and ctrl-r3, the same figures). Routing, DRC, LVS,
-equivalence, grid, IR, power, structure, crossings, bench, gate-level runs,
-coverage and mutants pass, and the project's own floorplan, scan shift and
-reset checks pass on its final database. Its open items are setup
-(-89.7 ps at SS) and hold (-7.3 ps at FF), slew on the hazard tracker's
-registers, clock slew in two gated branches, and the comparison with the RTL,
-whose register pairs appear to be thrown off by arrays that synthesis turned
-into memories and renamed; a run that confirms this is still owed
-(`runs/routing_pass.rst`).
+(run ctrl-r4, rebuilt with arrays kept as flops of their own words). The run
+ends OPEN: 25 checks pass, among them the comparison with the RTL (401 of 401
+outputs and 6,730 of 6,730 registers proved), routing, DRC, LVS, equivalence,
+IR and the benches. Setup (-93.0 ps at SS), hold (-31.6 ps on the
+`lane_end_entry` inputs), slew on 8 pins and clock slew on 2 are open. The
+project's own floorplan, scan shift and reset checks pass on its final
+database.
 
 The lane is routed to GDS and judged by a whole `signoff run` in both modes
-(run lane-r3), after its placement was spread and its global routing reserve
-set per layer. Routing, DRC, LVS, equivalence, the comparison with the RTL,
+(run lane-r3). Routing, DRC, LVS, equivalence, the comparison with the RTL,
 grid, IR, power, gate-level runs, coverage and mutants pass, and the
-project's own floorplan, scan shift and reset checks pass on its final
-database. Its failed items, now listed, are setup (-35.0 ps at SS) and hold
-(-7.9 ps at FF), slew (106 pins, the worst in the write buffers) and clock
-slew (23 pins).
+project's own checks pass on its final database. Setup (-35.0 ps at SS),
+hold (-7.9 ps at FF), slew (106 pins) and clock slew (23 pins) are open. A
+threshold-voltage swap on the routed lane was tried and not taken.
 
-The top is routed to GDS on the views of the routed partitions and judged by
-a whole `signoff run` in both modes (run top-r3, `runs/top_pass.rst`). Bench,
-gate-level runs, the comparison with the RTL, equivalence, coverage, mutants,
-grid and power pass. Setup (-500.1 ps at SS, from the fabric ports into the
-switch's clock gates), hold (-176.6 ps, into the register file), slew, clock
-slew and port skew, static IR drop (4.14%), and 15 routing markers at
-control's west edge, which also give its DRC and LVS failures, are open. The
-markers come from a top M6 strap that ended 0.128 um from control's pins; the
-top's grid now stops 1 um short of the partitions, and the top has not been
-rebuilt on it. Flat timing across the hierarchy misses in both modes
-(-437.0 ps setup into `u_lane3` at SS, -169.4 ps hold out of `u_ctrl`).
-The project's own checks of the top's final database pass SLVT, aspect,
-channels, chains and layers, and fail on two fabric pins that are not under
-their lane. The scan shift passes through all 44 chains of the whole engine.
-The four-state reset simulation fails: in the joint reset the AXI4-Lite
-readies and valids are unknown for their first 3 to 5 cycles, before the
-divided clock's first edge.
+The top is routed to GDS on the views of lane-r3 and ctrl-r4 and judged by a
+whole `signoff run` in both modes (run top-r4, `runs/rebuild_pass.rst`).
+Detailed routing ended clean. Routing, LVS, structure, crossings, static IR
+drop (1.94%), bench, gate-level runs, the comparison with the RTL,
+equivalence, coverage, power and DRC pass. Setup (-324.4 ps at SS,
+from the scan ports into `u_lane3` and through the switch's write-port
+select), hold (-179.2 ps into the register file), slew, clock slew and port
+skew are open. The project's own checks of the top's final database pass the
+floorplan targets (pin sides now included), scan shift and the four-state
+reset simulation, and the IR drop added over the levels stays within 3%
+on every rail (worst 2.35%, `u_lane1` VDD). Flat timing across the
+hierarchy misses in both modes (-567.4 ps setup into `u_lane3` at SS, -190.9 ps
+hold out of `u_ctrl`).
 
-The cause of control's failed comparison with the RTL is confirmed: synthesis
-joined and trimmed the words of arrays that it made memories of, and named
-their flops after the new words. Control's synthesis now keeps arrays as
-flops of their own words, and the check proves every output and register on
-that netlist at the floorplan; the routed control predates the change. Open
-items stand in `signoff/pending` with their figures.
+Open items stand in `signoff/pending` with their figures.
 
-![sgc_top routed, run top-r3](runs/img/sgc_top_final.png)
+![sgc_top routed, run top-r4](runs/img/sgc_top_final.png)
 
-![sgc_ctrl routed](runs/img/sgc_ctrl_final.png)
+![sgc_ctrl routed, run ctrl-r4](runs/img/sgc_ctrl_final.png)
 
 ![sgc_lane routed, run lane-r3](runs/img/sgc_lane_final.png)
 
@@ -89,26 +78,28 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -89.7 ps (SS), hold -7.3 ps (FF); lane: setup -35.0 ps (SS), hold -7.9 ps (FF); top: setup -500.1 ps (SS), hold -176.6 ps (SS), -149.8 ps (FF) | ctrl-r2, 8b40155; ctrl-r3, dbff579 (the same); lane-r3, e31adeb; top-r3, ec91565 |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -93.0 ps (SS), hold -31.6 ps (SS), -27.0 ps (FF); lane: setup -35.0 ps (SS), hold -7.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 308 ps at SS, skew 86 ps, port skew 39 ps, clock slew 112 ps at TT on 11 pins | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
-| Power, control | (workload activity) | 36.6 mW at TT, 31.9 mW of it in the macros | ctrl-r2, 8b40155; ctrl-r3, dbff579 |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 285 ps at SS, skew 87 ps, port skew 49.5 ps (4 of 1,177 over), clock slew 62.6 ps at TT on 2 pins | ctrl-r4, 6e0e6d9 |
+| Power, control | (workload activity) | 36.5 mW at TT, 31.9 mW of it in the macros | ctrl-r4, 6e0e6d9 |
 | Power, lane | (workload activity) | 53.7 mW at TT, 39.5 mW of it in the macros | lane-r3, e31adeb |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 316 ps at SS, skew 105 ps, port skew 35 ps, clock slew 157 ps at TT on 23 pins | lane-r3, e31adeb |
-| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 876 ps at SS, port skew 74.5 ps (320 of 2,602 port registers over), clock slew 409 ps at TT on 73 pins | top-r3, ec91565 |
-| Power, top | (workload activity) | 272.5 mW at TT, the partitions included | top-r3, ec91565 |
-| Flat timing | no negative slack across the hierarchy | func SS: setup -437.0 ps into `u_lane3`, hold -169.4 ps out of `u_ctrl`; func FF: setup -212.9 ps, hold -145.9 ps; shift: hold -132.4 ps (SS) | top-r3, ec91565 |
-| Routing and DRC, top | no violation | 15 markers, 6 DRC errors and one LVS short at control's west edge | top-r3, ec91565 |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r2 and ctrl-r3, the lane in lane-r3 |
+| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
+| Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
+| Flat timing | no negative slack across the hierarchy | func SS: setup -567.4 ps into `u_lane3`, hold -190.9 ps out of `u_ctrl`; func FF: setup -87.2 ps, hold -129.6 ps; shift: hold -221.9 ps (SS), -130.7 ps (FF) | top-r4, 63eb3ec |
+| Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r4, the lane in lane-r3, the top in top-r4 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
-| Control cells | planned 21,000, ceiling 42,000 | 39,095 synthesized at 8 entries, 46,170 routed | ctrl-r2, 8b40155 |
-| Top cells | planned 11,000, ceiling 22,000 | 17,983 synthesized, 21,452 placed | first synthesis, top-p1, 6dc8d81 |
-| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.7% (56.3% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r3 (dbff579) |
+| Control cells | planned 21,000, ceiling 42,000 | 39,361 synthesized at 8 entries, 46,524 routed | ctrl-r4, 6e0e6d9 |
+| Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
+| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.7% (56.3% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r4 (6e0e6d9) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 1.12%, control 1.18% and top 3.61% routed | lane-r3, ctrl-r3, top-r3 |
-| Static IR drop | 3% per rail, 0.5% of it in a partition | control 0.31%, lane 0.41%; top alone 4.14% (VSS) and 3.64% (VDD); summed at each partition, worst 4.48% (u_lane3 VSS), control 2.23% | ctrl-r2, 8b40155; ctrl-r3, dbff579; lane-r3, e31adeb; top-r3, ec91565 |
-| Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 1,046 | lane-r3 stitching, e31adeb; ctrl-r3 final check, dbff579 |
+| SLVT cells | at most 35% per level | lane 1.12%, control 1.20% and top 2.51% routed | lane-r3, ctrl-r4, top-r4 |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.21%, lane 0.41%; top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 901, top 4 of at most 1,104 | lane-r3 stitching, e31adeb; final checks of ctrl-r4 (6e0e6d9) and top-r4 (63eb3ec) |
+| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
+| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
 
 ## Running
