@@ -26,3 +26,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: control's cell area after the scan swap (about 6,105 um2) and its five
+# macros (4,365 um2) at the starting utilization of 54%, plus the 20 x 20 um monitor keep-out
+# and a 1.08 um core margin, is 20,408 um2 of die; the bar allows 0.5% for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 20500

@@ -25,3 +25,10 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: the lane's placed cell area after the scan swap (6,436 um2) and its
+# four staging macros (1,124 um2) at the starting utilization of 52%, with a 1.08 um core margin,
+# is 15,073 um2 of die; the bar allows 0.5% for row and site rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 15150

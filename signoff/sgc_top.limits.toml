@@ -83,3 +83,10 @@ min = 980
 [[goal]]
 figure = "bench_wr_lines_per_kcycle"
 min = 980
+
+# Outline at RTL freeze: the row of partitions at their utilization-derived outlines, 10 um
+# channels, the west strip, the south strip for the switch's per-port buses and the north
+# channel, at 3:1, is 623.3 x 207.6 um (129,409 um2); the bar allows 0.5% for rounding.
+[[goal]]
+figure = "die_area_um2"
+max = 130050
