@@ -89,26 +89,6 @@ stage  = "layout"
 reason = "scan flops and the clock gates' test enables join scan_en after the floorplan, and the chains are stitched after placement"
 
 # -----------------------------------------------------------------------------
-# Constant outputs
-# -----------------------------------------------------------------------------
-[[allow]]
-what   = "constant_output"
-names  = ["cpl_data[19]", "cpl_data[21]", "cpl_data[22]", "cpl_data[23]", "cpl_data[24]", "cpl_data[25]",
-          "cpl_data[26]", "cpl_data[27]", "cpl_data[28]", "cpl_data[29]", "cpl_data[30]", "cpl_data[31]",
-          "cpl_data[32]", "cpl_data[33]", "cpl_data[34]", "cpl_data[35]", "cpl_data[36]", "cpl_data[37]",
-          "cpl_data[38]", "cpl_data[39]", "cpl_data[40]", "cpl_data[41]", "cpl_data[42]", "cpl_data[43]",
-          "cpl_data[44]", "cpl_data[45]", "cpl_data[46]", "cpl_data[47]", "cpl_data[48]", "cpl_data[49]",
-          "cpl_data[50]", "cpl_data[51]", "cpl_data[52]", "cpl_data[53]", "cpl_data[54]", "cpl_data[55]",
-          "cpl_data[56]", "cpl_data[57]", "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]",
-          "cpl_data[62]", "cpl_data[63]"]
-reason = "a completion's bits 63 to 21 are reserved as zero, and bit 19 is the top bit of a status code, whose codes run from 0 to 6"
-
-[[allow]]
-what   = "constant_output"
-names  = ["lane_abort_entry[3]", "lane_abort_entry[7]", "lane_abort_entry[11]", "lane_abort_entry[15]"]
-reason = "each lane's abort index is four bits wide for up to 16 hazard entries, and with the 8 entries of this build its top bit is always zero"
-
-# -----------------------------------------------------------------------------
 # Coverage exclusions
 # -----------------------------------------------------------------------------
 [[coverage.exclude]]

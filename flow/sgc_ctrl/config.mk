@@ -45,9 +45,9 @@ export MAX_ROUTING_LAYER = M6
 # extraction than on the flow's estimates (ctrl-r1: -17 ps at FF in sign-off).
 export HOLD_SLACK_MARGIN = 20
 
-# 10 threads, pinned so that a run repeats exactly: control's detailed route
-# took 2.5 h on 6 threads (ctrl-r3) and is the longest stage before the top.
-export NUM_CORES         = 10
+# 6 threads, pinned so that a run repeats exactly. Control is built beside
+# the lane (8 threads), and the two fit the machine's 15 cores together.
+export NUM_CORES         = 6
 
 # The routed hazard tracker's broadcast nets kept 117 pins over the 320 ps
 # slew limit at SS with the shared margin of 20% (ctrl-r2, ctrl-r3), against

@@ -9,6 +9,7 @@ package sgc_pkg;
   // ---------------------------------------------------------------------------
   localparam int HAZ_ENTRIES    = 8;
   localparam int ENTRY_W        = 4;
+  localparam int ABORT_INDEX_W  = $clog2(HAZ_ENTRIES);
   localparam int LANES          = 4;
   localparam int LANE_QUEUE     = (HAZ_ENTRIES + LANES - 1) / LANES;
   localparam int ORD_HELD       = 4;
@@ -35,6 +36,8 @@ package sgc_pkg;
   localparam int ELEM_W         = 118;
   localparam int DESC_W         = 256;
   localparam int CPL_W          = 64;
+  localparam int CPL_STATUS_W   = 3;
+  localparam int CPL_LINK_W     = 1 + CPL_STATUS_W + DTAG_W + HOST_W;
   localparam int LINK_W         = 32;
   localparam int LINK_BEATS     = 4;
   localparam int SEG_ENTRY_W    = 128;

@@ -37,7 +37,7 @@ module sgc_cplseq
   // completion port
   output logic                       cpl_valid,
   input  logic                       cpl_ready,
-  output logic [CPL_W-1:0]           cpl_data,
+  output logic [CPL_LINK_W-1:0]      cpl_data,
 
   // completion events
   output logic                       evt_fault,
@@ -300,10 +300,15 @@ module sgc_cplseq
   // Completion output with a skid register
   // ---------------------------------------------------------------------------
   logic             out_valid_q;
-  logic [CPL_W-1:0] out_data_q;
-  logic             skid_valid_q;
-  logic [CPL_W-1:0] skid_data_q;
-  logic             taken;
+  logic [CPL_LINK_W-1:0] out_data_q;
+  logic                  skid_valid_q;
+  logic [CPL_LINK_W-1:0] skid_data_q;
+  logic [CPL_LINK_W-1:0] pick_link;
+  logic                  taken;
+
+  // The reserved bits and the status code's top bit are constant, so they
+  // are driven where the completion leaves the engine.
+  assign pick_link = {pick_cpl.chain, pick_cpl.status[CPL_STATUS_W-1:0], pick_cpl.tag, pick_cpl.host};
 
   assign cpl_valid = out_valid_q & ~rst;
   assign cpl_data  = out_data_q;
@@ -324,10 +329,10 @@ module sgc_cplseq
 
   always_ff @(posedge clk) begin
     if (~out_valid_q | taken) begin
-      out_data_q <= skid_valid_q ? skid_data_q : CPL_W'(pick_cpl);
+      out_data_q <= skid_valid_q ? skid_data_q : pick_link;
     end
     if (push) begin
-      skid_data_q <= CPL_W'(pick_cpl);
+      skid_data_q <= pick_link;
     end
   end
 

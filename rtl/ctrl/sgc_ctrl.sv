@@ -19,7 +19,7 @@ module sgc_ctrl
   // completion stream
   output logic                    cpl_valid,
   input  logic                    cpl_ready,
-  output logic [CPL_W-1:0]        cpl_data,
+  output logic [CPL_LINK_W-1:0]   cpl_data,
 
   // ordering requests and grants
   input  logic                    ord_req_valid,
@@ -47,7 +47,7 @@ module sgc_ctrl
   output logic [LANES-1:0]             lane_elem_valid,
   output logic [LANES*LINK_W-1:0]      lane_elem_data,
   output logic [LANES-1:0]             lane_abort_valid,
-  output logic [LANES*ENTRY_W-1:0]     lane_abort_entry,
+  output logic [LANES*ABORT_INDEX_W-1:0] lane_abort_entry,
   input  logic [LANES-1:0]             lane_src_valid,
   input  logic [LANES*ENTRY_W-1:0]     lane_src_entry,
   input  logic [LANES-1:0]             lane_dst_valid,

@@ -36,7 +36,7 @@ module sgc_dispatch
   output logic [LANES-1:0]              lane_elem_valid,
   output logic [LANES*LINK_W-1:0]       lane_elem_data,
   output logic [LANES-1:0]              lane_abort_valid,
-  output logic [LANES*ENTRY_W-1:0]      lane_abort_entry,
+  output logic [LANES*ABORT_INDEX_W-1:0] lane_abort_entry,
 
   output logic                          busy
 );
@@ -223,7 +223,7 @@ module sgc_dispatch
   logic [HAZ_ENTRIES-1:0] need_abort;
   logic [HAZ_ENTRIES-1:0] abort_pick;
   logic [LANES-1:0]       abort_any;
-  logic [ENTRY_W-1:0]     abort_entry [LANES];
+  logic [ABORT_INDEX_W-1:0] abort_entry [LANES];
 
   // An abort waits for the element's last link beat, so a lane never sees an
   // abort before the element that it names.
@@ -246,11 +246,11 @@ module sgc_dispatch
       for (int e = HAZ_ENTRIES - 1; e >= 0; e--) begin
         if (need_abort[e] & (lane_q[e] == LANE_W'(l))) begin
           abort_any[l]   = 1'b1;
-          abort_entry[l] = ENTRY_W'(e);
+          abort_entry[l] = ABORT_INDEX_W'(e);
         end
       end
       for (int e = 0; e < HAZ_ENTRIES; e++) begin
-        if (abort_any[l] & (abort_entry[l] == ENTRY_W'(e))) begin
+        if (abort_any[l] & (abort_entry[l] == ABORT_INDEX_W'(e))) begin
           abort_pick[e] = 1'b1;
         end
       end
@@ -296,7 +296,7 @@ module sgc_dispatch
 
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      lane_abort_entry[ENTRY_W*l +: ENTRY_W] <= abort_entry[l];
+      lane_abort_entry[ABORT_INDEX_W*l +: ABORT_INDEX_W] <= abort_entry[l];
     end
   end
 

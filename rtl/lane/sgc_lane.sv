@@ -18,7 +18,7 @@ module sgc_lane
   input  logic                    ctl_elem_valid,
   input  logic [LINK_W-1:0]       ctl_elem_data,
   input  logic                    ctl_abort_valid,
-  input  logic [ENTRY_W-1:0]      ctl_abort_entry,
+  input  logic [ABORT_INDEX_W-1:0] ctl_abort_entry,
 
   // progress to control
   output logic                    ctl_src_valid,
@@ -105,7 +105,7 @@ module sgc_lane
   logic                     link_valid_q;
   logic [LINK_W-1:0]        link_data_q;
   logic                     abort_valid_q;
-  logic [ENTRY_W-1:0]       abort_entry_q;
+  logic [ABORT_INDEX_W-1:0] abort_entry_q;
   logic [1:0]               rsp_valid_q;
   logic [1:0][LANE_TAG_W-1:0] rsp_tag_q;
   logic [1:0][BEAT_W-1:0]   rsp_data_q;

@@ -18,7 +18,7 @@ module sgc_rdgen
   input  logic                                link_valid,
   input  logic [LINK_W-1:0]                   link_data,
   input  logic                                abort_valid,
-  input  logic [ENTRY_W-1:0]                  abort_entry,
+  input  logic [ABORT_INDEX_W-1:0]            abort_entry,
 
   // element contexts
   output logic [LANE_QUEUE-1:0]               ctx_valid,
@@ -134,7 +134,7 @@ module sgc_rdgen
   logic [QUEUE_W-1:0]                 issue_ptr;
   logic                               link_aborted;
 
-  assign link_aborted = abort_valid & (abort_entry == link_bundle.entry);
+  assign link_aborted = abort_valid & (ENTRY_W'(abort_entry) == link_bundle.entry);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -155,7 +155,7 @@ module sgc_rdgen
     logic abort_here;
 
     assign alloc_here = link_done & (ctx_tail == QUEUE_W'(e));
-    assign abort_here = (abort_valid & ctx_valid[e] & (ctx_entry[e] == abort_entry))
+    assign abort_here = (abort_valid & ctx_valid[e] & (ctx_entry[e] == ENTRY_W'(abort_entry)))
                       | (poison_abort_valid & (poison_abort_elem == QUEUE_W'(e)));
 
     always_ff @(posedge clk) begin

@@ -250,7 +250,7 @@ module sgc_top
   logic [DESC_W-1:0]                  ctl_desc_data;
   logic                               ctl_cpl_valid;
   logic                               ctl_cpl_ready;
-  logic [CPL_W-1:0]                   ctl_cpl_data;
+  logic [CPL_LINK_W-1:0]              ctl_cpl_data;
   logic                               ctl_ord_req_valid;
   logic                               ctl_ord_req_ready;
   logic [LINE_W-1:0]                  ctl_ord_req_addr;
@@ -301,7 +301,7 @@ module sgc_top
   logic [LANES-1:0]                   link_elem_valid;
   logic [LANES*LINK_W-1:0]            link_elem_data;
   logic [LANES-1:0]                   link_abort_valid;
-  logic [LANES*ENTRY_W-1:0]           link_abort_entry;
+  logic [LANES*ABORT_INDEX_W-1:0]     link_abort_entry;
   logic [LANES-1:0]                   link_src_valid;
   logic [LANES*ENTRY_W-1:0]           link_src_entry;
   logic [LANES-1:0]                   link_dst_valid;
@@ -408,7 +408,7 @@ module sgc_top
     .ctl_elem_valid  (link_elem_valid[0]),
     .ctl_elem_data   (link_elem_data[0*LINK_W +: LINK_W]),
     .ctl_abort_valid (link_abort_valid[0]),
-    .ctl_abort_entry (link_abort_entry[0*ENTRY_W +: ENTRY_W]),
+    .ctl_abort_entry (link_abort_entry[0*ABORT_INDEX_W +: ABORT_INDEX_W]),
     .ctl_src_valid   (link_src_valid[0]),
     .ctl_src_entry   (link_src_entry[0*ENTRY_W +: ENTRY_W]),
     .ctl_dst_valid   (link_dst_valid[0]),
@@ -470,7 +470,7 @@ module sgc_top
     .ctl_elem_valid  (link_elem_valid[1]),
     .ctl_elem_data   (link_elem_data[1*LINK_W +: LINK_W]),
     .ctl_abort_valid (link_abort_valid[1]),
-    .ctl_abort_entry (link_abort_entry[1*ENTRY_W +: ENTRY_W]),
+    .ctl_abort_entry (link_abort_entry[1*ABORT_INDEX_W +: ABORT_INDEX_W]),
     .ctl_src_valid   (link_src_valid[1]),
     .ctl_src_entry   (link_src_entry[1*ENTRY_W +: ENTRY_W]),
     .ctl_dst_valid   (link_dst_valid[1]),
@@ -532,7 +532,7 @@ module sgc_top
     .ctl_elem_valid  (link_elem_valid[2]),
     .ctl_elem_data   (link_elem_data[2*LINK_W +: LINK_W]),
     .ctl_abort_valid (link_abort_valid[2]),
-    .ctl_abort_entry (link_abort_entry[2*ENTRY_W +: ENTRY_W]),
+    .ctl_abort_entry (link_abort_entry[2*ABORT_INDEX_W +: ABORT_INDEX_W]),
     .ctl_src_valid   (link_src_valid[2]),
     .ctl_src_entry   (link_src_entry[2*ENTRY_W +: ENTRY_W]),
     .ctl_dst_valid   (link_dst_valid[2]),
@@ -594,7 +594,7 @@ module sgc_top
     .ctl_elem_valid  (link_elem_valid[3]),
     .ctl_elem_data   (link_elem_data[3*LINK_W +: LINK_W]),
     .ctl_abort_valid (link_abort_valid[3]),
-    .ctl_abort_entry (link_abort_entry[3*ENTRY_W +: ENTRY_W]),
+    .ctl_abort_entry (link_abort_entry[3*ABORT_INDEX_W +: ABORT_INDEX_W]),
     .ctl_src_valid   (link_src_valid[3]),
     .ctl_src_entry   (link_src_entry[3*ENTRY_W +: ENTRY_W]),
     .ctl_dst_valid   (link_dst_valid[3]),

@@ -21,7 +21,7 @@ module sgc_west_ports
   // completion control side and pins
   input  logic                    ctl_cpl_valid,
   output logic                    ctl_cpl_ready,
-  input  logic [CPL_W-1:0]        ctl_cpl_data,
+  input  logic [CPL_LINK_W-1:0]   ctl_cpl_data,
   output logic                    cpl_valid,
   input  logic                    cpl_ready,
   output logic [CPL_W-1:0]        cpl_data,
@@ -73,11 +73,12 @@ module sgc_west_ports
   // Completions
   // ---------------------------------------------------------------------------
   logic                    cpl_in_ready;
+  logic [CPL_LINK_W-1:0]   cpl_link;
 
   assign ctl_cpl_ready = cpl_in_ready && rst_n;
 
   sgc_skid #(
-    .WIDTH (CPL_W)
+    .WIDTH (CPL_LINK_W)
   ) u_cpl_reg (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -86,8 +87,12 @@ module sgc_west_ports
     .in_data   (ctl_cpl_data),
     .out_valid (cpl_valid),
     .out_ready (cpl_ready),
-    .out_data  (cpl_data)
+    .out_data  (cpl_link)
   );
+
+  // reserved bits and the status code's top bit, constant in every completion
+  assign cpl_data = {{(CPL_W - CPL_LINK_W - 1){1'b0}}, cpl_link[CPL_LINK_W-1],
+                     1'b0, cpl_link[CPL_LINK_W-2:0]};
 
   // ---------------------------------------------------------------------------
   // Ordering requests

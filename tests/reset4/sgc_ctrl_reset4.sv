@@ -36,7 +36,7 @@ module sgc_ctrl_reset4 #(
   logic [DESC_W-1:0]         desc_data;
   wire                       cpl_valid;
   logic                      cpl_ready;
-  wire  [CPL_W-1:0]          cpl_data;
+  wire  [CPL_LINK_W-1:0]     cpl_data;
   logic                      ord_req_valid;
   wire                       ord_req_ready;
   logic [LINE_W-1:0]         ord_req_addr;
@@ -58,7 +58,7 @@ module sgc_ctrl_reset4 #(
   wire  [LANES-1:0]          lane_elem_valid;
   wire  [LANES*LINK_W-1:0]   lane_elem_data;
   wire  [LANES-1:0]          lane_abort_valid;
-  wire  [LANES*ENTRY_W-1:0]  lane_abort_entry;
+  wire  [LANES*ABORT_INDEX_W-1:0] lane_abort_entry;
   logic [LANES-1:0]          lane_src_valid;
   logic [LANES*ENTRY_W-1:0]  lane_src_entry;
   logic [LANES-1:0]          lane_dst_valid;
@@ -128,7 +128,7 @@ module sgc_ctrl_reset4 #(
   // ---------------------------------------------------------------------------
   // Data outputs
   // ---------------------------------------------------------------------------
-  reset4_data_probe #(.WIDTH(CPL_W), .NAME("cpl_data"), .VALID("cpl_valid"))
+  reset4_data_probe #(.WIDTH(CPL_LINK_W), .NAME("cpl_data"), .VALID("cpl_valid"))
     u_cpl_data (.clk(clk), .active(checking), .valid(cpl_valid), .value(cpl_data));
   reset4_data_probe #(.WIDTH(LINE_W + HOST_W), .NAME("ord_gnt_addr,ord_gnt_host"), .VALID("ord_gnt_valid"))
     u_gnt_data (.clk(clk), .active(checking), .valid(ord_gnt_valid), .value({ord_gnt_addr, ord_gnt_host}));
@@ -139,9 +139,9 @@ module sgc_ctrl_reset4 #(
     reset4_data_probe #(.WIDTH(LINK_W), .NAME("lane_elem_data"), .VALID("lane_elem_valid"), .INDEX(lane))
       u_elem_data (.clk(clk), .active(checking), .valid(lane_elem_valid[lane]),
                    .value(lane_elem_data[lane*LINK_W +: LINK_W]));
-    reset4_data_probe #(.WIDTH(ENTRY_W), .NAME("lane_abort_entry"), .VALID("lane_abort_valid"), .INDEX(lane))
+    reset4_data_probe #(.WIDTH(ABORT_INDEX_W), .NAME("lane_abort_entry"), .VALID("lane_abort_valid"), .INDEX(lane))
       u_abort_data (.clk(clk), .active(checking), .valid(lane_abort_valid[lane]),
-                    .value(lane_abort_entry[lane*ENTRY_W +: ENTRY_W]));
+                    .value(lane_abort_entry[lane*ABORT_INDEX_W +: ABORT_INDEX_W]));
   end
 
   // In a netlist, scan_out is the last flop of its chain, which may hold data

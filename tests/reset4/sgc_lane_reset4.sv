@@ -35,7 +35,7 @@ module sgc_lane_reset4 #(
   logic                  ctl_elem_valid;
   logic [LINK_W-1:0]     ctl_elem_data;
   logic                  ctl_abort_valid;
-  logic [ENTRY_W-1:0]    ctl_abort_entry;
+  logic [ABORT_INDEX_W-1:0] ctl_abort_entry;
   wire                   ctl_src_valid;
   wire  [ENTRY_W-1:0]    ctl_src_entry;
   wire                   ctl_dst_valid;
