@@ -150,7 +150,7 @@ model:
 ci-bench:
 	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out build/ci/$$level.bench || status=1; \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/ci/$$level.bench || status=1; \
 	done; \
 	exit $$status
 

@@ -105,7 +105,8 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 ## Running
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's `lock`, `design`, `bench` and `mutants` checks at every level, the
+command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at every
+level, the
 self-tests of the project's own checks on small faulty inputs, the
 reference model's tests, the lane's flow through global placement with the
 project's own constraint and floorplan checks, and `signoff run --early` at
