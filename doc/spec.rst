@@ -477,28 +477,140 @@ entries. The requirements count three, which matches 12 entries.
 
 ``sgc_switch`` connects the four lanes to the two fabric ports. A request goes
 to the port that owns its line address (Weywot-SGC interface, section 4.2).
-Each port carries one read-request bus, one write bus and one response bus
-along the south strip. A read request passes a register for its lane in the
-switch, which selects the port by the address bit, and then the port's
-register at the pin, so it takes two cycles from the lane to the pin. The
-switch takes one request every two cycles from each lane, and the requests of
-the four lanes are taken round-robin for each port. The lane register was
-added because the port select, the arbiter and the multiplexer did not fit the
-partition budget of section 9.6 in one cycle. The write bus takes whole lines
-round-robin from the lanes' write outputs for that port, and the lane that may
-write is held in a register. Writes and acknowledgements take one cycle
-through the top. Responses pass one skid register at the pin and are broadcast
-to every lane's input for that port, and the tag's lane field selects the
-taker. A port's ``rd_rsp_ready`` depends only on that port's buffer in the lane
-that the response is for. Acknowledgements are routed by the tag's lane field.
-Every ready that the top gives a lane comes from a flop.
+A read request passes a register for its lane in the switch, which selects the
+port by the address bit, and then the port's register at the pin. The switch
+takes one request every two cycles from each lane, and the requests of the
+four lanes are taken round-robin for each port. The lane register was added
+because the port select, the arbiter and the multiplexer did not fit the
+partition budget of section 9.6 in one cycle.
+
+The write output of the lane farthest from each port passes a two-entry skid
+register, the write stage, which is placed at that lane's south edge below its
+write pins. These are ``u_lane3`` for port 0, whose pins lie under
+``u_lane1``, and ``u_lane0`` for port 1 under ``u_lane2``. The other lanes'
+write outputs reach the port directly. Each port's write register takes whole
+lines round-robin from the four lanes, and the lane that may write is held in
+a register. That register has
+nine copies beside the multiplexer, one for each 32-bit group of the beat with
+its four strobes and one for the address, tag, ``_last`` and ``_poison``, and
+each copy selects only its own group. Responses pass one skid register at the
+pin and are broadcast to every lane's input for that port, and the tag's lane
+field selects the taker. A port's ``rd_rsp_ready`` depends only on that
+port's buffer in the lane that the response is for. Acknowledgements are
+routed by the tag's lane field. Every ready that the top gives a lane comes
+from a flop.
+
+The registers that each path passes in the top are listed below.
+
+====================  ======  ==================================================
+Path                  Cycles  Registers
+====================  ======  ==================================================
+read request          2       lane register, port register
+write beat            1 or 2  write stage (farthest lane only), port write
+                              register
+read response         1       skid register at the pin
+acknowledgement       1       acknowledgement register
+====================  ======  ==================================================
+
+The floorplan places the write stages as listed below, finding them by
+instance name. A lane's ``wr0_*`` pins lie about 23 to 50 um from its west
+edge and its ``wr1_*`` pins about 55 to 83 um.
+
+==========================  ====================================================
+Instance                    Place
+==========================  ====================================================
+``u_switch/u_wr0_stage3``   south strip under ``u_lane3``, below its ``wr0_*``
+                            pins, in the top half of the strip
+``u_switch/u_wr1_stage0``   south strip under ``u_lane0``, below its ``wr1_*``
+                            pins, in the top half of the strip
+==========================  ====================================================
+
+The two stages add 1,346 flops, each holding two entries of 335 bits and 3
+control flops, and the owner copies add 36. A stage for every lane and port
+was weighed first. Its 5,384 flops would have taken the top's own logic to
+about 26,000 cells, over the ceiling of 22,000, so only the two runs of more
+than one lane pitch are staged.
 
 Each port's write register keeps its beat state through ``rst_n`` alone,
 because the fabric is not reset and waits for the rest of a line. A beat 1
 already on offer is sent as it is. A beat 1 that is missing after beat 0 has
 been taken goes out with every strobe at zero and ``_last`` high, and a beat 0
-not yet taken is withdrawn. When both resets are asserted the write registers
-clear at once.
+not yet taken is withdrawn. A beat held in a write stage counts as missing,
+because the stages clear with ``rst_n``. When both resets are asserted the
+write registers clear at once.
+
+5.1.1 Write path timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the first routed top the write buses of all four lanes met the port's select
+directly, and the port write registers missed setup by up to 308.7 ps. The
+budget below gives that path about 400 ps of slack, so most of the miss came
+from the wiring of the structure rather than its logic depth. A lane output
+drove the whole run of up to 255 um along the strip, one select net reached
+about 1,000 multiplexer inputs spread over four 256-bit buses, and each lane's
+ready crossed the same distance into its clock-gate enables. The write stages
+give the run a top flop at each end and put the ready to the lane next to its
+pins, and the copies confine each select net to one group.
+
+The budget takes the LVT flop of section 9.3 (94 ps clock-to-Q, 25 ps setup),
+0.6 ps/um for buffered wire on M4 to M7 at SS, 35 ps for a logic level
+(estimate), and the 5% derate on clock-to-Q, wire and logic. Of the 941 ps
+period, 28 ps of uncertainty leaves 913 ps. The longest run is from
+``u_lane3``'s ``wr0_*`` pins to the ``fab0`` write register under ``u_lane1``,
+and from ``u_lane0``'s ``wr1_*`` pins to the ``fab1`` register under
+``u_lane2``, about 215 um along the strip and 40 um across it.
+
+====================================  ========================================  ========  =======
+Path                                  Parts                                     Needed    Slack
+====================================  ========================================  ========  =======
+lane pin to write stage               178 ps in the lane, 40 um (24 ps), 2      302 ps    611 ps
+                                      levels, setup
+write stage to port write register    94 ps, 255 um (153 ps), 4 levels          431 ps    482 ps
+                                      (multiplexer, skid select, enable),
+                                      setup
+owner copy to port write register     94 ps, one buffer, 20 um, 4 levels,       320 ps    593 ps
+                                      setup
+port to write stage, ready            94 ps, 1 level, 255 um, 2 levels, then    410 ps    363 ps
+                                      a clock-gate enable (40 ps setup) whose
+                                      clock is about 140 ps early
+write stage ready to lane pin         94 ps, 40 um                              124 ps    476 ps
+previous path, lane pin to port       178 ps in the lane, 255 um, 4 levels,     511 ps    402 ps
+register                              setup
+previous ready, port to lane pin      94 ps, 1 level, 255 um                    296 ps    304 ps
+====================================  ========================================  ========  =======
+
+The time needed by each path is its derated delay plus setup, and the slack is
+913 ps less that time, or 773 ps less it for the clock-gate enable. A ready to
+a lane is counted against the 600 ps that section 9.6 leaves outside a lane.
+These figures are estimates until the next routed top.
+
+5.1.2 Write latency and line rate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write stage adds one cycle to the write beats of the farthest lane on its
+port. Read requests, responses and acknowledgements are not delayed, so the
+read tag loop of section 9.5 and its limit of a 58-cycle round trip stand. A
+stage passes a beat every cycle while its port takes from it, and the port
+moves to the next lane in the cycle after a line's last beat, so each port
+still carries a write beat every cycle.
+
+A write tag is held from the load of the line's first beat into the lane's
+output register until its acknowledgement reaches the lane's input register.
+The engine's registers in that loop are the lane's output register, the
+write stage, the port write register, the acknowledgement register and the
+lane's acknowledgement register, 5 cycles where there were 4 for a staged
+lane and port. At a line every
+two cycles a lane's 32 write tags cover 64 cycles, so the write rate holds for
+a fabric round trip of up to 59 cycles, 3 cycles over the 56 of the Weywot-SGC
+interface, section 4.4. The workload run measures both rates at 48 to 56
+cycles. A hazard entry is held one cycle longer, about 265 cycles for a 4 KB
+element, which leaves the estimate of section 9.1 unchanged.
+
+The ordering decision does not pass the switch, so its five register stages of
+section 9.4 stand and a grant without contention still leaves in cycle t + 5.
+A host write that waits for a copy is granted one cycle later than before,
+because the copy's writes reach the fabric one cycle later, and such a wait is
+contention, which the six-cycle limit excludes.
 
 5.2 Register file
 -----------------

@@ -115,7 +115,7 @@ module sgc_fabric_port
   // ---------------------------------------------------------------------------
   // Writes, whole lines per lane
   // ---------------------------------------------------------------------------
-  // The lane that may write is held in a register, so that every lane's ready
+  // The lane that may write is held in a register, so that every stage's ready
   // comes from flops. It moves on, round-robin to a lane with an offer, only at
   // the end of a line or while the current lane offers nothing.
   logic [LANES-1:0]         wr_request;
@@ -169,18 +169,49 @@ module sgc_fabric_port
     end
   end
 
+  // The owner is copied for each 32-bit group of the beat and once for the
+  // address and control fields, so that each select net stays within its group
+  // instead of spanning four 256-bit buses. The copies carry keep because
+  // synthesis would merge flops with the same inputs.
+  localparam int GROUPS      = BEAT_W / 32;
+  localparam int GROUP_W     = BEAT_W / GROUPS;
+  localparam int GROUP_STRB  = STRB_W / GROUPS;
+
+  logic [GROUPS:0][INDEX_W-1:0]   owner_copy;
+  logic [INDEX_W-1:0]             field_owner;
+  logic [BEAT_W-1:0]              sel_data;
+  logic [STRB_W-1:0]              sel_strb;
+
+  for (genvar g = 0; g <= GROUPS; g++) begin : g_owner_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owner_copy[g] <= '0;
+      end else if (owner_moves) begin
+        owner_copy[g] <= wr_grant_index;
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    assign sel_data[g*GROUP_W +: GROUP_W]       = wr_data[owner_copy[g]][g*GROUP_W +: GROUP_W];
+    assign sel_strb[g*GROUP_STRB +: GROUP_STRB] = wr_strb[owner_copy[g]][g*GROUP_STRB +: GROUP_STRB];
+  end
+
+  assign field_owner = owner_copy[GROUPS];
+
   sgc_write_out u_wr_reg (
     .clk       (clk),
     .rst_n     (rst_n),
     .both_rst  (both_rst),
     .in_valid  (wr_request[wr_owner]),
     .in_ready  (wr_in_ready),
-    .in_addr   (wr_addr[wr_owner]),
-    .in_tag    ({wr_owner, wr_tag[wr_owner]}),
-    .in_data   (wr_data[wr_owner]),
-    .in_strb   (wr_strb[wr_owner]),
-    .in_last   (wr_last[wr_owner]),
-    .in_poison (wr_poison[wr_owner]),
+    .in_addr   (wr_addr[field_owner]),
+    .in_tag    ({field_owner, wr_tag[field_owner]}),
+    .in_data   (sel_data),
+    .in_strb   (sel_strb),
+    .in_last   (wr_last[field_owner]),
+    .in_poison (wr_poison[field_owner]),
     .wr_valid  (fab_wr_valid),
     .wr_ready  (fab_wr_ready),
     .wr_addr   (fab_wr_addr),

@@ -152,6 +152,92 @@ module sgc_switch
   end
 
   // ---------------------------------------------------------------------------
+  // Write stages under the lanes
+  // ---------------------------------------------------------------------------
+  // The write bus of the lane farthest from each port (u_lane3 for port 0
+  // under u_lane1, u_lane0 for port 1 under u_lane2) passes a skid register
+  // placed at that lane's south edge, so that its ready comes from a flop
+  // beside its pins and the run along the strip starts from a top flop.
+  localparam int WR_W = LINE_W + LANE_TAG_W + BEAT_W + STRB_W + 2;
+
+  logic [LANES-1:0][WR_W-1:0]         wr0_lane_bus;
+  logic [LANES-1:0]                   wr0_lane_ready;
+  logic [LANES-1:0]                   wr0_stage_valid;
+  logic [LANES-1:0]                   wr0_stage_ready;
+  logic [LANES-1:0][WR_W-1:0]         wr0_stage_bus;
+  logic [LANES-1:0][LINE_W-1:0]       wr0_stage_addr;
+  logic [LANES-1:0][LANE_TAG_W-1:0]   wr0_stage_tag;
+  logic [LANES-1:0][BEAT_W-1:0]       wr0_stage_data;
+  logic [LANES-1:0][STRB_W-1:0]       wr0_stage_strb;
+  logic [LANES-1:0]                   wr0_stage_last;
+  logic [LANES-1:0]                   wr0_stage_poison;
+
+  logic [LANES-1:0][WR_W-1:0]         wr1_lane_bus;
+  logic [LANES-1:0]                   wr1_lane_ready;
+  logic [LANES-1:0]                   wr1_stage_valid;
+  logic [LANES-1:0]                   wr1_stage_ready;
+  logic [LANES-1:0][WR_W-1:0]         wr1_stage_bus;
+  logic [LANES-1:0][LINE_W-1:0]       wr1_stage_addr;
+  logic [LANES-1:0][LANE_TAG_W-1:0]   wr1_stage_tag;
+  logic [LANES-1:0][BEAT_W-1:0]       wr1_stage_data;
+  logic [LANES-1:0][STRB_W-1:0]       wr1_stage_strb;
+  logic [LANES-1:0]                   wr1_stage_last;
+  logic [LANES-1:0]                   wr1_stage_poison;
+
+  assign wr0_ready = rst_n ? wr0_lane_ready : '0;
+  assign wr1_ready = rst_n ? wr1_lane_ready : '0;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_wr_bus
+    assign wr0_lane_bus[i] = {wr0_poison[i], wr0_last[i], wr0_strb[i], wr0_data[i], wr0_tag[i], wr0_addr[i]};
+    assign wr1_lane_bus[i] = {wr1_poison[i], wr1_last[i], wr1_strb[i], wr1_data[i], wr1_tag[i], wr1_addr[i]};
+
+    assign {wr0_stage_poison[i], wr0_stage_last[i], wr0_stage_strb[i], wr0_stage_data[i], wr0_stage_tag[i],
+            wr0_stage_addr[i]} = wr0_stage_bus[i];
+    assign {wr1_stage_poison[i], wr1_stage_last[i], wr1_stage_strb[i], wr1_stage_data[i], wr1_stage_tag[i],
+            wr1_stage_addr[i]} = wr1_stage_bus[i];
+  end
+
+  // lanes next to a port or above it pass straight through
+  for (genvar i = 0; i < LANES; i++) begin : g_wr_through
+    if (i != 3) begin : g_port0
+      assign wr0_stage_valid[i] = wr0_valid[i];
+      assign wr0_lane_ready[i]  = wr0_stage_ready[i];
+      assign wr0_stage_bus[i]   = wr0_lane_bus[i];
+    end
+    if (i != 0) begin : g_port1
+      assign wr1_stage_valid[i] = wr1_valid[i];
+      assign wr1_lane_ready[i]  = wr1_stage_ready[i];
+      assign wr1_stage_bus[i]   = wr1_lane_bus[i];
+    end
+  end
+
+  sgc_skid #(
+    .WIDTH (WR_W)
+  ) u_wr0_stage3 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (wr0_valid[3]),
+    .in_ready  (wr0_lane_ready[3]),
+    .in_data   (wr0_lane_bus[3]),
+    .out_valid (wr0_stage_valid[3]),
+    .out_ready (wr0_stage_ready[3]),
+    .out_data  (wr0_stage_bus[3])
+  );
+
+  sgc_skid #(
+    .WIDTH (WR_W)
+  ) u_wr1_stage0 (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .in_valid  (wr1_valid[0]),
+    .in_ready  (wr1_lane_ready[0]),
+    .in_data   (wr1_lane_bus[0]),
+    .out_valid (wr1_stage_valid[0]),
+    .out_ready (wr1_stage_ready[0]),
+    .out_data  (wr1_stage_bus[0])
+  );
+
+  // ---------------------------------------------------------------------------
   // Fabric port 0
   // ---------------------------------------------------------------------------
   sgc_fabric_port u_port0 (
@@ -162,14 +248,14 @@ module sgc_switch
     .rdq_ready         (rdq0_taken),
     .rdq_addr          (held_addr),
     .rdq_tag           (held_tag),
-    .wr_valid          (wr0_valid),
-    .wr_ready          (wr0_ready),
-    .wr_addr           (wr0_addr),
-    .wr_tag            (wr0_tag),
-    .wr_data           (wr0_data),
-    .wr_strb           (wr0_strb),
-    .wr_last           (wr0_last),
-    .wr_poison         (wr0_poison),
+    .wr_valid          (wr0_stage_valid),
+    .wr_ready          (wr0_stage_ready),
+    .wr_addr           (wr0_stage_addr),
+    .wr_tag            (wr0_stage_tag),
+    .wr_data           (wr0_stage_data),
+    .wr_strb           (wr0_stage_strb),
+    .wr_last           (wr0_stage_last),
+    .wr_poison         (wr0_stage_poison),
     .rsp_valid         (rsp0_valid),
     .rsp_ready         (rsp0_ready),
     .rsp_tag           (rsp0_tag),
@@ -213,14 +299,14 @@ module sgc_switch
     .rdq_ready         (rdq1_taken),
     .rdq_addr          (held_addr),
     .rdq_tag           (held_tag),
-    .wr_valid          (wr1_valid),
-    .wr_ready          (wr1_ready),
-    .wr_addr           (wr1_addr),
-    .wr_tag            (wr1_tag),
-    .wr_data           (wr1_data),
-    .wr_strb           (wr1_strb),
-    .wr_last           (wr1_last),
-    .wr_poison         (wr1_poison),
+    .wr_valid          (wr1_stage_valid),
+    .wr_ready          (wr1_stage_ready),
+    .wr_addr           (wr1_stage_addr),
+    .wr_tag            (wr1_stage_tag),
+    .wr_data           (wr1_stage_data),
+    .wr_strb           (wr1_stage_strb),
+    .wr_last           (wr1_stage_last),
+    .wr_poison         (wr1_stage_poison),
     .rsp_valid         (rsp1_valid),
     .rsp_ready         (rsp1_ready),
     .rsp_tag           (rsp1_tag),
