@@ -56,7 +56,7 @@ gds_sgc_top  = $(foreach block,$(PARTITIONS),$(CURDIR)/$(call results,$(block))/
 # Flow stages of one level
 # -----------------------------------------------------------------------------
 define level_rules
-.PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
+.PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
 
 netlist-$(1):
 	$(stage) $(call stamp,$(1),netlist) \
@@ -84,7 +84,7 @@ place-$(1): floorplan-$(1)
 cts-$(1): place-$(1)
 	$(stage) $(call stamp,$(1),cts) \
 	  $(call inputs,$(call stamp,$(1),place) $(call config,$(1)) $(call sdc,$(1)) \
-	    flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl) -- \
+	    flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl $(if $(filter sgc_top,$(1)),$(call hooks,$(1)))) -- \
 	  $(call orfs,$(1)) do-cts
 
 route-$(1): cts-$(1)
@@ -92,9 +92,19 @@ route-$(1): cts-$(1)
 	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl $(call hooks,$(1))) -- \
 	  $(call orfs,$(1)) do-route
 
-final-$(1): route-$(1)
+# Repair on the extracted routed layout, one corner a round, slow first.
+repair-$(1): route-$(1)
+	$(stage) $(call stamp,$(1),repair) \
+	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_repair.tcl) -- \
+	  sh -c 'input=5_3_fillcell.odb; for corner in slow fast; do \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_$$$$corner \
+	      CORNERS=$$$$corner SGC_ONE_CORNER=1 SGC_REPAIR_INPUT=$$$$input SGC_REPAIR_OUTPUT=5_4_repair_$$$$corner.odb || exit 1; \
+	    input=5_4_repair_$$$$corner.odb; done; \
+	    cp $(call results,$(1))/5_4_repair_fast.odb $(call results,$(1))/5_route.odb'
+
+final-$(1): repair-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call inputs,$(call stamp,$(1),repair) $(call config,$(1)) $(gds_$(1))) -- \
 	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.

@@ -36,14 +36,15 @@ if {![info exists ::env(SGC_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# The flow times both corners in one session, where clk_axil keeps the slow
-# corner's latency up to the divider at the fast corner too. Hold from
-# axil_rst_n, an input on clk_axil, then read -252 ps into its core-clock
-# register (run top-r3, sign-off +53.5 ps) and -389 ps to the AXI4-Lite
-# readies and valids that it forces low, and repair added buffers on those
-# paths without end. The flow leaves their hold to sign-off, which times one
-# corner at a time and judges it without this line.
-if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
+# The flow's sessions up to routing load both corners, where clk_axil keeps
+# the slow corner's latency up to the divider at the fast corner too. Hold
+# from axil_rst_n, an input on clk_axil, then read -252 ps into its
+# core-clock register (run top-r3, sign-off +53.5 ps) and -389 ps to the
+# AXI4-Lite readies and valids that it forces low, and repair added buffers
+# on those paths without end. Those sessions leave this hold to the repair
+# rounds after routing (SGC_ONE_CORNER), which load one corner each, and
+# sign-off judges it without this line.
+if {[info exists ::env(SGC_SCAN_EN_FREE)] && ![info exists ::env(SGC_ONE_CORNER)]} {
   set_false_path -hold -from [get_ports axil_rst_n]
 }
 
@@ -116,6 +117,23 @@ set_input_delay  {*}$core_clock -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_clock -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 
+# In this mode scan_en is 0, so every scan flop takes D and the chain
+# connections and lockup latches carry no data. Setup on them is left to the shift mode, which
+# times them at 10 ns, and their hold stays timed here. The comparison of the
+# layout with the RTL, which has no chains, holds scan_en at 0 and proves that
+# no SI pin or scan port reaches a register or an output in this mode.
+set scan_flops     [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
+set scan_inputs    [get_pins -quiet -filter "is_hierarchical == false" {u_lane*/scan_in* u_ctrl/scan_in*}]
+set scan_lockups   [get_cells -hierarchical -filter "ref_name =~ DLL*" *]
+if {[llength $scan_flops] > 0} {
+  set scan_inputs [concat $scan_inputs [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]]
+}
+if {[llength $scan_lockups] > 0} {
+  set scan_inputs [concat $scan_inputs [get_pins -of_objects $scan_lockups -filter "lib_pin_name == D"]]
+}
+set_false_path -setup -to $scan_inputs
+set_false_path -setup -to [get_ports scan_out*]
+
 # In the flow, scan_en reaches the partitions' scan enable trees, which take
 # 520 ps of a core cycle inside a lane. scan_en changes only between shift and
 # capture, under the 100 MHz shift clock, so there its paths get ten cycles
@@ -127,11 +145,10 @@ if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
   set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 }
 
-# The flow's session loads both corners, and there clk_axil's latency takes
-# the slow corner's delay up to the divider at the fast corner too. Hold from
-# clk_core to clk_axil then read 330 ps short, and repair spent thousands of
-# buffers on it. The flow leaves that hold to sign-off, which times each
-# corner in a session of its own.
-if {[info exists ::env(SGC_SCAN_EN_FREE)]} {
+# In the two-corner sessions clk_axil's latency takes the slow corner's
+# delay up to the divider at the fast corner too. Hold from clk_core to
+# clk_axil then read 330 ps short, and repair spent thousands of buffers on
+# it. That hold is repaired in the one-corner rounds after routing.
+if {[info exists ::env(SGC_SCAN_EN_FREE)] && ![info exists ::env(SGC_ONE_CORNER)]} {
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_axil]
 }

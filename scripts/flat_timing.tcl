@@ -293,6 +293,40 @@ proc slacks {delay filter} {
 }
 
 # -----------------------------------------------------------------------------
+# Clock arrival across the levels
+# -----------------------------------------------------------------------------
+# The sign-off command sees one level's registers at a time. Here every
+# register of the engine is grouped by its partition or top unit, with the
+# arrival midway between early and late, as the port budgets count it.
+if {$propagated} {
+  set arrival_file [open $out_dir/clock_arrival.txt w]
+  puts $arrival_file "clock arrival at the registers, mode $mode, corner $corner, ps"
+  puts $arrival_file [format "%-10s %-16s %7s %8s %8s %8s" clock group registers minimum mean maximum]
+  puts $arrival_file [string repeat - 62]
+  set arrival_groups 0
+  dict for {clock pins} [::clock_arrival::latencies] {
+    set grouped {}
+    dict for {pin corners} $pins {
+      set group [lindex [split [get_full_name $pin] /] 0]
+      if {[llength [split [get_full_name $pin] /]] < 3} { set group top }
+      dict lappend grouped $group [expr {[lindex [dict values $corners] 0] * 1e12}]
+    }
+    foreach group [lsort [dict keys $grouped]] {
+      set times [dict get $grouped $group]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $arrival_file [format "%-10s %-16s %7d %8.1f %8.1f %8.1f" $clock $group [llength $times] \
+        [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+      incr arrival_groups
+    }
+  }
+  close $arrival_file
+  if {$arrival_groups == 0} {
+    lappend problems "no register clock arrival found"
+  }
+  puts "FLAT clock arrival in $out_dir/clock_arrival.txt ($arrival_groups groups)"
+}
+
+# -----------------------------------------------------------------------------
 # Paths
 # -----------------------------------------------------------------------------
 set report_file $out_dir/paths.rpt

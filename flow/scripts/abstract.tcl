@@ -37,6 +37,12 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 
+# mean register clock arrival, for the top's tree balancing
+source /opt/signoff/sdc.tcl
+set latency_file [open $out_dir/$::env(DESIGN_NAME)_${view_corner}_latency.txt w]
+puts $latency_file [format %.1f [mean_clock_arrival clk_core]]
+close $latency_file
+
 # write_timing_model counts source latency into the arcs
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -scene $view_corner -library_name $::env(DESIGN_NAME)_$view_corner $out_dir/$::env(DESIGN_NAME)_$view_corner.lib

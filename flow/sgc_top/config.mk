@@ -57,6 +57,13 @@ export HOLD_SLACK_MARGIN = 5
 export CTS_BUF_DISTANCE     = 60
 export SGC_DIVIDED_GATE_PIN = u_clkdiv/u_axil_gate/u_icg/CLK
 
+# After the tree, every top register leaf and partition clock pin is delayed
+# to one arrival, the partitions' inside counted from their views
+# (flow/sgc_top/clock_balance.tcl), and then the shared repair runs.
+export POST_CTS_TCL         = $(PROJECT_ROOT)/flow/sgc_top/post_cts.tcl
+export SGC_ROOT_DIR         = $(PROJECT_ROOT)
+export SGC_PARTITION_VIEWS  = $(BLOCKS_DIR)
+
 # The routability estimate counts the area over the partitions as blocked and
 # drove global placement of the strips to diverge (GPL-0305). Without it the
 # strips placed in a minute with no global-route overflow.
