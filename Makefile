@@ -145,9 +145,11 @@ bumps: final-sgc_top
 # Sign-off of every level, partitions first
 # -----------------------------------------------------------------------------
 # The top is built and judged against views of the routed partitions here.
+# The partitions are built side by side (8 and 6 threads, with detailed
+# routing peaks of about 20 GB each), and each stage's wall time is appended
+# to stage_times.txt in its results folder.
 signoff:
-	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_lane
-	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_ctrl
+	$(MAKE) -j 2 ABSTRACT_STAGE=6_final signoff-sgc_lane signoff-sgc_ctrl
 	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_top
 
 # -----------------------------------------------------------------------------

@@ -299,3 +299,159 @@ The table lists each case with its severity, its fix and its test.
        specification, section 9.1. The outlines follow at the first
        placement.
      - first synthesis of every level, lane placement: utilization
+
+2 Review of the first full pass
+===============================
+
+The records, constraints, flow scripts and pictures of the first full pass
+(runs lane-r3, ctrl-r4 and top-r4) were read without running a flow, and
+twelve findings came of it, R4-01 to R4-12. R4-13 to R4-16 come from an
+independent review of the split check-and-insert and the corrected sizes
+(R3-01, R3-02), which worked concrete cases against the RTL and simulated
+the hazard tracker alone against a full one-cycle compare at 8, 12 and 16
+entries (about 6 million cycles, seven mutants of the tracker caught). It
+found no ordering, data or completion fault. R4-17 onwards come from an
+independent review of the switch's write stages (R4-03).
+
+The runs named in the last column are recorded in ``runs/closure_pass.rst``.
+A run marked as a trial ran on the partitions' views taken from their trees
+rather than from their routed databases.
+
+The table lists each finding with its severity, its fix and its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R4-01
+     - The top's clock is the stock tree. Its registers sit at a mean of 839
+       ps at SS, 584 of 2,602 port registers lie outside the 47 ps window,
+       and flat timing misses by -567 ps into ``u_lane3``.
+     - serious
+     - After the tree every top register leaf, every top clock gate and every
+       partition clock pin is delayed to one target arrival, a partition
+       counting its mean inside arrival from its views (specification,
+       section 7.1.1). The partitions' trees are built of SLVT buffers.
+       Flat timing writes the arrival of every partition and top unit.
+     - top-t1 (trial, tree): 53 taps within 758.9 to 778.5 ps against a
+       target of 763.7 ps
+   * - R4-02
+     - Scan connections are timed at the functional clock. The top's worst
+       setup path was ``scan_in[34]`` to ``u_lane3/scan_in[2]``.
+     - serious
+     - With ``scan_en`` held at 0 in ``func`` every scan flop takes D, so
+       setup to the partitions' scan inputs, the scan flops' SI pins, the
+       lockup latches and the scan outputs is left to ``shift`` (10 ns), and
+       hold stays timed in both modes. The comparison of the layout with the
+       RTL, which holds ``scan_en`` at 0, is the proof. The top ports'
+       locked budgets are unchanged.
+     - top-t1 (trial)
+   * - R4-03
+     - The switch's write-port registers missed setup by 308.7 ps on 211
+       endpoints through the ``wr_owner`` select.
+     - serious
+     - The write bus of the lane farthest from each port passes a skid
+       register under that lane, and the owner register has a copy for each
+       32-bit group (specification, section 5.1). A stage for every lane
+       and port would have taken the top over its cell ceiling.
+     - bench, coverage and mutants on 1ab6f1e; top-t1 (trial)
+   * - R4-04
+     - The flow left hold from ``clk_core`` to ``clk_axil`` and from
+       ``axil_rst_n`` to sign-off, which read -179.2 ps into ``u_regs``.
+     - serious
+     - The repair stage after routing loads one corner a round, so the
+       divided clock's latency is right at each, and repairs those paths.
+       The two-corner sessions before it still leave them out.
+     - ctrl-r5, lane-r4 (repair stage); the top's rounds not yet run
+   * - R4-05
+     - Port hold at the partitions read 27 to 32 ps worse at sign-off than
+       in the flow.
+     - serious
+     - The repair stage reads the committed constraints on the extracted
+       routed layout, as sign-off does, and repairs hold there.
+     - ctrl-r5
+   * - R4-06
+     - Slew and clock slew misses on nets made after placement (scan
+       stitching, routed detours).
+     - serious
+     - The repair stage repairs slew and capacitance on the extracted
+       routed layout.
+     - ctrl-r5
+   * - R4-07
+     - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
+       35% while control and the lane missed setup.
+     - minor
+     - The specification, section 9.8, gives the plan: SLVT from repair
+       only, the units expected to take it, the leakage it costs. Repair
+       swaps Vt at every stage, the repair rounds included.
+     - ctrl-r5
+   * - R4-08
+     - Constant bits crossed a partition boundary: 48 unconstrained
+       endpoints and 92 static crossings at the top.
+     - minor
+     - Control's completion port carries its 20 live bits, each abort index
+       is sized by ``HAZ_ENTRIES``, and the west port register drives the
+       constant bits at the engine's pins (c026f7d).
+     - bench, coverage and mutants on c026f7d; the top's constrained check
+       not yet run
+   * - R4-09
+     - The partitions' runs were older than the top's RTL change.
+     - serious
+     - Both partitions are rebuilt on the new freeze.
+     - lane-r4, ctrl-r5
+   * - R4-10
+     - ``make signoff`` built the partitions one after the other.
+     - minor
+     - Not yet done.
+     - none
+   * - R4-11
+     - The top's picture showed the partitions as empty boxes.
+     - minor
+     - Not yet done.
+     - none
+   * - R4-12
+     - R3-01 and R3-02 had had no review.
+     - serious
+     - An independent review worked back-to-back descriptors, the bypass
+       windows, a request in the compare cycle, a grant and a request in one
+       cycle, entry reuse and reset. The drain window, the dispatch side and
+       the grant's fan-out timing were not checked.
+     - R4-13 to R4-16
+   * - R4-13
+     - The six-cycle ordering decision lists what counts as contention, and
+       all four of control's held places being in use is not in the list. A
+       write to an idle line then waited 208 cycles behind four writes held
+       by one long copy.
+     - minor
+     - The Weywot-SGC interface, section 5, now counts all four held places
+       in use as contention.
+     - no bench test added
+   * - R4-14
+     - The specification said a waiting element is released from t + 2,
+       while the RTL releases it in t + 1, because it clears an ending entry
+       and a leaving request in the same cycle. The Murphi pipeline model
+       releases it in t + 2 and so does not cover that clearing.
+     - minor
+     - The specification, section 10, now states the t + 1 release and that
+       only simulation covers it.
+     - the review's simulation; no bench assertion added
+   * - R4-15
+     - The corrected sizes of R3-02 are given twice with different figures
+       (specification, section 9.1, and the first synthesis record).
+     - minor
+     - The specification's table stands. The run record is history and is
+       left as it was run.
+     - none
+   * - R4-16
+     - R3-01 states a miss of 470 ps at 12 entries, a figure that the run
+       record attributes mostly to the trial's own mapping, and the split
+       tracker meets its paths only with the flow's LVT cells.
+     - minor
+     - The specification, section 9.8, now names the hazard tracker as a
+       unit that may take SLVT, and the flow maps its logic to LVT first.
+     - ctrl-r5

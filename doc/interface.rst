@@ -428,7 +428,8 @@ when X lies within its source lines or its destination lines (section 4.1).
   cycle t + 5, within the limit of six cycles, unless it meets contention.
   Contention is an element that still holds line X, an older request to line
   X, another grant ready in the same cycle or still waiting to leave,
-  ``ord_gnt_ready`` low, or the drain window after ``rst_n`` (section 7.2).
+  ``ord_gnt_ready`` low, all four held places of control in use by requests
+  that wait for copies, or the drain window after ``rst_n`` (section 7.2).
 - **Independence.** The ordering port works while ``ENABLE`` is 0 and during
   ``axil_rst_n`` alone.
 

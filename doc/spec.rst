@@ -512,9 +512,13 @@ read response         1       skid register at the pin
 acknowledgement       1       acknowledgement register
 ====================  ======  ==================================================
 
-The floorplan places the write stages as listed below, finding them by
-instance name. A lane's ``wr0_*`` pins lie about 23 to 50 um from its west
-edge and its ``wr1_*`` pins about 55 to 83 um.
+The write stages are meant to stand as listed below. A lane's ``wr0_*`` pins
+lie about 23 to 50 um from its west edge and its ``wr1_*`` pins about 55 to
+83 um. The floorplan does not yet hold them there. The placer sets them by
+their connections, and in the first placement of this RTL ``u_wr0_stage3``
+spread over x = 382 to 558 um (mean 474 um), between ``u_lane3``'s pins at
+537 to 564 um and port 0, with its ready flop about 104 um from the
+``wr0_valid`` pin.
 
 ==========================  ====================================================
 Instance                    Place
@@ -526,7 +530,9 @@ Instance                    Place
 ==========================  ====================================================
 
 The two stages add 1,346 flops, each holding two entries of 335 bits and 3
-control flops, and the owner copies add 36. A stage for every lane and port
+control flops, and the owner copies add 36, so each port has 20 owner flops
+with ``wr_owner`` itself. ``wr_owner`` drives the ready decode and the
+arbiter, and each copy only its own group. A stage for every lane and port
 was weighed first. Its 5,384 flops would have taken the top's own logic to
 about 26,000 cells, over the ceiling of 22,000, so only the two runs of more
 than one lane pitch are staged.
@@ -538,6 +544,12 @@ been taken goes out with every strobe at zero and ``_last`` high, and a beat 0
 not yet taken is withdrawn. A beat held in a write stage counts as missing,
 because the stages clear with ``rst_n``. When both resets are asserted the
 write registers clear at once.
+
+Each lane registers ``rst_n`` once more, so in the first cycle after a reset
+the lanes still offer what they held before it. The switch keeps a copy of
+that register, and every handshake that faces a lane (read request ready,
+write readies and the write stages' inputs) waits for it. A reset of one
+cycle then sends nothing into the drain window.
 
 5.1.1 Write path timing
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -692,6 +704,48 @@ between them has a synchronizer or a timing exception. A path between the
 domains is timed over one core cycle, its worst edge pair. There is no
 asynchronous clock. The clock tree balances the ``clk_axil`` leaves, which lie
 behind the gate, against the ``clk_core`` leaves.
+
+7.1.1 Clock distribution
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every register of the engine is clocked at one target arrival. Each
+partition has its own tree of SLVT ``BUFx12`` buffers from its ``clk`` pin,
+and its views report the mean arrival at its registers (212 ps in the lane
+and 226 ps in control at SS, from the trees of runs lane-r4 and ctrl-r5
+before routing). At the top the clock pin stands in the south channel west of
+``u_lane1``. The tree builder buffers the top's wires every 60 um and counts
+each partition's insertion from its view, and the top is then balanced tap by
+tap.
+
+=====================  ====================================================
+Tap                    Delay set after the tree
+=====================  ====================================================
+partition clock pin    buffers ahead of the pin, to the target less the
+                       partition's mean inside arrival
+top clock gate         buffers ahead of the gate's clock pin, so that the
+                       gate and its registers move together
+other top leaf net     buffers ahead of its registers only
+=====================  ====================================================
+
+The target is the later of the latest partition and the 90th percentile of
+the top's leaf means, and leaves later than it keep their arrival. In the
+first balanced tree (run top-t1, at SS on placement parasitics) the target
+was 763.7 ps, and 224 buffers on 53 taps brought every tap to between 758.9
+and 778.5 ps. The ``clk_axil`` branch is then delayed ahead of the divider's
+clock gate until its mean arrival is within 12 ps of the ``clk_core``
+registers'.
+
+The skew budget between levels follows from the derates. The 5% OCV derate
+applies to the part of the clock path that two registers do not share. On a
+path between two partitions the paths part at the top's tree, below the
+root, so nearly the whole arrival is not common. At a target of about 770 ps
+the derates then cost about 0.05 x 770 x 2 = 77 ps of a path's margin in
+the worst case, of which the 28 ps setup uncertainty holds none. The port
+budgets of section 9.6 leave a partition 313 ps on each side, and the
+balanced taps stay within 20 ps of each other, so the skew and OCV of a path
+between levels take about 100 ps of the 287 ps top share. Flat timing across
+the hierarchy measures the arrival at every register of every level
+(``scripts/flat_timing.sh``, file ``clock_arrival.txt``).
 
 7.2 Resets
 ----------
@@ -1046,7 +1100,8 @@ are derived from that figure and the top's three registers and have not been
 measured at the top, where the workload run checks the rate at 56 cycles.
 
 A write tag is held from the first beat entering the lane's output register to
-its acknowledgement, with one top register each way. The workload run measures
+its acknowledgement, with one top register each way, and two outward for the
+staged lane of each port (section 5.1.2). The workload run measures
 both directions. With three or four lanes busy each lane needs only a third or
 a quarter of a line a cycle, and the round trip may grow to about 90 or 122
 cycles. The staging buffer holds a line from its read to its last use by the
@@ -1108,9 +1163,34 @@ comes from the activity of the workload run and is not yet known.
 9.8 Threshold voltage mix
 -------------------------
 
-Cells are RVT by default, with LVT flops on the hazard and switch paths.
-Timing repair may use SLVT cells for at most 35% of the cells of each level,
-counted by the project's own script.
+Synthesis maps the logic to LVT and RVT cells, and the flops and clock gates
+come from the first flavour named, LVT. The clock tree is built of SLVT
+buffers, which took about 13% off the insertion delay against LVT for a few
+dozen cells a level. Timing repair may swap any cell on a failing path to its
+SLVT twin, at placement, after the tree, at global route and in the repair
+rounds after routing, and it is the only source of SLVT logic. The share is
+held to at most 35% of the standard cells of each level, counted by the
+project's floorplan check, so no unit has a quota of its own. The units that
+are expected to take SLVT are listed below with the reason.
+
+=======================  ==================================================
+Unit                     Path that may use SLVT
+=======================  ==================================================
+``sgc_hazard``           the compare and grant of the split check-and-insert
+                         (section 3.3), control's critical path
+``sgc_wrbuf``            the write ready into the output register's clock
+                         gates, whose clock arrives ahead of the flops
+``sgc_fabric_port``      the write select and the skid of the staged lanes
+=======================  ==================================================
+
+At TT an SLVT buffer leaks about 10 times as much as its LVT twin and 100
+times as much as the RVT one (13.7 nW, 1.36 nW and 0.14 nW for ``BUFx2``), and
+leakage at SS is about 7 times that at TT. At the 1 to 2.5% of cells that
+repair has swapped so far (runs lane-r3, ctrl-r4, top-r4) leakage is a small
+part of each level's power, and the 35% bound, if it were reached, would
+multiply the logic's leakage by about 4 against all-LVT logic. The static
+drop follows the total current, so it would grow with the leakage share, and
+section 9.7 keeps its margin against the figures of the power check.
 
 10 Model checking of the ordering rules
 =======================================
@@ -1218,6 +1298,10 @@ The models settled the points below, which this specification now states.
 - The mask of an arriving request is latched as formed. Clearing its bits in
   the arrival cycle through state one cycle old would drop the bit of bypass
   (c) at once, and a trial of the pipeline model with that update failed.
-- A waiting element is released a cycle later than with the unsplit check,
-  from t + 2 when what it waits for leaves in cycle t, while an uncontended
-  request is granted as before (section 3.3).
+- In the pipeline model a waiting element is released from t + 2 when what
+  it waits for leaves in cycle t, because the model forms the registered
+  conflict from the table before the leaving end is applied. The RTL leaves
+  out an entry that ends and a request that leaves in the same cycle, so it
+  releases the element in t + 1, as the unsplit check did. That same-cycle
+  clearing is not in the model and was checked only by simulation of the
+  RTL against a full one-cycle compare.

@@ -2861,6 +2861,32 @@ module sgc_tb;
     reg_read(REG_DROP_COUNT, data);
     if (data != u_fabric.drops_expected)
       fail($sformatf("core reset: DROP_COUNT reads %0d, expected %0d", data, u_fabric.drops_expected));
+
+    // One-cycle resets while the fabric holds every write back, so that each
+    // lane offers a beat that its port has not taken, the staged lanes'
+    // beats among them (u_lane3 on port 0, u_lane0 on port 1). Nothing may
+    // reach the fabric in the drain window, and every line keeps its pair.
+    u_fabric.rd_latency  = 47;
+    u_fabric.rd_jitter   = 8;
+    u_fabric.ack_latency = 47;
+    u_fabric.ack_jitter  = 8;
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      for (int i = 0; i < 8; i++) begin
+        void'(send(i % 4 + 1, 1'b0, fresh(i % 4 + 1, 16384, i * 7 + pulse), 1'b1, fresh(i % 4 + 1, 16384, i * 5 + pulse)));
+      end
+      wait_cycles(400);
+      u_fabric.wr_ready_pct = 0;
+      wait_cycles(30);
+      core_reset(1);
+      u_fabric.wr_ready_pct = 100;
+      forget_after_drain();
+      wait_idle(20000, "one-cycle core reset");
+      check_memory("one-cycle core reset");
+    end
+    reg_read(REG_DROP_COUNT, data);
+    if (data != u_fabric.drops_expected)
+      fail($sformatf("core reset: DROP_COUNT reads %0d after the one-cycle resets, expected %0d", data,
+                     u_fabric.drops_expected));
   endtask
 
   task automatic core_reset_with_offers(bit [117:0] e, longint stale, longint held_line);

@@ -8,6 +8,7 @@ import hashlib
 import os
 import subprocess
 import sys
+import time
 
 
 # The stamp holds a SHA-256 of the command and of each input's path and
@@ -49,7 +50,16 @@ def main():
 
     if os.path.exists(args.stamp):
         os.remove(args.stamp)
+    started = time.time()
     result = subprocess.run(command)
+    elapsed = time.time() - started
+
+    # wall time of every run of a stage, kept beside its stamp
+    stage = os.path.basename(args.stamp).removesuffix(".sha256")
+    times = os.path.join(os.path.dirname(args.stamp) or ".", "stage_times.txt")
+    with open(times, "a") as handle:
+        ended = time.strftime("%Y-%m-%d %H:%M:%S", time.gmtime())
+        handle.write(f"{stage:<10} {elapsed:9.0f} s  exit {result.returncode}  ended {ended} UTC\n")
     if result.returncode != 0:
         return result.returncode
     os.makedirs(os.path.dirname(args.stamp) or ".", exist_ok=True)

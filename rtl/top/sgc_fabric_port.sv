@@ -155,17 +155,21 @@ module sgc_fabric_port
     wr_ready[wr_owner] = wr_in_ready;
   end
 
+  // kept apart from its copies, which synthesis would otherwise merge it into
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_owner  <= '0;
+      wr_owner <= '0;
+    end else if (owner_moves) begin
+      wr_owner <= wr_grant_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       line_open <= 1'b0;
-    end else begin
-      if (owner_moves) begin
-        wr_owner <= wr_grant_index;
-      end
-      if (wr_take) begin
-        line_open <= !wr_last_taken;
-      end
+    end else if (wr_take) begin
+      line_open <= !wr_last_taken;
     end
   end
 

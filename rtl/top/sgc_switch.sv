@@ -128,7 +128,20 @@ module sgc_switch
   // settings above the top address bit select the top bit
   assign port_bit   = (port_sel > PORT_SEL_W'(LINE_W - 1)) ? PORT_SEL_W'(LINE_W - 1) : port_sel;
 
-  assign rdq_ready  = rst_n ? ~held_valid : '0;
+  // Each lane registers rst_n once more, so in the first cycle after a reset
+  // the lanes still offer what they held before it. Every lane-facing
+  // handshake waits for a copy of that register, so that a one-cycle reset
+  // sends nothing into the drain window.
+  logic lane_rst_n_q;
+  logic lanes_live;
+
+  always_ff @(posedge clk) begin
+    lane_rst_n_q <= rst_n;
+  end
+
+  assign lanes_live = rst_n & lane_rst_n_q;
+
+  assign rdq_ready  = lanes_live ? ~held_valid : '0;
   assign held_taken = rdq0_taken | rdq1_taken;
   assign rdq0_valid = held_valid & ~held_port1;
   assign rdq1_valid = held_valid & held_port1;
@@ -137,7 +150,7 @@ module sgc_switch
     if (!rst_n) begin
       held_valid <= '0;
     end else begin
-      held_valid <= (held_valid & ~held_taken) | (rdq_valid & ~held_valid);
+      held_valid <= (held_valid & ~held_taken) | (rdq_valid & {LANES{lanes_live}} & ~held_valid);
     end
   end
 
@@ -184,8 +197,8 @@ module sgc_switch
   logic [LANES-1:0]                   wr1_stage_last;
   logic [LANES-1:0]                   wr1_stage_poison;
 
-  assign wr0_ready = rst_n ? wr0_lane_ready : '0;
-  assign wr1_ready = rst_n ? wr1_lane_ready : '0;
+  assign wr0_ready = lanes_live ? wr0_lane_ready : '0;
+  assign wr1_ready = lanes_live ? wr1_lane_ready : '0;
 
   for (genvar i = 0; i < LANES; i++) begin : g_wr_bus
     assign wr0_lane_bus[i] = {wr0_poison[i], wr0_last[i], wr0_strb[i], wr0_data[i], wr0_tag[i], wr0_addr[i]};
@@ -200,12 +213,12 @@ module sgc_switch
   // lanes next to a port or above it pass straight through
   for (genvar i = 0; i < LANES; i++) begin : g_wr_through
     if (i != 3) begin : g_port0
-      assign wr0_stage_valid[i] = wr0_valid[i];
+      assign wr0_stage_valid[i] = wr0_valid[i] & lanes_live;
       assign wr0_lane_ready[i]  = wr0_stage_ready[i];
       assign wr0_stage_bus[i]   = wr0_lane_bus[i];
     end
     if (i != 0) begin : g_port1
-      assign wr1_stage_valid[i] = wr1_valid[i];
+      assign wr1_stage_valid[i] = wr1_valid[i] & lanes_live;
       assign wr1_lane_ready[i]  = wr1_stage_ready[i];
       assign wr1_stage_bus[i]   = wr1_lane_bus[i];
     end
@@ -216,7 +229,7 @@ module sgc_switch
   ) u_wr0_stage3 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (wr0_valid[3]),
+    .in_valid  (wr0_valid[3] & lanes_live),
     .in_ready  (wr0_lane_ready[3]),
     .in_data   (wr0_lane_bus[3]),
     .out_valid (wr0_stage_valid[3]),
@@ -229,7 +242,7 @@ module sgc_switch
   ) u_wr1_stage0 (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (wr1_valid[0]),
+    .in_valid  (wr1_valid[0] & lanes_live),
     .in_ready  (wr1_lane_ready[0]),
     .in_data   (wr1_lane_bus[0]),
     .out_valid (wr1_stage_valid[0]),
