@@ -55,6 +55,15 @@ export HOLD_SLACK_MARGIN = 5
 # without). The registers behind the divider's clock gate are balanced to
 # the core registers after the tree (flow/scripts/post_cts.tcl).
 export CTS_BUF_DISTANCE     = 60
+
+# The tree builder is told to ignore the partitions' insertion delays, which
+# it otherwise matched with chains of delay buffers at the root, so that the
+# top's registers reached 640 to 780 ps. Without them the balancing after the
+# tree (below) sets every tap to the latest partition, 675 ps in run top-t2
+# against 764 ps in top-t1, and the derated part of each path between levels
+# shrinks with it. CTS_ARGS replaces the flow's own arguments.
+export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
+                              -buf_list $(CTS_BUF_LIST) -no_insertion_delay
 export SGC_DIVIDED_GATE_PIN = u_clkdiv/u_axil_gate/u_icg/CLK
 
 # After the tree, every top register leaf and partition clock pin is delayed
