@@ -9,40 +9,68 @@
 # a partition counting at its pin's arrival plus the mean arrival inside it
 # that its view reports. Leaves later than the target keep their arrival.
 set block [ord::get_db_block]
-set balance_cell $::env(CTS_BUF_LIST)
+set ::sgc_balance_cell $::env(CTS_BUF_LIST)
 set balance_tolerance 6.0
 set balance_quantile 0.9
 
 # -----------------------------------------------------------------------------
 # Arrivals of every tap
 # -----------------------------------------------------------------------------
-# A tap is {name loads x y extra}: the loads that a delay buffer would drive,
-# where the buffer stands, and the delay that lies below the loads.
+# A tap is {name loads x y extra pins}: the pins that a delay buffer would
+# drive, where the buffer stands, the delay that lies below them, and the
+# pins whose arrival counts.
 proc sgc_balance_taps {} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set taps {}
 
+  # Registers behind a clock gate move with the gate: a delay buffer ahead of
+  # the gate's clock pin keeps the time that its enable has, which a buffer
+  # between the gate and its registers would take away. Other registers move
+  # with their leaf net, and only they move, since a leaf net can also feed
+  # tree buffers (the clock port's net feeds the whole tree).
   set leaves {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core] {
-    set iterm [$block findITerm [get_full_name $pin]]
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict lappend leaves [[$iterm getNet] getName] [get_full_name $pin]
+    set key leaf:[[$iterm getNet] getName]
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 24} {incr depth} {
+      set driver NULL
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} { set driver $candidate }
+      }
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      set source_master [[$source getMaster] getName]
+      if {[string match ICG* $source_master]} {
+        set key gate:[$source getName]
+        break
+      }
+      if {![regexp {^(BUF|INV|CLKBUF|HB)} $source_master]} break
+      set input [$source findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    dict lappend leaves $key $pin
   }
-  dict for {net_name pin_names} $leaves {
-    set net [$block findNet $net_name]
-    set loads {}
+  dict for {key pins} $leaves {
+    if {[string match gate:* $key]} {
+      set gate [$block findInst [string range $key 5 end]]
+      set clock_pin [$gate findITerm CLK]
+      lassign [$clock_pin getAvgXY] found x y
+      lappend taps [list $key [list [get_pins [$clock_pin getName]]] [expr {$x / $dbu}] [expr {$y / $dbu}] 0.0 $pins]
+      continue
+    }
     set x 0.0
     set y 0.0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      lappend loads [get_pins [$iterm getName]]
-      lassign [$iterm getAvgXY] found load_x load_y
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
       set x [expr {$x + $load_x}]
       set y [expr {$y + $load_y}]
     }
-    set dbu [$block getDbUnitsPerMicron]
-    set count [llength $loads]
-    lappend taps [list leaf:$net_name $loads [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}] 0.0 $pin_names]
+    set count [llength $pins]
+    lappend taps [list $key $pins [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}] 0.0 $pins]
   }
 
   foreach inst [$block getInsts] {
@@ -58,10 +86,8 @@ proc sgc_balance_taps {} {
     close $latency_file
     set iterm [$inst findITerm clk]
     lassign [$iterm getAvgXY] found x y
-    set dbu [$block getDbUnitsPerMicron]
-    set pin_name [$iterm getName]
-    lappend taps [list partition:[$inst getName] [list [get_pins $pin_name]] [expr {$x / $dbu}] \
-      [expr {$y / $dbu}] $inside [list $pin_name]]
+    set pin [get_pins [$iterm getName]]
+    lappend taps [list partition:[$inst getName] [list $pin] [expr {$x / $dbu}] [expr {$y / $dbu}] $inside [list $pin]]
   }
   return $taps
 }
@@ -70,8 +96,8 @@ proc sgc_balance_taps {} {
 proc sgc_balance_arrival {tap} {
   set total 0.0
   set count 0
-  foreach pin_name [lindex $tap 5] {
-    set times [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise]
+  foreach pin [lindex $tap 5] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
     if {![dict exists $times clk_core slow]} continue
     set total [expr {$total + [dict get $times clk_core slow] * 1e12}]
     incr count
@@ -80,70 +106,75 @@ proc sgc_balance_arrival {tap} {
   return [expr {$total / $count + [lindex $tap 4]}]
 }
 
-# -----------------------------------------------------------------------------
-# Delay buffers, in rounds
-# -----------------------------------------------------------------------------
-set balance_added 0
-set balance_step 12.0
-for {set round 1} {$round <= 3} {incr round} {
-  estimate_parasitics -placement
-  set taps [sgc_balance_taps]
-  set arrivals {}
-  set partition_ends {}
-  set leaf_means {}
-  foreach tap $taps {
-    set arrival [sgc_balance_arrival $tap]
-    if {$arrival eq ""} continue
-    lappend arrivals [list $tap $arrival]
-    if {[string match partition:* [lindex $tap 0]]} {
-      lappend partition_ends $arrival
-    } else {
-      lappend leaf_means $arrival
-    }
+proc sgc_balance_buffers {tap count} {
+  lassign $tap name loads x y
+  for {set index 0} {$index < $count} {incr index} {
+    set name sgc_balance_$::sgc_balance_added
+    insert_buffer -buffer_cell $::sgc_balance_cell -load_pins $loads -location [list $x $y] \
+      -buffer_name $name -net_name $name
+    incr ::sgc_balance_added
   }
-  set sorted [lsort -real $leaf_means]
-  set quantile [lindex $sorted [expr {int($balance_quantile * ([llength $sorted] - 1))}]]
-  set target [tcl::mathfunc::max $quantile {*}$partition_ends]
-  utl::info FLW 931 "round $round: [llength $arrivals] taps, target [format %.1f $target] ps,\
-    leaves [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps,\
-    partitions [join [lmap end $partition_ends {format %.1f $end}] {, }] ps"
+}
 
+# -----------------------------------------------------------------------------
+# Target
+# -----------------------------------------------------------------------------
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set taps {}
+set partition_ends {}
+set leaf_means {}
+foreach tap [sgc_balance_taps] {
+  set arrival [sgc_balance_arrival $tap]
+  if {$arrival eq ""} continue
+  lappend taps [list $tap $arrival]
+  if {[string match partition:* [lindex $tap 0]]} {
+    lappend partition_ends $arrival
+  } else {
+    lappend leaf_means $arrival
+  }
+}
+set sorted [lsort -real $leaf_means]
+set quantile [lindex $sorted [expr {int($balance_quantile * ([llength $sorted] - 1))}]]
+set target [tcl::mathfunc::max $quantile {*}$partition_ends]
+utl::info FLW 931 "[llength $taps] taps, target [format %.1f $target] ps at SS,\
+  leaves [format %.1f [lindex $sorted 0]] to [format %.1f [lindex $sorted end]] ps,\
+  partitions [join [lmap end $partition_ends {format %.1f $end}] {, }] ps"
+
+# -----------------------------------------------------------------------------
+# Delay buffers
+# -----------------------------------------------------------------------------
+# A buffer moves a leaf by about 12 ps and a partition pin by about 20 ps,
+# and each insertion also changes the load, and so the arrival, of the taps
+# that share its tree nets (a partition moved by -38 ps after its first
+# buffer). Each round therefore counts every tap's buffers at the larger
+# step from its measured arrival, so that taps approach the target from
+# below.
+set ::sgc_balance_added 0
+set balance_step 22.0
+for {set round 1} {$round <= 8} {incr round} {
   set inserted 0
-  foreach entry $arrivals {
-    lassign $entry tap arrival
-    set short [expr {$target - $arrival}]
+  foreach entry $taps {
+    set tap [lindex $entry 0]
+    set short [expr {$target - [sgc_balance_arrival $tap]}]
     if {$short <= $balance_tolerance} continue
-    set count [expr {max(1, min(30, int(round($short / $balance_step))))}]
-    lassign $tap name loads x y
-    for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $balance_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name sgc_balance_$balance_added -net_name sgc_balance_$balance_added
-      incr balance_added
-      incr inserted
-    }
+    set count [expr {max(1, int(floor($short / $balance_step)))}]
+    sgc_balance_buffers $tap $count
+    incr inserted $count
   }
   utl::info FLW 932 "round $round: $inserted delay buffers"
   if {$inserted == 0} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 
-  # the first round's buffers give the step of the next
-  if {$round == 1} {
-    estimate_parasitics -placement
-    set moved 0.0
-    set moved_count 0
-    foreach entry $arrivals {
-      lassign $entry tap arrival
-      set short [expr {$target - $arrival}]
-      if {$short <= $balance_tolerance} continue
-      set count [expr {max(1, min(30, int(round($short / $balance_step))))}]
-      set after [sgc_balance_arrival $tap]
-      if {$after eq ""} continue
-      set moved [expr {$moved + ($after - $arrival) / $count}]
-      incr moved_count
-    }
-    if {$moved_count > 0 && $moved > 0} {
-      set balance_step [expr {$moved / $moved_count}]
-    }
-    utl::info FLW 933 "one delay buffer moves a tap by [format %.1f $balance_step] ps at SS"
+set spread {}
+foreach entry $taps {
+  set arrival [sgc_balance_arrival [lindex $entry 0]]
+  lappend spread $arrival
+  if {$arrival > $target + 2 * $balance_tolerance} {
+    utl::info FLW 936 "[lindex $entry 0 0] at [format %.1f $arrival] ps, [format %.1f [lindex $entry 1]] ps before"
   }
 }
-utl::info FLW 934 "$balance_added delay buffers balance the top's taps"
+utl::info FLW 934 "$::sgc_balance_added delay buffers, taps now [format %.1f [tcl::mathfunc::min {*}$spread]] to\
+  [format %.1f [tcl::mathfunc::max {*}$spread]] ps at SS against [format %.1f $target] ps"

@@ -52,8 +52,9 @@ export HOLD_SLACK_MARGIN = 5
 # Clock tree
 # The partitions' clock pins lie up to 560 um from the clock pin, so the tree
 # builder buffers its wires every 60 um (a lane pin saw 318 ps of slew
-# without). The registers behind the divider's clock gate are balanced to
-# the core registers after the tree (flow/scripts/post_cts.tcl).
+# without). The registers behind the divider's clock gate are balanced with
+# the other taps after the tree (flow/sgc_top/post_cts.tcl), so the shared
+# script's own balancing of that branch (SGC_DIVIDED_GATE_PIN) is not used.
 export CTS_BUF_DISTANCE     = 60
 
 # The tree builder is told to ignore the partitions' insertion delays, which
@@ -64,7 +65,6 @@ export CTS_BUF_DISTANCE     = 60
 # shrinks with it. CTS_ARGS replaces the flow's own arguments.
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 60 \
                               -buf_list $(CTS_BUF_LIST) -no_insertion_delay
-export SGC_DIVIDED_GATE_PIN = u_clkdiv/u_axil_gate/u_icg/CLK
 
 # After the tree, every top register leaf and partition clock pin is delayed
 # to one arrival, the partitions' inside counted from their views
