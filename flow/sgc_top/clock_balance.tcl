@@ -26,7 +26,9 @@ proc sgc_balance_taps {} {
 
   # Registers behind a clock gate move with the gate: a delay buffer ahead of
   # the gate's clock pin keeps the time that its enable has, which a buffer
-  # between the gate and its registers would take away. Other registers move
+  # between the gate and its registers would take away. Behind nested gates
+  # (the divider's, then the register file's) the outermost one is the tap,
+  # since buffers ahead of both would count twice. Other registers move
   # with their leaf net, and only they move, since a leaf net can also feed
   # tree buffers (the clock port's net feeds the whole tree).
   set leaves {}
@@ -45,10 +47,12 @@ proc sgc_balance_taps {} {
       set source_master [[$source getMaster] getName]
       if {[string match ICG* $source_master]} {
         set key gate:[$source getName]
+        set input [$source findITerm CLK]
+      } elseif {[regexp {^(BUF|INV|CLKBUF|HB)} $source_master]} {
+        set input [$source findITerm A]
+      } else {
         break
       }
-      if {![regexp {^(BUF|INV|CLKBUF|HB)} $source_master]} break
-      set input [$source findITerm A]
       if {$input eq "NULL" || [$input getNet] eq "NULL"} break
       set net [$input getNet]
     }

@@ -21,41 +21,33 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 Not signed off. The RTL of every unit, the testbench, the reference model, the
 model-checked ordering rules, the constraints, synthesis and the floorplans are
-in place. The RTL is frozen at commit 5563d99, whose change, made after the
-first freeze at 8b40155, forces the AXI4-Lite readies and valids low from the
-`axil_rst_n` pin (`runs/rebuild_pass.rst`, section 3). Scan chains are
-stitched by location at every level, and the partitions' clock trees carry
-the SRAM clock pins on register leaves.
+in place. The RTL is frozen at commit 5079ccc. Its changes since the freeze at
+5563d99 come from the review of the first full pass (`doc/design_review.rst`,
+section 2, and `runs/closure_pass.rst`, section 1): control's completion and
+abort ports carry no constant bits, the switch stages the write bus of the
+lane farthest from each fabric port and copies the write owner by byte group,
+and the switch's lane-facing handshakes wait for the lanes' own reset
+register. Bench, coverage and mutants pass at every level on that RTL, and CI
+now runs coverage too.
 
-Control is routed to GDS and judged by a whole `signoff run` in both modes
-(run ctrl-r4, rebuilt with arrays kept as flops of their own words). The run
-ends OPEN: 25 checks pass, among them the comparison with the RTL (401 of 401
-outputs and 6,730 of 6,730 registers proved), routing, DRC, LVS, equivalence,
-IR and the benches. Setup (-93.0 ps at SS), hold (-31.6 ps on the
-`lane_end_entry` inputs), slew on 8 pins and clock slew on 2 are open. The
-project's own floorplan, scan shift and reset checks pass on its final
-database.
+The flow gained a repair stage after routing, one corner a round on the
+extracted layout, a designed balance of the top's clock (every top register
+leaf, clock gate, the divided branch and every partition clock pin delayed to
+one arrival, specification section 7.1.1), SLVT clock buffers, a
+threshold-voltage plan (specification section 9.8) and a functional-mode
+exception that leaves setup on scan connections to the shift mode.
 
-The lane is routed to GDS and judged by a whole `signoff run` in both modes
-(run lane-r3). Routing, DRC, LVS, equivalence, the comparison with the RTL,
-grid, IR, power, gate-level runs, coverage and mutants pass, and the
-project's own checks pass on its final database. Setup (-35.0 ps at SS),
-hold (-7.9 ps at FF), slew (106 pins) and clock slew (23 pins) are open. A
-threshold-voltage swap on the routed lane was tried and not taken.
+What ran this session:
 
-The top is routed to GDS on the views of lane-r3 and ctrl-r4 and judged by a
-whole `signoff run` in both modes (run top-r4, `runs/rebuild_pass.rst`).
-Detailed routing ended clean. Routing, LVS, structure, crossings, static IR
-drop (1.94%), bench, gate-level runs, the comparison with the RTL,
-equivalence, coverage, power and DRC pass. Setup (-324.4 ps at SS,
-from the scan ports into `u_lane3` and through the switch's write-port
-select), hold (-179.2 ps into the register file), slew, clock slew and port
-skew are open. The project's own checks of the top's final database pass the
-floorplan targets (pin sides now included), scan shift and the four-state
-reset simulation, and the IR drop added over the levels stays within 3%
-on every rail (worst 2.35%, `u_lane1` VDD). Flat timing across the
-hierarchy misses in both modes (-567.4 ps setup into `u_lane3` at SS, -190.9 ps
-hold out of `u_ctrl`).
+- Control, run ctrl-r5, and the lane, run lane-r4, were rebuilt from
+  synthesis on the new RTL. Their figures are in `runs/closure_pass.rst`.
+- The top was not rebuilt on the new views. Three trials (top-t1 to top-t3)
+  on the partitions' tree views stopped at global route; the last one
+  balanced 65 taps to 668.9 to 688.2 ps at SS against a target of 674.8 ps and
+  routed globally without overflow. The top's sign-off figures below are
+  still those of run top-r4.
+- No level was signed off. The project's own checks were not run on the new
+  databases.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -106,15 +98,16 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at every
-level, the
-self-tests of the project's own checks on small faulty inputs, the
+level, the self-tests of the project's own checks on small faulty inputs, the
 reference model's tests, the lane's flow through global placement with the
 project's own constraint and floorplan checks, and `signoff run --early` at
-every level. `make signoff` rebuilds every level, runs the whole sign-off and
-then `scripts/level_checks.sh`, the project's own checks of each final
+every level. `make signoff` rebuilds every level, the lane and control side
+by side (8 and 6 threads), runs the whole sign-off and then
+`scripts/level_checks.sh`, the project's own checks of each final
 database (floorplan targets, scan shift and four-state reset on the final
 netlist, and at the top flat timing and the IR sum across the levels).
-`make model` runs the Murphi models (outside CI).
+Each stage's wall time is appended to `stage_times.txt` in its level's results
+folder. `make model` runs the Murphi models (outside CI).
 
 Tools: the machine's `signoff` command (the project's sign-off), OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with `read_slang`,
