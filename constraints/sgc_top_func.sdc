@@ -123,7 +123,7 @@ set_output_delay {*}$core_clock -min 0 [get_ports scan_out*]
 # layout with the RTL, which has no chains, holds scan_en at 0 and proves that
 # no SI pin or scan port reaches a register or an output in this mode.
 set scan_flops     [get_cells -hierarchical -filter "ref_name =~ SDF*" *]
-set scan_inputs    [get_pins -quiet -filter "is_hierarchical == false" {u_lane*/scan_in* u_ctrl/scan_in*}]
+set scan_inputs    [get_pins -quiet -filter "is_hierarchical == 0" {u_lane*/scan_in* u_ctrl/scan_in*}]
 set scan_lockups   [get_cells -hierarchical -filter "ref_name =~ DLL*" *]
 if {[llength $scan_flops] > 0} {
   set scan_inputs [concat $scan_inputs [get_pins -of_objects $scan_flops -filter "lib_pin_name == SI"]]
