@@ -338,8 +338,9 @@ The table lists each finding with its severity, its fix and its run.
        counting its mean inside arrival from its views (specification,
        section 7.1.1). The partitions' trees are built of SLVT buffers.
        Flat timing writes the arrival of every partition and top unit.
-     - top-t1 (trial, tree): 53 taps within 758.9 to 778.5 ps against a
-       target of 763.7 ps
+     - trials top-t1 to top-t3 at the tree and global route: in top-t3, 65
+       taps within 668.9 to 688.2 ps against a target of 674.8 ps at SS; no
+       routed top yet
    * - R4-02
      - Scan connections are timed at the functional clock. The top's worst
        setup path was ``scan_in[34]`` to ``u_lane3/scan_in[2]``.
@@ -350,7 +351,8 @@ The table lists each finding with its severity, its fix and its run.
        hold stays timed in both modes. The comparison of the layout with the
        RTL, which holds ``scan_en`` at 0, is the proof. The top ports'
        locked budgets are unchanged.
-     - top-t1 (trial)
+     - trials top-t2 and top-t3: no scan connection among the worst paths
+       after the tree; no routed top yet
    * - R4-03
      - The switch's write-port registers missed setup by 308.7 ps on 211
        endpoints through the ``wr_owner`` select.
@@ -359,7 +361,8 @@ The table lists each finding with its severity, its fix and its run.
        register under that lane, and the owner register has a copy for each
        32-bit group (specification, section 5.1). A stage for every lane
        and port would have taken the top over its cell ceiling.
-     - bench, coverage and mutants on 1ab6f1e; top-t1 (trial)
+     - bench, coverage and mutants on 1ab6f1e and 5079ccc; top-t3 (trial):
+       no switch register among the worst paths after the tree
    * - R4-04
      - The flow left hold from ``clk_core`` to ``clk_axil`` and from
        ``axil_rst_n`` to sign-off, which read -179.2 ps into ``u_regs``.
@@ -367,29 +370,33 @@ The table lists each finding with its severity, its fix and its run.
      - The repair stage after routing loads one corner a round, so the
        divided clock's latency is right at each, and repairs those paths.
        The two-corner sessions before it still leave them out.
-     - ctrl-r5, lane-r4 (repair stage); the top's rounds not yet run
+     - written; not yet run at any level (the routed databases of ctrl-r5
+       and lane-r4 were not finished in time)
    * - R4-05
      - Port hold at the partitions read 27 to 32 ps worse at sign-off than
        in the flow.
      - serious
      - The repair stage reads the committed constraints on the extracted
-       routed layout, as sign-off does, and repairs hold there.
-     - ctrl-r5
+       routed layout, as sign-off does, and repairs hold there. The margin
+       is still to be set from a measured difference.
+     - not yet run
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
      - serious
      - The repair stage repairs slew and capacitance on the extracted
-       routed layout.
-     - ctrl-r5
+       routed layout. The tree builder's handling of gated branches was not
+       changed.
+     - not yet run
    * - R4-07
      - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
        35% while control and the lane missed setup.
      - minor
      - The specification, section 9.8, gives the plan: SLVT from repair
        only, the units expected to take it, the leakage it costs. Repair
-       swaps Vt at every stage, the repair rounds included.
-     - ctrl-r5
+       swaps Vt at every stage, the repair rounds included. The lane's
+       clock-gate enable from ``wr0_ready`` was not changed.
+     - not yet measured
    * - R4-08
      - Constant bits crossed a partition boundary: 48 unconstrained
        endpoints and 92 static crossings at the top.
@@ -402,18 +409,22 @@ The table lists each finding with its severity, its fix and its run.
    * - R4-09
      - The partitions' runs were older than the top's RTL change.
      - serious
-     - Both partitions are rebuilt on the new freeze.
-     - lane-r4, ctrl-r5
+     - Both partitions are being rebuilt on the new freeze.
+     - lane-r4, ctrl-r5 (detailed routing not finished)
    * - R4-10
      - ``make signoff`` built the partitions one after the other.
      - minor
-     - Not yet done.
-     - none
+     - ``make signoff`` builds the two partitions side by side (8 and 6
+       threads, peaks of about 19 GB each in ctrl-r5 and lane-r4), and every
+       stage appends its wall time to ``stage_times.txt``. No clean-checkout
+       run has been made.
+     - none yet
    * - R4-11
      - The top's picture showed the partitions as empty boxes.
      - minor
-     - Not yet done.
-     - none
+     - ``scripts/gds_picture.py`` draws a merged GDS with its cells and
+       wiring. No routed top of the new RTL exists to draw.
+     - none yet
    * - R4-12
      - R3-01 and R3-02 had had no review.
      - serious
@@ -454,4 +465,4 @@ The table lists each finding with its severity, its fix and its run.
      - minor
      - The specification, section 9.8, now names the hazard tracker as a
        unit that may take SLVT, and the flow maps its logic to LVT first.
-     - ctrl-r5
+     - none

@@ -37,6 +37,11 @@ top-r2     949cd6c  global routing        -452.9    -20,716      --     0       
 top-r3     ec91565  GDS, sign-off         -500.1    -16,870      -177   0         15     84,539
 ctrl-r4    6e0e6d9  GDS, sign-off         -93.0     -2,083       -31.6  0         0      10,920
 top-r4     63eb3ec  GDS, sign-off         -324.4    -90,990      -179   0         0      84,600
+ctrl-r5    c026f7d  detailed routing      -2.5      -10          -11.3  0         --     --
+lane-r4    bb4cf83  detailed routing      +0.1      0            -20.6  0         --     --
+top-t1     1ab6f1e  global routing        -285.5    -7,483       --     487       --     84,777
+top-t2     1ab6f1e  global routing        -234.4    -11,514      --     0         --     --
+top-t3     d8b2ed8  global routing        -131.5    -30,104      --     0         --     --
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -45,7 +50,12 @@ FF hold); for lane-r1, lane-r2 and top-r1 it is the flow's at global route,
 since their routing did not end in the session; the same holds for top-r2.
 For top-r3 and top-r4 the slack is the sign-off run's (SS setup and hold), DRC is the
 detailed router's marker count, and the area includes the five partitions. For ctrl-r4 the hold is at SS. bench-r2 is the bench,
-coverage and mutant run of every level (``runs/mutants.rst``).
+coverage and mutant run of every level (``runs/mutants.rst``). For ctrl-r5 and
+lane-r4 the slack is the flow's at global route, since their detailed routing
+did not end in the session. The trials top-t1 to top-t3 ran on the partitions'
+views from their trees; their slack is the flow's after the tree (top-t1) or
+during the repair at global route (top-t2, top-t3), under the flow's
+two-corner constraints, in which the divided clock mixes the corners.
 
 Records:
 
@@ -66,5 +76,8 @@ Records:
 - ``rebuild_pass.rst``: ctrl-r4 and top-r4, the RTL change of the freeze,
   the top's grid, bump model, pins and lockup latch, and a threshold-voltage
   swap on the routed lane that was not taken.
+- ``closure_pass.rst``: the RTL changes after the review of the first full
+  pass, lane-r4's global-route reserves, ctrl-r5, and the top's clock
+  trials top-t1 to top-t3.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

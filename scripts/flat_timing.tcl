@@ -299,6 +299,9 @@ proc slacks {delay filter} {
 # register of the engine is grouped by its partition or top unit, with the
 # arrival midway between early and late, as the port budgets count it.
 if {$propagated} {
+  if {[info commands ::clock_arrival::latencies] eq ""} {
+    source /opt/signoff/sdc.tcl
+  }
   set arrival_file [open $out_dir/clock_arrival.txt w]
   puts $arrival_file "clock arrival at the registers, mode $mode, corner $corner, ps"
   puts $arrival_file [format "%-10s %-16s %7s %8s %8s %8s" clock group registers minimum mean maximum]

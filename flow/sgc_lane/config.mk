@@ -61,7 +61,7 @@ export SGC_PLACE_LAYER_ADJUSTMENT = 0.30
 # The rebuilt lane's global route overflowed beside the south edge's write
 # pins with these reserves (22 over, 19 of them on M5), and with 5% on M5
 # (18 over). On the same tree database 0.30, 0.25, 0.10, 0.05 and 0.10 on
-# M2 to M6 routed without overflow at 40.3% use; 0.40, 0.30, 0.15, 0.05 and
-# 0.05 did not.
+# M2 to M6 routed without overflow at 40.3% use in 2.6 min, and 0.40, 0.30,
+# 0.15, 0.05 and 0.05 at 45.3% only after 8.5 min of extra iterations.
 export PRE_GLOBAL_ROUTE_TCL       = $(PROJECT_ROOT)/flow/sgc_lane/route_layers.tcl
 export SGC_ROUTE_LAYER_ADJUSTMENT = M2 0.30 M3 0.25 M4 0.10 M5 0.05 M6 0.10
