@@ -132,3 +132,44 @@ delayed to about 827 ps at SS against 650 to 690 ps for the core registers,
 because the shared balancing of that branch measured it in the same session.
 Top-t3 balances the divided branch as one more tap with the generated clock
 taken away while the taps are measured.
+
+Top-t3 set 65 taps to 668.9 to 688.2 ps at SS, the divider's clock gate among
+them (542.7 ps before), with 898 delay buffers. Its first attempt crashed the
+timer (signal 11 in ``enqueueRefPinInputDelays``) after the constraints had
+been read and clk_axil deleted, and its second delayed two of the register
+file's gates behind the divider's gate twice (to about 800 ps), which the
+outermost-gate rule removed. After the tree its worst setup path under the
+flow's constraints was -63.8 ps at ``u_west_ports/u_ord_gnt_reg``, hold met
+at both corners, and no scan connection or switch write register was among
+the worst paths. Global routing ended without overflow at 24.8% use, and
+its repair was still running when this record was written.
+
+4 Partitions, runs ctrl-r5 and lane-r4
+======================================
+
+Control was rebuilt from synthesis on c026f7d (6 threads, beside the lane on
+8). After the tree 962 hold buffers went in. Global routing ended without
+overflow at 32.0% use, with setup at -2.5 ps (TNS -10 ps) and hold at -11.3 ps
+on ``end_entry_q`` (the ``lane_end_entry`` inputs), against -93.0 ps setup at
+sign-off for ctrl-r4. Its detailed routing was slow to converge on 6
+threads: 31,711 markers after the first pass, 9,118 after the third and 31
+after about 3 h 30 min, when this record was written, against 1 h 13 min to
+a clean result on 10 threads for ctrl-r4.
+
+The lane's global route and its repair took 11 min. Its detailed routing on 8
+threads had reached its ninth pass after 1 h 55 min.
+
+5 Not done
+==========
+
+- The repair stage after routing (``flow/scripts/route_repair.tcl``) has run
+  only as far as its placement legalization, on control's tree database with
+  placement parasitics (39 cells changed, 63 nets to be routed again). It has
+  not run on a routed database, so its extraction, routing and effect on the
+  sign-off figures are not known.
+- Neither partition reached GDS, and no sign-off run, scan shift, reset or
+  floorplan check ran on the new databases.
+- The top was not built on the new RTL or on routed views, flat timing did
+  not run with the balanced clock, and no top picture of the merged layout
+  was drawn.
+- ``make signoff`` from a clean checkout was not run.

@@ -64,8 +64,8 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Line rate, reads | at least 980 lines per 1,000 cycles | 990 | `signoff --only bench`, workload run, 44b8e7a |
-| Line rate, writes | at least 980 lines per 1,000 cycles | 997 | `signoff --only bench`, workload run, 44b8e7a |
+| Line rate, reads | at least 980 lines per 1,000 cycles | 991 | `signoff --only bench`, workload run, 5079ccc |
+| Line rate, writes | at least 980 lines per 1,000 cycles | 998 | `signoff --only bench`, workload run, 5079ccc |
 | Ordering decision | at most 6 cycles after the request | 5 cycles at most, 32 grants | bench ordering run, 9902eb6 |
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
@@ -77,6 +77,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Power, lane | (workload activity) | 53.7 mW at TT, 39.5 mW of it in the macros | lane-r3, e31adeb |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 316 ps at SS, skew 105 ps, port skew 35 ps, clock slew 157 ps at TT on 23 pins | lane-r3, e31adeb |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
+| Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
 | Flat timing | no negative slack across the hierarchy | func SS: setup -567.4 ps into `u_lane3`, hold -190.9 ps out of `u_ctrl`; func FF: setup -87.2 ps, hold -129.6 ps; shift: hold -221.9 ps (SS), -130.7 ps (FF) | top-r4, 63eb3ec |
 | Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
