@@ -371,7 +371,7 @@ The table lists each finding with its severity, its fix and its run.
        divided clock's latency is right at each, and repairs those paths.
        The two-corner sessions before it still leave them out.
      - written; not yet run at any level (the routed databases of ctrl-r5
-       and lane-r4 were not finished in time)
+       and lane-r4 were not finished)
    * - R4-05
      - Port hold at the partitions read 27 to 32 ps worse at sign-off than
        in the flow.
@@ -410,7 +410,8 @@ The table lists each finding with its severity, its fix and its run.
      - The partitions' runs were older than the top's RTL change.
      - serious
      - Both partitions are being rebuilt on the new freeze.
-     - lane-r4, ctrl-r5 (detailed routing not finished)
+     - lane-r4 (detailed routing not finished), ctrl-r5 (detailed routing
+       stopped by the out-of-memory killer)
    * - R4-10
      - ``make signoff`` built the partitions one after the other.
      - minor

@@ -141,8 +141,10 @@ file's gates behind the divider's gate twice (to about 800 ps), which the
 outermost-gate rule removed. After the tree its worst setup path under the
 flow's constraints was -63.8 ps at ``u_west_ports/u_ord_gnt_reg``, hold met
 at both corners, and no scan connection or switch write register was among
-the worst paths. Global routing ended without overflow at 24.8% use, and
-its repair was still running when this record was written.
+the worst paths. Global routing ended without overflow at 24.8% use. Its
+repair reached setup -131.5 ps and then hold repair, which stood at -87.6 ps
+on ``u_switch/u_wr1_stage0/skid_data`` under the two-corner constraints when
+this record was written.
 
 4 Partitions, runs ctrl-r5 and lane-r4
 ======================================
@@ -153,11 +155,22 @@ overflow at 32.0% use, with setup at -2.5 ps (TNS -10 ps) and hold at -11.3 ps
 on ``end_entry_q`` (the ``lane_end_entry`` inputs), against -93.0 ps setup at
 sign-off for ctrl-r4. Its detailed routing was slow to converge on 6
 threads: 31,711 markers after the first pass, 9,118 after the third and 31
-after about 3 h 30 min, when this record was written, against 1 h 13 min to
-a clean result on 10 threads for ctrl-r4.
+from the eleventh on, against 1 h 13 min to a clean result on 10 threads for
+ctrl-r4. After 3 h 46 min, in its 13th pass over the stubborn tiles, the
+kernel's out-of-memory killer stopped it (signal 9, 18.98 GB resident):
+
+.. code-block:: text
+
+   Out of memory: Killed process 24425 (openroad.bin) total-vm:19558692kB,
+   anon-rss:18975156kB
+
+The lane's detailed routing (about 18 GB), the top's global route of top-t3
+and a CI run of this landing shared the 47 GB at the time. Two detailed
+routes side by side fit the machine, but not with a CI run beside them.
 
 The lane's global route and its repair took 11 min. Its detailed routing on 8
-threads had reached its ninth pass after 1 h 55 min.
+threads had 69 markers left after 2 h 30 min, when this record was
+written.
 
 5 Not done
 ==========

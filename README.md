@@ -40,7 +40,10 @@ exception that leaves setup on scan connections to the shift mode.
 What ran this session:
 
 - Control, run ctrl-r5, and the lane, run lane-r4, were rebuilt from
-  synthesis on the new RTL. Their figures are in `runs/closure_pass.rst`.
+  synthesis on the new RTL and met setup at global route (-2.5 ps and
+  +0.1 ps). Neither reached GDS: control's detailed routing was stopped by the
+  out-of-memory killer at 31 markers after 3 h 46 min, and the lane's was
+  still running at the end of the session (`runs/closure_pass.rst`).
 - The top was not rebuilt on the new views. Three trials (top-t1 to top-t3)
   on the partitions' tree views stopped at global route; the last one
   balanced 65 taps to 668.9 to 688.2 ps at SS against a target of 674.8 ps and
