@@ -467,3 +467,34 @@ The table lists each finding with its severity, its fix and its run.
      - The specification, section 9.8, now names the hazard tracker as a
        unit that may take SLVT, and the flow maps its logic to LVT first.
      - none
+   * - R4-17
+     - A one-cycle ``rst_n`` while the lane farthest from a port offers a
+       write: the top leaves reset a cycle before the lanes, the write stage
+       takes the lane's pre-reset beat, and the port sends it inside the
+       drain window and then pairs it with the lane's next line. Unstaged
+       lane 0 could leave port 0 open in the same way before the stages.
+     - serious
+     - The switch keeps a copy of the lanes' reset register, and every
+       lane-facing handshake waits for it (5079ccc).
+     - bench run ``core_reset``, whose one-cycle resets under write
+       backpressure fail on 1ab6f1e and pass on 5079ccc
+   * - R4-18
+     - The specification said the floorplan places the write stages under
+       their lanes, but no flow script does, and the placer put
+       ``u_wr0_stage3`` at x = 382 to 558 um against pins at 537 to 564 um.
+     - minor
+     - The specification now gives the placement as measured. A placement
+       region for the stages is not yet made.
+     - none
+   * - R4-19
+     - Synthesis merged ``wr_owner`` into the owner copy of the control
+       fields, so that copy also drove the ready decode and the arbiter.
+     - minor
+     - ``wr_owner`` is kept in a block of its own (5079ccc).
+     - netlist count of owner flops not yet checked
+   * - R4-20
+     - The specification's throughput section still gave one top register
+       each way for the write tag loop.
+     - minor
+     - Corrected to two outward for a staged lane.
+     - none
