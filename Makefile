@@ -153,6 +153,38 @@ signoff:
 	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_top
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Each level of each revision gets its GDS, LEF, Liberty at SS, TT and FF,
+# final netlist, SPEF and the SDC of each mode in build/handoff/REVISION/LEVEL/.
+# Control is the same in both revisions.
+.PHONY: handoff handoff-base handoff-eco abstract-eco-sgc_top
+
+handoff: handoff-base handoff-eco
+
+handoff-base: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
+	for level in $(LEVELS); do scripts/handoff.sh base $$level || exit 1; done
+
+handoff-eco: handoff-base eco-final-sgc_lane eco-final-sgc_top abstract-eco-sgc_top
+	for level in $(LEVELS); do scripts/handoff.sh eco $$level || exit 1; done
+
+# The ECO top's timing views: the base top's layout with the ECO lane's
+# Liberty, one corner a session.
+eco_lane_views = $(foreach corner,slow typical fast,build/sgc_lane/abstract_eco/sgc_lane_$(corner).lib)
+
+abstract-eco-sgc_top: final-sgc_top eco-final-sgc_lane
+	$(stage) build/sgc_top/abstract_eco.sha256 \
+	  $(call inputs,$(call stamp,sgc_top,final) $(eco_lane_views) $(call config,sgc_top) flow/scripts/abstract.tcl) -- \
+	  sh -c 'for corner in slow typical fast; do \
+	    $(call orfs,sgc_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_eco_$$corner \
+	      CORNERS=$$corner SGC_ABSTRACT_CORNERS="slow typical fast" SGC_ABSTRACT_STAGE=6_final \
+	      SGC_ABSTRACT_DIR=$(CURDIR)/build/sgc_top/abstract_eco \
+	      BLOCK_SLOW_LIBS="$(CURDIR)/build/sgc_lane/abstract_eco/sgc_lane_slow.lib $(CURDIR)/build/sgc_ctrl/abstract/sgc_ctrl_slow.lib" \
+	      BLOCK_TYPICAL_LIBS="$(CURDIR)/build/sgc_lane/abstract_eco/sgc_lane_typical.lib $(CURDIR)/build/sgc_ctrl/abstract/sgc_ctrl_typical.lib" \
+	      BLOCK_FAST_LIBS="$(CURDIR)/build/sgc_lane/abstract_eco/sgc_lane_fast.lib $(CURDIR)/build/sgc_ctrl/abstract/sgc_ctrl_fast.lib" \
+	      || exit 1; done'
+
+# -----------------------------------------------------------------------------
 # Models and tests
 # -----------------------------------------------------------------------------
 model:
@@ -181,3 +213,19 @@ test:
 	$(MAKE) -k -j 3 --output-sync=target ci-bench ci-model ci-flow ci-faults
 
 ci: test
+
+# -----------------------------------------------------------------------------
+# ECO revision sources
+# -----------------------------------------------------------------------------
+# The ECO revision is built from a copy of the frozen sources with every patch
+# in eco/ applied. The copy is made again when a patch or a source changes.
+.PHONY: eco-tree
+
+eco_patches = $(sort $(wildcard eco/*.patch))
+eco_sources = $(shell find rtl tb models model tests constraints designs -name __pycache__ -prune -o -type f -print)
+
+eco-tree:
+	mkdir -p build/eco
+	$(stage) build/eco/tree.sha256 \
+	  $(call inputs,$(eco_patches) scripts/eco_tree.sh $(eco_sources)) -- \
+	  scripts/eco_tree.sh build/eco/tree $(eco_patches)

@@ -166,3 +166,50 @@ Software that drives the engine keeps to the rules below.
 - After ``rst_n``, treat every descriptor without a completion as lost, with
   its destination undefined.
 - After ``axil_rst_n``, set ``PORT_SEL`` and ``ENABLE`` again.
+
+8 Revisions
+===========
+
+Two revisions of the engine are delivered with the same pins, outline, macros
+and clock tree. They differ only inside the four lanes, by the functional ECO
+of the Weywot-SGC specification, section 4.6.
+
+=====================  ===============================  ===============================
+Behaviour              Base revision                    ECO revision
+=====================  ===============================  ===============================
+poisoned read line     stops the element and the        copied, written with ``_poison``
+                       sibling element                  on the beats that take its bytes
+completion status      4 (poisoned read)                5 (poisoned data)
+``fabN_wr_poison``     always low                       set as above
+=====================  ===============================  ===============================
+
+Control and the top's own logic are identical in both. The ECO lane keeps the
+base lane's pins and timing budgets, so the same SDC serves both revisions.
+
+9 Hand-off views
+================
+
+``make handoff`` writes the views below for each level of each revision into
+``build/handoff/REVISION/LEVEL/`` (REVISION is ``base`` or ``eco``, LEVEL is
+``sgc_lane``, ``sgc_ctrl`` or ``sgc_top``), with a SHA-256 manifest. The top's
+GDS holds the partitions' layouts. Each Liberty view is written in a session
+that loads only its own corner.
+
+=============================  ==================================================
+File                           Use
+=============================  ==================================================
+``LEVEL.gds``                  layout for the chip's GDS merge and DRC
+``LEVEL.lef``                  abstract for placement and routing of the parent
+``LEVEL_slow.lib``             timing at SS, for setup of the parent
+``LEVEL_typical.lib``          timing at TT, for power and clock slew
+``LEVEL_fast.lib``             timing at FF, for hold of the parent
+``LEVEL.v``                    final netlist, for equivalence and gate simulation
+``LEVEL_slow.spef`` and others extracted parasitics of the final layout
+``LEVEL_func.sdc``             functional mode constraints, written flat
+``LEVEL_shift.sdc``            scan shift mode constraints, written flat
+=============================  ==================================================
+
+The kit's extraction rules hold one model, so the three SPEF files of a level
+carry the same parasitics. The SDC files are the mode constraints read on the
+final layout with the clock tree built and written back by the timer, so they
+need none of the project's scripts.

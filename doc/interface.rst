@@ -368,9 +368,11 @@ the same way. The descriptor completes with status 4 once both elements have
 every response and acknowledgement in. In the base revision ``_poison`` is low
 on every write.
 
-In the ECO revision, a poisoned line is copied like any other. A write beat has
-``_poison`` set exactly when one of its strobed bytes is taken from a poisoned
-source line. The descriptor completes with status 5.
+In the ECO revision, a poisoned line is copied like any other, with the data
+of its response, and neither element of the descriptor is stopped. A write
+beat has ``_poison`` set exactly when one of its strobed bytes is taken from a
+poisoned source line. The descriptor completes with status 5, and status 4
+does not occur.
 
 An acknowledgement with ``_err`` does not stop its element. When the two
 elements of a descriptor end differently, the descriptor completes with status

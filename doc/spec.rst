@@ -42,14 +42,15 @@ first synthesis (section 9.1).
 Two revisions are delivered. In the base revision a poisoned read response
 stops its descriptor. In the ECO revision a poisoned line is staged and written
 with ``_poison`` set, and the element runs to its end and reports poisoned data
-on the lane's existing status field. The ECO is made on the routed lane and
+on the lane's existing status field. The ECO is made on the routed lane. It
 changes the staging write enable and the abort term beside the staging macros
-(section 4.6), about 60 gates and one flop for each element context of the
-lane. The clock tree, macros, pins and outlines stay frozen, and at most 1.5%
-of the lane's instances may be added or moved. The base revision therefore
-already holds the poison vector, the rotator's poison path, the ``_poison``
-write pins, the 2-bit lane status with both poison codes and the control logic
-that maps both codes to completion statuses.
+and the lane's end status, and adds one flop for each element context of the
+lane and about ten gates (section 4.6). The clock tree, macros, pins and
+outlines stay frozen, and at most 1.5% of the lane's instances may be added or
+moved. The base revision therefore already holds the poison vector, the
+rotator's poison path, the ``_poison`` write pins, the 2-bit lane status with
+both poison codes and the control logic that maps both codes to completion
+statuses.
 
 2 Data formats
 ==============
@@ -458,16 +459,39 @@ the routed lane.
    * - ``u_stage.poison_abort_valid``, which sets ``u_rdgen.ctx_aborted``
      - ``write_valid & write_poison``
      - 0
-   * - poisoned-data flag, one new flop for each element context e
+   * - ``u_wrgen.poisoned[e]``, one new flop for each element context e
      - none
-     - set by ``write_valid & write_poison & (write_elem == e)``, cleared when
-       ``u_wrgen`` ends element e
-   * - D input of ``ctl_end_status``
+     - set by ``write_valid & write_poison & (write_elem == e)``, cleared
+       with ``write_error[e]`` when ``u_wrgen`` ends element e
+   * - D input of ``u_wrgen.ctl_end_status``
      - aborted ? 2 : write error ? 1 : 0
      - aborted ? 2 : poisoned data ? 3 : write error ? 1 : 0
 
+The set term is the gate that drives ``poison_abort_valid`` in the base
+revision. In the ECO revision it leaves ``u_stage`` as ``poison_write_valid``,
+with ``poison_write_elem``, and the abort input of ``u_rdgen`` is tied low.
+The lane's ports, the macros, the clock gates and every width stay as they
+are. A poisoned line always sets its element's flag before the element ends,
+because the element ends only after the rotator has read its last line from
+staging.
+
 A lane has ``LANE_QUEUE`` element contexts, so the ECO adds two flops at 8
-entries. The requirements count three, which matches 12 entries.
+entries. The requirements estimate three flops, which would match 12 entries,
+and about 60 gates. The change was synthesized with Yosys on its own, with the
+hierarchy kept and the lane's other logic as inputs, and mapped to ASAP7 RVT
+cells without the flow's excluded cells. It gives the counts below.
+
+==================  ===========  ===========  ===========
+Cells               Base         ECO          Added
+==================  ===========  ===========  ===========
+flops               2            4            2
+gates               15           23           8
+area (um2)          1.82         3.21         1.39
+==================  ===========  ===========  ===========
+
+A synthesis of the whole patched lane maps ``u_wrgen`` and ``u_stage`` afresh
+and changes several hundred of their cells, so these counts are taken on the
+changed logic alone.
 
 5 Top
 =====

@@ -288,31 +288,36 @@ class Memory:
         return marks
 
 
-def line_writes(elem, memory):
+def line_writes(elem, memory, poison_lines=()):
     # whole destination lines in ascending order, strobes on the element's bytes
     source = memory.read_bytes(elem.src_line * LINE_BYTES, elem.length)
-    poisoned = memory.undefined_bytes(elem.src_line * LINE_BYTES, elem.length)
+    unknown = memory.undefined_bytes(elem.src_line * LINE_BYTES, elem.length)
     writes = []
     for line in range(elem.dst_first, elem.dst_last + 1):
         data = bytearray(LINE_BYTES)
         strobe = 0
         undefined = 0
+        poison = 0
         for i in range(LINE_BYTES):
             address = line * LINE_BYTES + i
             position = address - elem.dst_byte
             if 0 <= position < elem.length:
                 data[i] = source[position]
                 strobe |= 1 << i
-                if poisoned[position]:
+                if unknown[position]:
                     undefined |= 1 << i
-        writes.append((line, bytes(data), strobe, undefined))
+                if elem.src_line + position // LINE_BYTES in poison_lines:
+                    poison |= 1 << i
+        writes.append((line, bytes(data), strobe, undefined, poison))
     return writes
 
 
-def split_beats(data, strobe):
+def split_beats(data, strobe, poison=0):
     # two 256-bit beats per line, beat 0 holds bytes 0..31
-    return [(data[:32], strobe & 0xFFFFFFFF, False),
-            (data[32:], strobe >> 32, True)]
+    # a beat carries _poison when a byte that it enables is from a poisoned line
+    enabled = poison & strobe
+    return [(data[:32], strobe & 0xFFFFFFFF, False, bool(enabled & 0xFFFFFFFF)),
+            (data[32:], strobe >> 32, True, bool(enabled >> 32))]
 
 
 def cut_write_tail(address, tag):
@@ -356,7 +361,8 @@ class Engine:
                     for line in range(elem.dst_first, elem.dst_last + 1))
         writes = []
         for elem in desc.elements:
-            for line, data, strobe, undefined in line_writes(elem, self.memory):
+            for line, data, strobe, undefined, poison in line_writes(elem, self.memory,
+                                                                     self.poison_lines):
                 if poisoned and self.revision == "base":
                     # lines before the poisoned one may land, the rest never do
                     self.memory.mark_undefined(line, strobe)
@@ -366,7 +372,7 @@ class Engine:
                 self.memory.write_line(line, data, strobe)
                 if undefined:
                     self.memory.mark_undefined(line, undefined)
-                writes.append((line, data, strobe))
+                writes.append((line, data, strobe, poison))
         if poisoned:
             return (ST_POISON_READ if self.revision == "base" else ST_POISON_DATA), writes
         if error:

@@ -235,6 +235,96 @@ def test_write_error_leaves_line_and_continues():
 
 
 # -----------------------------------------------------------------------------
+# ECO revision: poisoned data
+# -----------------------------------------------------------------------------
+def poisoned_beats(writes):
+    return {(line - DST_BASE, index)
+            for line, data, strobe, poison in writes
+            for index, beat in enumerate(ref.split_beats(data, strobe, poison))
+            if beat[3]}
+
+
+@pytest.mark.parametrize("offset, beats", [
+    (0, {(5, 0), (5, 1)}),
+    (16, {(5, 0), (5, 1), (6, 0)}),
+    (48, {(5, 1), (6, 0), (6, 1)}),
+])
+def test_eco_poisoned_line_is_copied(offset, beats):
+    engine = make_engine("eco")
+    engine.poison_lines.add(SRC_BASE + 5)
+    outcome = engine.submit(ref.Descriptor(HOST, 1, False, element(dst_byte=DST_BASE * 64 + offset)))
+    assert outcome.status == ref.ST_POISON_DATA
+    assert len(outcome.writes) == 64 + (offset != 0)
+    assert poisoned_beats(outcome.writes) == beats
+    source = engine.memory.read_bytes(SRC_BASE * 64, 4096)
+    assert engine.memory.read_bytes(DST_BASE * 64 + offset, 4096) == source
+    assert engine.memory.undefined_mask(DST_BASE + 5) == 0
+    assert engine.counters["poison"] == 1
+
+
+def test_eco_poison_in_one_element_of_two():
+    engine = make_engine("eco")
+    engine.poison_lines.add(SRC_BASE + 70)
+    first = element(dst_byte=DST_BASE * 64 + 16, length=1024)
+    second = element(src_line=SRC_BASE + 64, dst_byte=(DST_BASE + 64) * 64 + 16, length=1024)
+    outcome = engine.submit(ref.Descriptor(HOST, 1, False, first, second))
+    assert outcome.status == ref.ST_POISON_DATA
+    assert len(outcome.writes) == 34
+    assert poisoned_beats(outcome.writes) == {(70, 0), (70, 1), (71, 0)}
+    for elem in (first, second):
+        source = engine.memory.read_bytes(elem.src_line * 64, 1024)
+        assert engine.memory.read_bytes(elem.dst_byte, 1024) == source
+    assert [c.status for c in engine.completions[HOST]] == [ref.ST_POISON_DATA]
+
+
+@pytest.mark.parametrize("length, beats", [
+    (4096 + 40, {(64, 0), (64, 1)}),
+    (4096 + 10, {(64, 0)}),
+])
+def test_eco_poison_on_last_line(length, beats):
+    engine = make_engine("eco")
+    engine.poison_lines.add(SRC_BASE + 64)
+    elem = element(dst_byte=DST_BASE * 64 + 16, length=length)
+    outcome = engine.submit(ref.Descriptor(HOST, 1, False, elem))
+    assert outcome.status == ref.ST_POISON_DATA
+    assert outcome.writes[-1][0] == DST_BASE + 64
+    assert poisoned_beats(outcome.writes) == beats
+    source = engine.memory.read_bytes(SRC_BASE * 64, length)
+    assert engine.memory.read_bytes(DST_BASE * 64 + 16, length) == source
+
+
+@pytest.mark.parametrize("revision, poison, error, status", [
+    ("base", True, True, ref.ST_POISON_READ),
+    ("eco", True, True, ref.ST_POISON_DATA),
+    ("eco", True, False, ref.ST_POISON_DATA),
+    ("eco", False, True, ref.ST_WRITE_ERROR),
+    ("eco", False, False, ref.ST_DONE),
+])
+def test_status_precedence_over_two_elements(revision, poison, error, status):
+    # the poisoned line is in element 1 and the failed write in element 0
+    engine = make_engine(revision)
+    if poison:
+        engine.poison_lines.add(SRC_BASE + 70)
+    if error:
+        engine.error_lines.add(DST_BASE + 3)
+    first = element(length=512)
+    second = element(src_line=SRC_BASE + 64, dst_byte=(DST_BASE + 64) * 64, length=1024)
+    outcome = engine.submit(ref.Descriptor(HOST, 1, False, first, second))
+    assert outcome.status == status
+    if revision == "base":
+        assert poisoned_beats(outcome.writes) == set()
+
+
+def test_base_revision_never_sets_poison():
+    engine = make_engine("base")
+    engine.poison_lines.add(SRC_BASE + 5)
+    assert engine.submit(ref.Descriptor(HOST, 1, False, element())).writes == []
+    clean = engine.submit(ref.Descriptor(HOST, 2, False, element(src_line=SRC_BASE + 64)))
+    assert clean.status == ref.ST_DONE
+    assert poisoned_beats(clean.writes) == set()
+
+
+# -----------------------------------------------------------------------------
 # Hazard check and ordering
 # -----------------------------------------------------------------------------
 def test_hazard_compares():
