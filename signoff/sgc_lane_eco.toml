@@ -1,0 +1,119 @@
+# =============================================================================
+# sgc_lane_eco.toml : sign-off of the copy lane, ECO revision
+# =============================================================================
+
+include = "signoff/sgc_lane.limits.toml"
+design  = "designs/sgc_lane_eco.json"
+
+[vars]
+# Instances of the base lane, the placed_cells figure of its sign-off run.
+# Until that run exists, the signal cells of the base lane's global-routed
+# database stand in (-D base_cells=N to override).
+base_cells = "43106"
+
+[files]
+synth = "build/sgc_lane/results/asap7/sgc_lane/eco/1_2_yosys.v"
+odb   = "build/sgc_lane/results/asap7/sgc_lane/eco/6_final.odb"
+gds   = "build/sgc_lane/results/asap7/sgc_lane/eco/6_final.gds"
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["build/eco/tree/models/fakeregfile_128x64.sv"]
+
+# memories of the rest of the engine, which the top-level bench simulates
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["build/eco/tree/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["build/eco/tree/models/fakeram_256x64.sv"]
+
+# -----------------------------------------------------------------------------
+# Modes
+# -----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["build/eco/tree/constraints/sgc_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["build/eco/tree/constraints/sgc_lane_shift.sdc"]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# The ECO keeps the base lane's pins and budgets, derived in the functional SDC.
+[[timing.port]]
+name      = ["rsp0_*", "rsp1_*", "ack0_*", "ack1_*", "rdq_ready", "wr0_ready", "wr1_ready"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["rdq_*", "wr0_*", "wr1_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.650]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.763]
+output_ns = [0.0, 0.763]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver     = "BUFx2_ASAP7_75t_L"
+load_ff    = 5.0
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and the clock gates' test enables join scan_en after the floorplan, the chains are stitched after placement, and the ECO stitches its new flops into the existing chains"
+
+# -----------------------------------------------------------------------------
+# Frozen base layout
+# -----------------------------------------------------------------------------
+# The removed gates are named as the base synthesis gave them, so the list
+# must follow that synthesis if it is run again. Their synthesis buffers
+# (_4306_, _4331_, _5697_, _7582_) are already gone from the base layout.
+[frozen]
+start  = "build/sgc_lane/results/asap7/sgc_lane/base/6_final.odb"
+keep   = ["clock_tree", "pins", "outline", "placement"]
+except = ["u_wrgen/poisoned*",
+          "u_rdgen/_4303_", "u_rdgen/_4304_", "u_rdgen/_4305_", "u_rdgen/_4328_", "u_rdgen/_4330_",
+          "u_stage/_3780_",
+          "u_wrgen/_5692_", "u_wrgen/_5693_", "u_wrgen/_5694_", "u_wrgen/_5695_", "u_wrgen/_5696_",
+          "u_wrgen/_7578_", "u_wrgen/_7579_", "u_wrgen/_7580_", "u_wrgen/_7581_"]
+reason = "the poisoned-data flags u_wrgen/poisoned, one flop for each element context, are the only new registers and join existing clock leaves as new sinks, and the other entries are the base gates that drove the staging write enable, the poison abort and the end status, which the ECO sweeps once its own logic drives those pins"
+
+# At most 1.5% of the base lane's instances added or moved.
+[[goal]]
+figure = "eco_changed_pct"
+value  = "(cells_added + cells_moved) * 100 / $base_cells"
+max    = 1.5
