@@ -191,11 +191,15 @@ model:
 	formal/murphi/run_models.sh
 
 .PHONY: ci-bench ci-model ci-flow ci-faults
-ci-bench:
+# The ECO revision's lane draws mutants of its own, and its top is judged on
+# bench and coverage only, since its other logic is the base top's.
+ci-bench: eco-tree
 	status=0; \
 	for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out build/ci/$$level.bench || status=1; \
 	done; \
+	signoff run signoff/sgc_lane_eco.toml --only lock,design,bench,coverage,mutants --out build/ci/sgc_lane_eco.bench || status=1; \
+	signoff run signoff/sgc_top_eco.toml --only lock,design,bench,coverage --out build/ci/sgc_top_eco.bench || status=1; \
 	exit $$status
 
 ci-model:
@@ -229,3 +233,62 @@ eco-tree:
 	$(stage) build/eco/tree.sha256 \
 	  $(call inputs,$(eco_patches) scripts/eco_tree.sh $(eco_sources)) -- \
 	  scripts/eco_tree.sh build/eco/tree $(eco_patches)
+
+# -----------------------------------------------------------------------------
+# ECO stages of the lane and the top
+# -----------------------------------------------------------------------------
+# The ECO lane is the base's routed lane with the patch that eco_patch.py
+# finds between the base and ECO syntheses. Its stamps sit in the eco
+# variant's results folder. ECO_ALONE=1 takes the base results as they stand
+# and asks make for no base stage.
+.PHONY: eco-synth-sgc_lane eco-sgc_lane eco-final-sgc_lane eco-final-sgc_top
+
+eco_orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(2) FLOW_VARIANT=eco
+eco_results  = build/$(1)/results/asap7/$(1)/eco
+eco_stamp    = $(call eco_results,$(1))/$(2).sha256
+eco_after    = $(if $(ECO_ALONE),,$(1))
+eco_config   = $(call config,sgc_lane) flow/sgc_lane/eco.mk
+eco_liberty  = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_2*.lib*) \
+               $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib
+ECO_BASE_ODB ?= $(call results,sgc_lane)/6_final.odb
+
+eco-synth-sgc_lane: eco-tree $(call eco_after,netlist-sgc_lane)
+	$(stage) $(call eco_stamp,sgc_lane,synth) \
+	  $(call inputs,build/eco/tree.sha256 $(call results,sgc_lane)/1_2_yosys.v $(eco_config) \
+	    $(call sdc,sgc_lane) flow/scripts/synth.tcl flow/scripts/eco_patch.py) -- \
+	  sh -c '$(call eco_orfs,sgc_lane,eco.mk) clean_synth && \
+	    $(call eco_orfs,sgc_lane,eco.mk) $(CURDIR)/$(call eco_results,sgc_lane)/1_2_yosys.v && \
+	    python3 flow/scripts/eco_patch.py --base $(call results,sgc_lane)/1_2_yosys.v \
+	      --eco $(call eco_results,sgc_lane)/1_2_yosys.v --liberty $(eco_liberty) \
+	      --output $(call eco_results,sgc_lane)/eco_patch.tcl'
+
+eco-sgc_lane: eco-synth-sgc_lane $(call eco_after,final-sgc_lane)
+	$(stage) $(call eco_stamp,sgc_lane,eco) \
+	  $(call inputs,$(call eco_stamp,sgc_lane,synth) $(ECO_BASE_ODB) $(dir $(ECO_BASE_ODB))scan_chains.txt \
+	    $(eco_config) $(call sdc,sgc_lane) flow/scripts/eco.tcl) -- \
+	  $(call eco_orfs,sgc_lane,eco.mk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco \
+	    SGC_ECO_BASE=$(abspath $(ECO_BASE_ODB))
+
+# The ECO lane's GDS comes from the DEF that the ECO stage writes, and its
+# views are written one corner a session, as for the base.
+eco-final-sgc_lane: eco-sgc_lane
+	$(stage) $(call eco_stamp,sgc_lane,final) \
+	  $(call inputs,$(call eco_stamp,sgc_lane,eco) $(eco_config) flow/scripts/abstract.tcl) -- \
+	  sh -c '$(call eco_orfs,sgc_lane,eco.mk) do-gds && \
+	    for corner in slow typical fast; do \
+	    $(call eco_orfs,sgc_lane,eco.mk) run RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	      CORNERS=$$corner SGC_ABSTRACT_CORNERS="slow typical fast" SGC_ABSTRACT_STAGE=6_final \
+	      SGC_ABSTRACT_DIR=$(CURDIR)/build/sgc_lane/abstract_eco || exit 1; done'
+
+# The ECO top is the base top's layout, merged with the ECO lane's GDS and
+# the base control's.
+eco_top_gds  = $(CURDIR)/$(call eco_results,sgc_lane)/6_final.gds $(CURDIR)/$(call results,sgc_ctrl)/6_final.gds
+eco_top_lefs = $(CURDIR)/build/sgc_lane/abstract_eco/sgc_lane.lef $(CURDIR)/build/sgc_ctrl/abstract/sgc_ctrl.lef
+
+eco-final-sgc_top: eco-final-sgc_lane $(call eco_after,final-sgc_top)
+	$(stage) $(call eco_stamp,sgc_top,final) \
+	  $(call inputs,$(call eco_stamp,sgc_lane,final) $(call stamp,sgc_top,final) $(call config,sgc_top) \
+	    $(call results,sgc_top)/6_final.def $(eco_top_gds) $(eco_top_lefs)) -- \
+	  sh -c 'mkdir -p $(call eco_results,sgc_top) && \
+	    cp $(call results,sgc_top)/6_final.def $(call eco_results,sgc_top)/6_final.def && \
+	    $(call eco_orfs,sgc_top,config.mk) do-gds ADDITIONAL_GDS="$(eco_top_gds)" ADDITIONAL_LEFS="$(eco_top_lefs)"'

@@ -59,7 +59,47 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
 }
 
+# -----------------------------------------------------------------------------
+# Clock sinks over the slew limit
+# -----------------------------------------------------------------------------
+# The tree builder leaves a few registers far from their leaf driver (88 ps
+# of clock slew at TT on one lane register at the tree, against a limit of
+# 60 ps), and repair_design never touches clock nets. Each such group of
+# sinks gets a buffer of the tree's cell beside it. Slew at SS is never lower
+# than at TT, so the SS figure selects them.
+proc sgc_clock_sink_buffers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sinks {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    dict lappend sinks [$net getName] $pin
+  }
+  set added 0
+  set count 0
+  dict for {net_name pins} $sinks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set name sgc_clock_sink_$added
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins -location $location \
+      -buffer_name $name -net_name $name
+    incr added
+    incr count [llength $pins]
+  }
+  utl::info FLW 944 "$added clock buffers for $count sinks over $limit ps of slew at SS"
+}
+
 if {$repair_corner eq "slow"} {
+  sgc_clock_sink_buffers 60.0
   repair_design_helper
   repair_timing_helper -setup -skip_last_gasp
 }
