@@ -491,7 +491,8 @@ The table lists each finding with its severity, its fix and its run.
        fields, so that copy also drove the ready decode and the arbiter.
      - minor
      - ``wr_owner`` is kept in a block of its own (5079ccc).
-     - netlist count of owner flops not yet checked
+     - synthesized netlist of top-r5: 20 owner flops in each port's write
+       register (``wr_owner`` 2, ``owner_copy`` 16, ``field_owner`` 2)
    * - R4-20
      - The specification's throughput section still gave one top register
        each way for the write tag loop.

@@ -42,6 +42,9 @@ lane-r4    bb4cf83  detailed routing      +0.1      0            -20.6  0       
 top-t1     1ab6f1e  global routing        -285.5    -7,483       --     487       --     84,777
 top-t2     1ab6f1e  global routing        -234.4    -11,514      --     0         --     --
 top-t3     d8b2ed8  global routing        -131.5    -30,104      --     0         --     --
+lane-r5    ababdfd  detailed routing      +0.1      0            -20.6  0         66     7,900
+ctrl-r6    ababdfd  detailed routing      -2.5      -10          -11.3  0         31     10,933
+top-r5     ababdfd  global routing        -6.9      -36          +1.8   0         --     85,202
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -56,6 +59,11 @@ did not end in the session. The trials top-t1 to top-t3 ran on the partitions'
 views from their trees; their slack is the flow's after the tree (top-t1) or
 during the repair at global route (top-t2, top-t3), under the flow's
 two-corner constraints, in which the divided clock mixes the corners.
+For lane-r5 and ctrl-r6 the slack is the flow's at global route and DRC is
+the marker count after the last finished pass of a detailed route that had not
+ended. For top-r5 the slack is read after the tree in sessions of one corner
+each (SS setup, FF hold) on the partitions' tree views, and the area includes
+the five partitions.
 
 Records:
 
@@ -79,5 +87,8 @@ Records:
 - ``closure_pass.rst``: the RTL changes after the review of the first full
   pass, lane-r4's global-route reserves, ctrl-r5, and the top's clock
   trials top-t1 to top-t3.
+- ``eco_pass.rst``: lane-r5 and ctrl-r6, whose detailed routes stalled in
+  their stubborn-tile passes, top-r5 on the frozen RTL with the balanced
+  clock, and the first runs of the ECO revision.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

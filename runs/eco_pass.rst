@@ -1,0 +1,144 @@
+.. =============================================================================
+.. eco_pass.rst : runs lane-r5, ctrl-r6, top-r5 and the ECO revision's first runs
+.. =============================================================================
+
+====================================================
+Partition routes, top-r5 and the ECO revision
+====================================================
+
+1 Partitions, runs lane-r5 and ctrl-r6
+======================================
+
+Both partitions were built again from the configurations of lane-r4 and
+ctrl-r5, the lane on 8 threads and control on 7, side by side and with no
+other detailed route beside them. Control started at the tree, whose stamp
+was still valid. The lane was rebuilt from synthesis, because a comment in its
+configuration had changed after lane-r4 and the stage stamps hash the whole
+file. Both runs repeated their predecessors exactly where they overlap: the
+lane's global route ended with hold at -20.648 ps on ``port_sel_q[3]`` as in
+lane-r4, and control's detailed route gave the same marker counts as ctrl-r5
+pass for pass.
+
+The detailed routes did not converge. The table gives the markers left after
+each pass.
+
+======  ========================  ========================
+Pass    lane-r5 (started 02:04)   ctrl-r6 (started 01:48)
+======  ========================  ========================
+0       27,471                    31,711
+1       7,297                     10,510
+2       6,257                     9,118
+3       1,145                     1,578
+4       560                       522
+5       278                       381
+6       211                       254
+7       181                       208
+8       135                       151
+9       95                        51
+10      69                        34
+11      66                        31
+12      66                        31
+======  ========================  ========================
+
+From pass 11 on each pass ran on one thread for 13 to more than 35 minutes,
+so the router was still in its stubborn-tile passes, with up to 64 allowed,
+when this record was written. The markers of pass 10, from the router's own
+report (``5_route_drc.rpt-10.rpt``), sit in two small areas:
+
+=========  =======  ====================================  ==================================
+Level      Markers  Area                                  Kinds
+=========  =======  ====================================  ==================================
+lane-r5    60 of 69 x = 30 to 50 um, y = 30 to 50 um,      28 metal spacing, 18 end-of-line
+                    the write buffers' cells at 62% of     keep-out, 12 shorts, 8 cut spacing;
+                    the area                               12 involve VDD or VSS
+ctrl-r6    18 of 34 x = 60 to 70 um, y = 70 to 80 um,      13 metal spacing, 8 shorts, 7
+                    in ``u_hazard``                        end-of-line keep-out; 10 involve
+                                                           VDD or VSS
+=========  =======  ====================================  ==================================
+
+A map of cell density in 10 um tiles shows neither area as exceptional: the
+lane lies at 50 to 65% nearly everywhere between its macros, and control's
+densest tiles (72 to 81%) are elsewhere. The partitions' grid joins the M2
+rails to the M5 straps with a via stack at every crossing, every 2.7 um along
+each row, which takes M3 and M4 tracks in every area. That stack, and the
+lane's 256-bit buses, are the likely cause of the slow tail, but no run has
+yet tested either.
+
+Neither partition reached GDS in this pass, so the repair stage after routing
+(``flow/scripts/route_repair.tcl``) has still not run on a routed database.
+Its first round gained a step that puts a buffer of the tree's cell beside
+every register clock pin over 60 ps of slew at SS. On lane-r5's tree, with
+placement parasitics, one pin (``u_rspbuf0/data_store[0][24]``) had 88.1 ps
+at TT and 91.9 ps at SS, 29 um from its leaf driver; with its buffer it had
+17.2 ps.
+
+2 Top, run top-r5
+=================
+
+Top-r5 is the first top on the frozen RTL (5079ccc) with the whole balanced
+clock of the specification, section 7.1.1. It ran in a folder of its own (flow
+variant ``r5``) on ababdfd, against the partitions' views from their trees
+(lane-r4 and ctrl-r5), with 4 threads to the tree and 4 and 8 threads after
+it.
+
+=======================================  ==========================
+Figure after the tree                    top-r5
+=======================================  ==========================
+taps                                     64
+target arrival at SS                     699.6 ps
+top leaves before balancing              310.7 to 674.1 ps
+partition ends (pin plus inside mean)    514.9 to 699.6 ps
+delay buffers                            909
+taps after balancing                     693.7 to 712.1 ps
+hold buffers                             2,074
+=======================================  ==========================
+
+The flow's two-corner session after the tree gave -109.0 ps of setup on
+``axil_reset_core_n`` and on the AXI4-Lite outputs. Sessions that load one
+corner each, with the same constraints and placement parasitics, read the
+tree database as below, so the two-corner figure comes from the mixed
+latencies of the divided clock that the sign-off command's closing notes
+describe.
+
+===========================  ===========  ===========
+One corner a session         Setup        Hold
+===========================  ===========  ===========
+SS                           -6.85 ps     +20.6 ps
+                             TNS -36 ps
+FF                           +67.1 ps     +1.8 ps
+===========================  ===========  ===========
+
+The worst setup path at SS runs from ``ord_req_addr[19]`` into
+``u_west_ports/u_ord_req_reg``. Its input carries three hold buffers (about
+300 ps), and the 5% derates on about 700 ps of unshared clock path take about
+70 ps of it.
+
+The first global route repaired in the two-corner session. It chased the
+same -137.7 ps on ``axil_reset_core_n`` and then a hold miss of -95.9 ps on
+``u_switch/held_tag[3]`` for 2 h 30 min, and was stopped. The second global
+route left repair to the one-corner repair stage (``SKIP_INCREMENTAL_REPAIR``)
+and ended without overflow at 24.66% use in 20 min 40 s:
+
+.. code-block:: text
+
+   M2             1385896        456937           32.97%             0 /  0 /  0
+   M4             1300985        405130           31.14%             0 /  0 /  0
+   Total          7137937       1760491           24.66%             0 /  0 /  0
+
+Its detailed route was started once the partitions' routes had fallen to one
+thread each. The machine's memory guard stopped it after four minutes, with
+less than 1.8 GB free beside the two partition routes (17.7 and 19.4 GB).
+
+The synthesized netlist of top-r5 holds 20 owner flops in each fabric port's
+write register: ``wr_owner`` (2), ``owner_copy`` (16, eight 32-bit groups) and
+``field_owner`` (2), so synthesis kept the owner apart from its copies (design
+review R4-19).
+
+3 Not done
+==========
+
+- No level reached GDS, so no sign-off run, level check, flat timing or clock
+  arrival table ran on the frozen RTL, and no figure of the README's targets
+  table changed in this pass.
+- The top was not routed. The top's picture from its merged layout was not
+  drawn, since no merged layout exists.
