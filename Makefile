@@ -95,8 +95,11 @@ route-$(1): cts-$(1)
 # Repair on the extracted routed layout, one corner a round, slow first.
 repair-$(1): route-$(1)
 	$(stage) $(call stamp,$(1),repair) \
-	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_repair.tcl) -- \
+	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_extract.tcl \
+	    flow/scripts/route_repair.tcl) -- \
 	  sh -c 'input=5_3_fillcell.odb; for corner in slow fast; do \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$$$corner \
+	      CORNERS=$$$$corner SGC_REPAIR_INPUT=$$$$input || exit 1; \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_$$$$corner \
 	      CORNERS=$$$$corner SGC_ONE_CORNER=1 SGC_REPAIR_INPUT=$$$$input SGC_REPAIR_OUTPUT=5_4_repair_$$$$corner.odb || exit 1; \
 	    input=5_4_repair_$$$$corner.odb; done; \
@@ -136,10 +139,13 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # -----------------------------------------------------------------------------
 .PHONY: bumps
 signoff-sgc_top: bumps
+signoff-eco: bumps
 
 bumps: final-sgc_top
-	SGC_BUMP_ODB=$(call results,sgc_top)/6_final.odb SGC_BUMP_LAYER=M9 SGC_BUMP_TOML=signoff/sgc_top.toml \
-	  openroad -exit -no_init -threads 4 flow/scripts/bump_sources.tcl
+	for config in sgc_top sgc_top_eco; do \
+	  SGC_BUMP_ODB=$(call results,sgc_top)/6_final.odb SGC_BUMP_LAYER=M9 SGC_BUMP_TOML=signoff/$$config.toml \
+	    openroad -exit -no_init -threads 4 flow/scripts/bump_sources.tcl || exit 1; \
+	done
 
 # -----------------------------------------------------------------------------
 # Sign-off of every level, partitions first
@@ -151,6 +157,22 @@ bumps: final-sgc_top
 signoff:
 	$(MAKE) -j 2 ABSTRACT_STAGE=6_final signoff-sgc_lane signoff-sgc_ctrl
 	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_top
+	$(MAKE) ABSTRACT_STAGE=6_final signoff-eco
+
+# The ECO revision: the command's verdict on the ECO lane and the ECO top,
+# and the project's own checks on their netlists, with the ECO lanes in the
+# top's flat timing.
+.PHONY: signoff-eco
+signoff-eco: eco-final-sgc_top abstract-eco-sgc_top
+	status=0; \
+	signoff run signoff/sgc_lane_eco.toml || status=1; \
+	LEVEL_CHECKS_DIR=build/checks/sgc_lane_eco SGC_RESULTS_LANE=build/sgc_lane/results/asap7/sgc_lane/eco \
+	  scripts/level_checks.sh sgc_lane || status=1; \
+	signoff run signoff/sgc_top_eco.toml || status=1; \
+	LEVEL_CHECKS_DIR=build/checks/sgc_top_eco SGC_RESULTS_LANE=build/sgc_lane/results/asap7/sgc_lane/eco \
+	  SGC_SIGNOFF_LANE=build/signoff/sgc_lane_eco SGC_SIGNOFF_TOP=build/signoff/sgc_top_eco \
+	  scripts/level_checks.sh sgc_top || status=1; \
+	exit $$status
 
 # -----------------------------------------------------------------------------
 # Hand-off views

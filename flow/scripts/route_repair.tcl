@@ -2,8 +2,8 @@
 # route_repair.tcl : one corner's repair on the extracted routed layout
 # =============================================================================
 
-# Each round loads one corner (CORNERS holds one name), extracts the routed
-# layout, reads the committed constraints on it, repairs, legalizes the
+# Each round loads one corner (CORNERS holds one name), reads the parasitics
+# of the routed layout, reads the committed constraints on it, repairs, legalizes the
 # changed cells with the rest locked, and routes the touched nets again. A
 # session with both corners gave the divided clock the slow latency at the
 # fast corner, and the estimates of the flow missed the routed detours that
@@ -26,9 +26,10 @@ remove_fillers
 # -----------------------------------------------------------------------------
 # Extraction and constraints
 # -----------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $prefix.spef
+# written from the same database by flow/scripts/route_extract.tcl
+if {![file readable $prefix.spef]} {
+  utl::error FLW 945 "no parasitics of the routed layout at $prefix.spef"
+}
 read_spef $prefix.spef
 
 set ::clock_tree_built 1

@@ -37,20 +37,33 @@ one arrival, specification section 7.1.1), SLVT clock buffers, a
 threshold-voltage plan (specification section 9.8) and a functional-mode
 exception that leaves setup on scan connections to the shift mode.
 
-What ran this session:
+Two revisions are delivered (specification, section 1.2). The ECO revision,
+which copies poisoned lines and completes with the poisoned-data status, is
+held as patches in `eco/` that `make eco-tree` applies to a copy of the
+sources; its testbench, sign-off configurations (`signoff/sgc_lane_eco.toml`,
+`signoff/sgc_top_eco.toml`) and the ECO stage on the routed lane
+(`flow/scripts/eco.tcl`) are in place, and CI runs its bench, coverage and
+the lane's mutants. `make handoff` is to write the hand-off views of every
+level of both revisions (`doc/integration.rst`, section 9); it has not run,
+since no level has a final database on the frozen RTL.
 
-- Control, run ctrl-r5, and the lane, run lane-r4, were rebuilt from
-  synthesis on the new RTL and met setup at global route (-2.5 ps and
-  +0.1 ps). Neither reached GDS: control's detailed routing was stopped by the
-  out-of-memory killer at 31 markers after 3 h 46 min, and the lane's was
-  still running at the end of the session (`runs/closure_pass.rst`).
-- The top was not rebuilt on the new views. Three trials (top-t1 to top-t3)
-  on the partitions' tree views stopped at global route; the last one
-  balanced 65 taps to 668.9 to 688.2 ps at SS against a target of 674.8 ps and
-  routed globally without overflow. The top's sign-off figures below are
-  still those of run top-r4.
-- No level was signed off. The project's own checks were not run on the new
-  databases.
+What ran in the last pass (`runs/eco_pass.rst`):
+
+- The lane (run lane-r5) and control (run ctrl-r6) were built again on the
+  frozen RTL. Their detailed routes did not converge: after 12 passes they
+  stood at 66 and 31 markers in two small areas, in single-threaded
+  stubborn-tile passes, so neither partition reached GDS and the repair stage
+  after routing has still not run on a routed database.
+- The top (run top-r5) was built on the frozen RTL with the balanced clock,
+  against the partitions' tree views: 64 taps at 693.7 to 712.1 ps at SS
+  against a target of 699.6 ps, setup -6.85 ps at SS and hold +1.8 ps at FF
+  after the tree in one-corner sessions, and a global route without
+  overflow. It was not detailed-routed.
+- The ECO revision's bench passes all 12 runs on the patched RTL (and 5 fail
+  on the base RTL, as they must), with 99.3% line and 98.9% branch coverage
+  and mutants at 27 of 30 and 18 of 20 at the lane. The ECO stage ran only
+  on a global-routed copy of the lane.
+- No level was signed off, and no figure of the table below changed.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -97,6 +110,8 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
+| Mutants, ECO revision | 26 of 30 and 14 of 20 | lane 27 and 18 | `signoff --only mutants` on the ECO tree, db8d435 |
+| Clock tree, top, balanced (flow's figure) | one arrival for every register of the engine | 64 taps at 693.7 to 712.1 ps at SS against a target of 699.6 ps, on placement parasitics | top-r5, ababdfd, on the partitions' tree views |
 
 ## Running
 
