@@ -134,7 +134,76 @@ write register: ``wr_owner`` (2), ``owner_copy`` (16, eight 32-bit groups) and
 ``field_owner`` (2), so synthesis kept the owner apart from its copies (design
 review R4-19).
 
-3 Not done
+3 ECO revision
+==============
+
+The ECO revision is built from patches in ``eco/`` (``rtl.patch`` for the
+lane's RTL, ``tb.patch`` for the testbench), which ``make eco-tree`` applies
+to a copy of the sources in ``build/eco/tree``. The bench patch was written
+from the specification, without the RTL patch's logic.
+
+=============================================  ===========  ===========
+Bench run with the ECO bench                   Base RTL     ECO RTL
+=============================================  ===========  ===========
+workload, overlap, ordering, faults, resets,   pass         pass
+registers
+poison                                         FAIL         pass
+abort                                          FAIL         pass
+backpressure (seed 1), random (seeds 1, 2)     FAIL         pass
+=============================================  ===========  ===========
+
+On the base RTL each failing run stops at its first miss (for the poison
+run, host 3's completion with status 4 where 5 is expected). On the ECO tree
+the lane's lock, design, bench and coverage checks pass (99.3% of lines and
+98.9% of branches, the abort paths uncovered), and mutants pass at 27 of 30
+and 18 of 20. Four survivors are the base's. A new one, ``ctx_aborted``
+stuck at 0 in ``u_rdgen``, cannot be caught in this revision, because control
+sends an abort only after a lane reports status 2, which the ECO lane never
+does. The ECO top passes design, bench and coverage.
+
+``make eco-synth-sgc_lane`` synthesizes the patched lane with the lane's own
+settings, and ``flow/scripts/eco_patch.py`` compares it with the base
+synthesis register by register on 4,096 random patterns. It found 8 changed
+endpoints (the four staging macros' write enables, ``u_rdgen/ctx_aborted``
+and ``u_wrgen/ctl_end_status``), the two new flops ``u_wrgen/poisoned[0]``
+and ``[1]``, and a patch of 37 gates and 2 flops that reuses 25 base signals
+and removes 19 base gates. The random patterns are not a proof; the sign-off
+command's equivalence check of the ECO layout is.
+
+The ECO stage (``flow/scripts/eco.tcl``) ran only on a global-routed copy of
+lane-r5, since no routed base lane exists. It stopped after the incremental
+global route, as a detailed route of that copy would have routed the whole
+lane.
+
+==============================================  =======================
+Figure of the trial on the global-routed lane   Value
+==============================================  =======================
+cells added                                     43 (37 gates, 2 flops,
+                                                2 ties, 2 buffers)
+cells removed, resized, moved                   19, 2, 0
+added and moved against 45,066 instances        0.10% (limit 1.5%)
+nets routed again                               87
+largest legalization move of a new cell         1.0 um
+chains 5 and 6 after the new flops              1,318 flops each
+setup at SS, base and ECO (estimated wires)     -15.1 and -15.1 ps
+hold, base and ECO (estimated wires)            -14.8 and -14.8 ps
+==============================================  =======================
+
+Both new flops joined the existing leaf net ``clknet_leaf_109_clk_regs``.
+The whole detailed path of the stage, with its repair and GDS, ran only on
+the platform's small ``gcd`` design (no marker after either route). The
+stage's checks of the 1.5% limit, chain length, markers left, and missing
+cells and library cells were each seen to fail on a broken input; the check
+for unrouted nets was not, since the broken inputs tried crashed the router
+first.
+
+The same trial showed why the repair stage after routing would fail: on
+``gcd``, ``extract_parasitics`` followed by ``detailed_route`` in one session
+left 51 pins unvisited (DRT-0206), as the lane had shown in run top-r3. The
+repair stage now extracts in a session of its own
+(``flow/scripts/route_extract.tcl``) and reads the SPEF.
+
+4 Not done
 ==========
 
 - No level reached GDS, so no sign-off run, level check, flat timing or clock
