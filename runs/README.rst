@@ -43,7 +43,7 @@ top-t1     1ab6f1e  global routing        -285.5    -7,483       --     487     
 top-t2     1ab6f1e  global routing        -234.4    -11,514      --     0         --     --
 top-t3     d8b2ed8  global routing        -131.5    -30,104      --     0         --     --
 lane-r5    ababdfd  detailed routing      +0.1      0            -20.6  0         66     7,900
-ctrl-r6    ababdfd  detailed routing      -2.5      -10          -11.3  0         31     10,933
+ctrl-r6    ababdfd  GDS, sign-off         -91.8     -3,847       -7.6   0         0      10,854
 top-r5     ababdfd  global routing        -6.9      -36          +1.8   0         --     85,202
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
@@ -59,9 +59,10 @@ did not end in the session. The trials top-t1 to top-t3 ran on the partitions'
 views from their trees; their slack is the flow's after the tree (top-t1) or
 during the repair at global route (top-t2, top-t3), under the flow's
 two-corner constraints, in which the divided clock mixes the corners.
-For lane-r5 and ctrl-r6 the slack is the flow's at global route and DRC is
-the marker count after the last finished pass of a detailed route that had not
-ended. For top-r5 the slack is read after the tree in sessions of one corner
+For lane-r5 the slack is the flow's at global route and DRC is the marker
+count after the last finished pass of a detailed route that had not ended.
+For ctrl-r6 the slack is the sign-off run's on the routed layout before the
+repair stage (SS setup, FF hold), judged from a folder of its own. For top-r5 the slack is read after the tree in sessions of one corner
 each (SS setup, FF hold) on the partitions' tree views, and the area includes
 the five partitions.
 

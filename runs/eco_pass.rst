@@ -40,9 +40,11 @@ Pass    lane-r5 (started 02:04)   ctrl-r6 (started 01:48)
 12      66                        31
 ======  ========================  ========================
 
-From pass 11 on each pass ran on one thread for 13 to more than 35 minutes,
-so the router was still in its stubborn-tile passes, with up to 64 allowed,
-when this record was written. The markers of pass 10, from the router's own
+From pass 11 on each pass ran on one thread for 13 to more than 35 minutes.
+Control's 13th pass, a stubborn-tile pass of 52 minutes, removed its last 31
+markers, and its detailed route ended clean at 05:53 after 4 h 5 min. The
+lane was still at 66 markers in its 13th pass at 05:41 and was stopped, so
+that the top's detailed route could use its memory. The markers of pass 10, from the router's own
 report (``5_route_drc.rpt-10.rpt``), sit in two small areas:
 
 =========  =======  ====================================  ==================================
@@ -64,13 +66,68 @@ each row, which takes M3 and M4 tracks in every area. That stack, and the
 lane's 256-bit buses, are the likely cause of the slow tail, but no run has
 yet tested either.
 
-Neither partition reached GDS in this pass, so the repair stage after routing
-(``flow/scripts/route_repair.tcl``) has still not run on a routed database.
-Its first round gained a step that puts a buffer of the tree's cell beside
+The repair stage's first round gained a step that puts a buffer of the tree's cell beside
 every register clock pin over 60 ps of slew at SS. On lane-r5's tree, with
 placement parasitics, one pin (``u_rspbuf0/data_store[0][24]``) had 88.1 ps
 at TT and 91.9 ps at SS, 29 um from its leaf driver; with its buffer it had
 17.2 ps.
+
+1.1 Control's routed layout
+---------------------------
+
+The repair stage after routing ran for the first time on a routed database,
+control's. Its extraction, in a session of its own, and its repair at SS
+gave:
+
+.. code-block:: text
+
+   [INFO FLW-0940] extracted at slow, before repair: setup -91.8 ps, hold 4.1 ps, 28 slew, 0 capacitance misses
+   [INFO FLW-0944] 4 clock buffers for 21 sinks over 60.0 ps of slew at SS
+   [INFO FLW-0941] 419 cells new, resized or moved, 1033 nets routed again
+
+Repair design inserted 173 buffers on 168 nets, and timing repair ended at
++0.07 ps on the parasitics as read and estimated, with 246 cells resized
+(218 of them to another threshold voltage). The detailed route of the 1,033
+nets then worked on the whole block: its first pass found 11,897 markers and
+was still running after 21 minutes, when it was stopped, because the stage
+could not reach sign-off before the end of the session. The new cells and
+the resized ones land on wires of nets that were not rerouted. The router's
+time on such a change is the next item for the stage (the sign-off command's
+closing notes describe destroying the wires around the changes, or all wires
+while keeping the guides).
+
+The routed layout before repair was finished to GDS in a folder of its own
+(flow variant ``r6raw``) and judged by a whole sign-off run, with a copy of
+``signoff/sgc_ctrl.toml`` that names that folder, and by the level checks.
+
+=====================================  ==========================  ==========================
+Figure                                 ctrl-r4 (sign-off)          ctrl-r6, before repair
+=====================================  ==========================  ==========================
+setup at SS                            -93.0 ps, TNS -2.08 ns      -91.8 ps, TNS -3.85 ns,
+                                                                   148 endpoints
+worst setup path                       ``u_hazard`` compare        ``front_dst_first_q[37]``
+                                                                   to ``entry_hit_q[1]``
+output setup                           -6.6 ps                     -13.5 ps (``cpl_valid``)
+hold                                   -31.6 ps at SS              -7.6 ps at FF, -2.4 ps at
+                                                                   TT, met at SS
+                                                                   (``lane_end_entry``)
+slew pins over 320 ps at SS            8                           28, worst 365 ps
+clock slew at TT                       62.6 ps on 2 pins           113.0 ps on 8 pins
+port skew at SS (limit 47.05 ps)       49.5 ps                     26.1 ps
+clock latency at SS                    285 ps                      268 ps
+routing, DRC, LVS                      pass                        pass (0 markers)
+static IR drop                         0.21%                       0.20%
+power at TT                            36.5 mW                     37.0 mW
+=====================================  ==========================  ==========================
+
+The verdict was FAIL on ``slack``, ``clocks``, ``electrical`` and ``record``
+(the figures moved), with the other 25 checks passed, equivalence, gate
+simulation and mutants among them. The flow's extracted setup figure (-91.8
+ps) equals the sign-off command's (-91.77 ps), so the repair stage reads the
+same timing as sign-off at SS. The level checks passed scan shift (8 chains,
+171 s) and the four-state reset; the floorplan check found no tree database
+in the variant's folder and passed once it was copied there (utilization
+51.1% at the start and 56.0% final, SLVT 2.80%, longest chain 898 flops).
 
 2 Top, run top-r5
 =================
@@ -127,7 +184,10 @@ and ended without overflow at 24.66% use in 20 min 40 s:
 
 Its detailed route was started once the partitions' routes had fallen to one
 thread each. The machine's memory guard stopped it after four minutes, with
-less than 1.8 GB free beside the two partition routes (17.7 and 19.4 GB).
+less than 1.8 GB free beside the two partition routes (17.7 and 19.4 GB). A
+second start on 12 threads, after the lane's route was stopped, reached its
+second pass (21,587 markers after the first) and was stopped at 06:20 to give
+the machine to control's sign-off run.
 
 The synthesized netlist of top-r5 holds 20 owner flops in each fabric port's
 write register: ``wr_owner`` (2), ``owner_copy`` (16, eight 32-bit groups) and
@@ -206,8 +266,12 @@ repair stage now extracts in a session of its own
 4 Not done
 ==========
 
-- No level reached GDS, so no sign-off run, level check, flat timing or clock
-  arrival table ran on the frozen RTL, and no figure of the README's targets
-  table changed in this pass.
-- The top was not routed. The top's picture from its merged layout was not
-  drawn, since no merged layout exists.
+- Only control reached GDS, without the repair after routing. The lane and
+  the top were not routed, so no top sign-off, flat timing or clock arrival
+  table ran on the frozen RTL.
+- The repair stage's detailed route on control did not end, and its fast
+  round did not run.
+- ``scripts/gds_picture.py`` wrote no picture of control's GDS and printed no
+  error; the routed picture (``runs/img/sgc_ctrl_r6.png``) was drawn from the
+  database by ``scripts/layout_picture.sh``. The top's picture from its merged
+  layout was not drawn, since no merged layout exists.

@@ -50,10 +50,16 @@ since no level has a final database on the frozen RTL.
 What ran in the last pass (`runs/eco_pass.rst`):
 
 - The lane (run lane-r5) and control (run ctrl-r6) were built again on the
-  frozen RTL. Their detailed routes did not converge: after 12 passes they
-  stood at 66 and 31 markers in two small areas, in single-threaded
-  stubborn-tile passes, so neither partition reached GDS and the repair stage
-  after routing has still not run on a routed database.
+  frozen RTL. Their detailed routes reached 66 and 31 markers after 12
+  passes, in single-threaded stubborn-tile passes. Control's 13th pass ended
+  clean after 4 h 5 min; the lane was stopped at 66 markers.
+- Control's routed layout, finished to GDS before the repair after routing,
+  fails sign-off only on setup (-91.8 ps at SS in the hazard tracker), hold
+  (-7.6 ps at FF on `lane_end_entry`), 28 slew pins, clock slew on 8 pins and
+  the record of figures; the other 25 checks pass, routing, DRC, LVS,
+  equivalence and IR among them. The flow's extracted setup figure equals
+  sign-off's. The repair stage's first round on it reached +0.07 ps, and its
+  detailed route of the changed nets did not end in the session.
 - The top (run top-r5) was built on the frozen RTL with the balanced clock,
   against the partitions' tree views: 64 taps at 693.7 to 712.1 ps at SS
   against a target of 699.6 ps, setup -6.85 ps at SS and hold +1.8 ps at FF
@@ -63,13 +69,13 @@ What ran in the last pass (`runs/eco_pass.rst`):
   on the base RTL, as they must), with 99.3% line and 98.9% branch coverage
   and mutants at 27 of 30 and 18 of 20 at the lane. The ECO stage ran only
   on a global-routed copy of the lane.
-- No level was signed off, and no figure of the table below changed.
+- No level was signed off. Control's figures below come from ctrl-r6.
 
 Open items stand in `signoff/pending` with their figures.
 
 ![sgc_top routed, run top-r4](runs/img/sgc_top_final.png)
 
-![sgc_ctrl routed, run ctrl-r4](runs/img/sgc_ctrl_final.png)
+![sgc_ctrl routed, run ctrl-r6](runs/img/sgc_ctrl_r6.png)
 
 ![sgc_lane routed, run lane-r3](runs/img/sgc_lane_final.png)
 
@@ -86,10 +92,10 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -93.0 ps (SS), hold -31.6 ps (SS), -27.0 ps (FF); lane: setup -35.0 ps (SS), hold -7.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -91.8 ps (SS), hold -7.6 ps (FF), -2.4 ps (TT), met at SS, before the repair after routing; lane: setup -35.0 ps (SS), hold -7.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r6, ababdfd; lane-r3, e31adeb; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 285 ps at SS, skew 87 ps, port skew 49.5 ps (4 of 1,177 over), clock slew 62.6 ps at TT on 2 pins | ctrl-r4, 6e0e6d9 |
-| Power, control | (workload activity) | 36.5 mW at TT, 31.9 mW of it in the macros | ctrl-r4, 6e0e6d9 |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 268 ps at SS, skew 64 ps, port skew 26.1 ps, clock slew 113.0 ps at TT on 8 pins | ctrl-r6, ababdfd, before the repair after routing |
+| Power, control | (workload activity) | 37.0 mW at TT, 31.9 mW of it in the macros | ctrl-r6, ababdfd |
 | Power, lane | (workload activity) | 53.7 mW at TT, 39.5 mW of it in the macros | lane-r3, e31adeb |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 316 ps at SS, skew 105 ps, port skew 35 ps, clock slew 157 ps at TT on 23 pins | lane-r3, e31adeb |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
@@ -99,13 +105,13 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r4, the lane in lane-r3, the top in top-r4 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
-| Control cells | planned 21,000, ceiling 42,000 | 39,361 synthesized at 8 entries, 46,524 routed | ctrl-r4, 6e0e6d9 |
+| Control cells | planned 21,000, ceiling 42,000 | 38,250 synthesized at 8 entries, 45,836 routed | ctrl-r6, ababdfd |
 | Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
-| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.7% (56.3% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r4 (6e0e6d9) |
+| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.1% (56.0% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r6 (ababdfd) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 1.12%, control 1.20% and top 2.51% routed | lane-r3, ctrl-r4, top-r4 |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.21%, lane 0.41%; top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| SLVT cells | at most 35% per level | lane 1.12%, control 2.80% and top 2.51% routed | lane-r3, ctrl-r6, top-r4 |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.20% (ctrl-r6), lane 0.41%; top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
 | Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 901, top 4 of at most 1,104 | lane-r3 stitching, e31adeb; final checks of ctrl-r4 (6e0e6d9) and top-r4 (63eb3ec) |
 | Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
