@@ -271,7 +271,14 @@ repair stage now extracts in a session of its own
   table ran on the frozen RTL.
 - The repair stage's detailed route on control did not end, and its fast
   round did not run.
-- ``scripts/gds_picture.py`` wrote no picture of control's GDS and printed no
-  error; the routed picture (``runs/img/sgc_ctrl_r6.png``) was drawn from the
-  database by ``scripts/layout_picture.sh``. The top's picture from its merged
-  layout was not drawn, since no merged layout exists.
+- ``scripts/gds_picture.py`` first wrote no picture of control's GDS and
+  printed nothing: it demanded M7, which a partition lacks, and KLayout ends
+  quietly with status 0 on ``SystemExit``. It now draws the layers present and
+  raises an error, with status 1, only when none is (seen on a GDS with one
+  unrelated layer and on a file that is not GDS). The routed picture in the
+  README (``runs/img/sgc_ctrl_r6.png``) is drawn from the database by
+  ``scripts/layout_picture.sh``. The top's picture from its merged layout was
+  not drawn, since no merged layout exists.
+- The SDC writer of ``make handoff`` (``flow/scripts/handoff_sdc.tcl``) ran
+  on ctrl-r6's layout in both modes and wrote self-contained constraints with
+  ``scan_en`` held at 0 and 1. The rest of ``make handoff`` has not run.

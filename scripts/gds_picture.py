@@ -36,9 +36,10 @@ while not layers.at_end():
     view.set_layer_properties(layers, properties)
     layers.next()
 
-missing = sorted(set(SHOWN) - found)
-if missing:
-    raise SystemExit(f"layers {missing} are not in {gds}")
+# A partition has no M7, so only a layout without any of the layers fails.
+# KLayout ends quietly with status 0 on SystemExit, so the error is raised.
+if not found:
+    raise RuntimeError(f"none of the layers {sorted(SHOWN)} is in {gds}")
 
 view.zoom_fit()
 box = view.cellview(0).layout().top_cell().dbbox()
