@@ -213,3 +213,20 @@ The kit's extraction rules hold one model, so the three SPEF files of a level
 carry the same parasitics. The SDC files are the mode constraints read on the
 final layout with the clock tree built and written back by the timer, so they
 need none of the project's scripts.
+
+10 Open items
+=============
+
+The engine is not signed off in either revision. The open items, each with
+its latest figure and run, stand in ``signoff/pending`` of the repository,
+and the runs are recorded under ``runs/``. The main ones for an integrator
+are listed below.
+
+- Control's routed layout misses setup by about 92 ps at SS in the hazard
+  tracker and hold by about 8 ps at FF on the ``lane_end_entry`` inputs
+  before the repair after routing.
+- The lane and the top have no routed layout on the frozen RTL, so their
+  views, the top's clock arrival and the flat timing across the levels are
+  not yet measured on it.
+- The ECO revision's layouts have not been built, since the ECO is made on
+  the routed base lane.
