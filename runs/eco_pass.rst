@@ -10,7 +10,8 @@ Partition routes, top-r5 and the ECO revision
 ======================================
 
 Both partitions were built again from the configurations of lane-r4 and
-ctrl-r5, the lane on 8 threads and control on 7, side by side and with no
+ctrl-r5, the lane on 8 threads and control on 7 (``NUM_CORES`` on make's
+command line; control's configuration gives 6), side by side and with no
 other detailed route beside them. Control started at the tree, whose stamp
 was still valid. The lane was rebuilt from synthesis, because a comment in its
 configuration had changed after lane-r4 and the stage stamps hash the whole
