@@ -55,6 +55,11 @@ gds_sgc_top  = $(foreach block,$(PARTITIONS),$(CURDIR)/$(call results,$(block))/
 # -----------------------------------------------------------------------------
 # Flow stages of one level
 # -----------------------------------------------------------------------------
+# Repair on the extracted routed layout. The top repairs one corner a round,
+# slow first (its divided clock needs one corner loaded); a partition has one
+# clock and repairs both corners in one round, so that it routes once.
+repair_rounds = $(if $(filter sgc_top,$(1)),slow fast,slow+fast)
+
 define level_rules
 .PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
 
@@ -92,18 +97,18 @@ route-$(1): cts-$(1)
 	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl $(call hooks,$(1))) -- \
 	  $(call orfs,$(1)) do-route
 
-# Repair on the extracted routed layout, one corner a round, slow first.
 repair-$(1): route-$(1)
 	$(stage) $(call stamp,$(1),repair) \
 	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_extract.tcl \
 	    flow/scripts/route_repair.tcl) -- \
-	  sh -c 'input=5_3_fillcell.odb; for corner in slow fast; do \
-	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$$$corner \
-	      CORNERS=$$$$corner SGC_REPAIR_INPUT=$$$$input || exit 1; \
-	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_$$$$corner \
-	      CORNERS=$$$$corner SGC_ONE_CORNER=1 SGC_REPAIR_INPUT=$$$$input SGC_REPAIR_OUTPUT=5_4_repair_$$$$corner.odb || exit 1; \
-	    input=5_4_repair_$$$$corner.odb; done; \
-	    cp $(call results,$(1))/5_4_repair_fast.odb $(call results,$(1))/5_route.odb'
+	  sh -c 'input=5_3_fillcell.odb; for round in $(call repair_rounds,$(1)); do \
+	    corners=$$$$(echo $$$$round | tr + " "); one=$$$$(test "$$$$corners" = "$$$$round" && echo SGC_ONE_CORNER=1); \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$$$round \
+	      CORNERS="$$$$corners" SGC_REPAIR_INPUT=$$$$input || exit 1; \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_$$$$round \
+	      CORNERS="$$$$corners" $$$$one SGC_REPAIR_INPUT=$$$$input SGC_REPAIR_OUTPUT=5_4_repair_$$$$round.odb || exit 1; \
+	    input=5_4_repair_$$$$round.odb; done; \
+	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
 final-$(1): repair-$(1)
 	$(stage) $(call stamp,$(1),final) \

@@ -11,4 +11,4 @@ read_db $::env(RESULTS_DIR)/$::env(SGC_REPAIR_INPUT)
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(REPORTS_DIR)/5_4_repair_$::env(CORNERS).spef
+write_spef $::env(REPORTS_DIR)/5_4_extract_[join $::env(CORNERS) +].spef
