@@ -367,27 +367,39 @@ The table lists each finding with its severity, its fix and its run.
      - The flow left hold from ``clk_core`` to ``clk_axil`` and from
        ``axil_rst_n`` to sign-off, which read -179.2 ps into ``u_regs``.
      - serious
-     - The repair stage after routing loads one corner a round, so the
-       divided clock's latency is right at each, and repairs those paths.
-       The two-corner sessions before it still leave them out.
-     - written; not yet run at any level (the routed databases of ctrl-r5
-       and lane-r4 were not finished)
+     - The repair stage after routing loads one corner a round at the top,
+       so the divided clock's latency is right at each, and repairs those
+       paths. A partition, which has only ``clk_core``, repairs both corners
+       in one round. The two-corner sessions before it still leave the
+       top's paths out.
+     - run at the partitions only: ctrl-r7 and the lane's round in
+       lane-r6 (``runs/repair_pass.rst``); their routes after repair did
+       not end, and the top has not been routed
    * - R4-05
      - Port hold at the partitions read 27 to 32 ps worse at sign-off than
        in the flow.
      - serious
      - The repair stage reads the committed constraints on the extracted
-       routed layout, as sign-off does, and repairs hold there. The margin
-       is still to be set from a measured difference.
-     - not yet run
+       routed layout, as sign-off does, and repairs hold there, with a
+       buffer on each endpoint pin that the resizer leaves. The measured
+       difference is under 0.5 ps (flow -7.8 against sign-off -7.6 ps on
+       control, -12.5 against -12.0 ps on the lane), so the margin is 10 ps,
+       for the 4 to 6 ps that hold inside a block reads worse in flat
+       timing.
+     - ctrl-r7: control's lane inputs from -7.8 to +1.6 ps on the flow's
+       figures; the lane's round left -6.4 ps on inputs with under 22 ps of
+       setup slack; neither is routed and signed off yet
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
      - serious
      - The repair stage repairs slew and capacitance on the extracted
-       routed layout. The tree builder's handling of gated branches was not
-       changed.
-     - not yet run
+       routed layout, puts a buffer beside the pins that the resizer leaves,
+       and buffers clock sinks over 60 ps of slew at SS. The tree builder's
+       handling of gated branches was not changed.
+     - ctrl-r7 (28 slew pins to none, 4 clock buffers for 21 sinks) and the
+       lane's round in lane-r6 (92 to none, 11 clock buffers for 37 sinks),
+       on the flow's figures; neither is routed and signed off yet
    * - R4-07
      - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
        35% while control and the lane missed setup.

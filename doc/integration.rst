@@ -224,9 +224,13 @@ are listed below.
 
 - Control's routed layout misses setup by about 92 ps at SS in the hazard
   tracker and hold by about 8 ps at FF on the ``lane_end_entry`` inputs
-  before the repair after routing.
-- The lane and the top have no routed layout on the frozen RTL, so their
-  views, the top's clock arrival and the flat timing across the levels are
-  not yet measured on it.
+  before the repair after routing; the lane's misses setup by about 43 ps
+  at SS in a write buffer and hold by about 12 ps at FF on
+  ``cfg_port_sel``. The repair after routing meets setup on both on the
+  flow's figures, but its routes had not ended, so neither partition has a
+  final layout after repair.
+- The top has no routed layout on the frozen RTL, so its views, the top's
+  clock arrival and the flat timing across the levels are not yet measured
+  on it.
 - The ECO revision's layouts have not been built, since the ECO is made on
   the routed base lane.

@@ -45,6 +45,8 @@ top-t3     d8b2ed8  global routing        -131.5    -30,104      --     0       
 lane-r5    ababdfd  detailed routing      +0.1      0            -20.6  0         66     7,900
 ctrl-r6    ababdfd  GDS, sign-off         -91.8     -3,847       -7.6   0         0      10,854
 top-r5     ababdfd  global routing        -6.9      -36          +1.8   0         --     85,202
+lane-r6    ababdfd  GDS, sign-off         -43.4     -282         -12.0  0         0      --
+ctrl-r7    68490c9  detailed routing      +0.1      0            +1.6   0         --     --
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -64,7 +66,12 @@ count after the last finished pass of a detailed route that had not ended.
 For ctrl-r6 the slack is the sign-off run's on the routed layout before the
 repair stage (SS setup, FF hold), judged from a folder of its own. For top-r5 the slack is read after the tree in sessions of one corner
 each (SS setup, FF hold) on the partitions' tree views, and the area includes
-the five partitions.
+the five partitions. For lane-r6 the slack is the sign-off run's on the
+routed layout before the repair stage (SS setup, FF hold), judged from a
+folder of its own; its detailed route ended clean. For ctrl-r7 (the repair
+stage on ctrl-r6's routed layout, flow of the commit that records it) the
+slack is the flow's after the repair on extracted parasitics with estimates
+for the changed nets; its detailed route had not ended when the session did.
 
 Records:
 
@@ -91,5 +98,8 @@ Records:
 - ``eco_pass.rst``: lane-r5 and ctrl-r6, whose detailed routes stalled in
   their stubborn-tile passes, top-r5 on the frozen RTL with the balanced
   clock, and the first runs of the ECO revision.
+- ``repair_pass.rst``: lane-r6, whose detailed route ended clean, its
+  sign-off before repair, the repair stage's changes and its rounds on
+  control (ctrl-r7) and the lane.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

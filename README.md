@@ -30,8 +30,8 @@ and the switch's lane-facing handshakes wait for the lanes' own reset
 register. Bench, coverage and mutants pass at every level on that RTL, and CI
 now runs coverage too.
 
-The flow gained a repair stage after routing, one corner a round on the
-extracted layout, a designed balance of the top's clock (every top register
+The flow gained a repair stage after routing on the extracted layout (both
+corners in one round at a partition, one corner a round at the top), a designed balance of the top's clock (every top register
 leaf, clock gate, the divided branch and every partition clock pin delayed to
 one arrival, specification section 7.1.1), SLVT clock buffers, a
 threshold-voltage plan (specification section 9.8) and a functional-mode
@@ -47,29 +47,30 @@ the lane's mutants. `make handoff` is to write the hand-off views of every
 level of both revisions (`doc/integration.rst`, section 9); it has not run,
 since no level has a final database on the frozen RTL.
 
-What ran in the last pass (`runs/eco_pass.rst`):
+What ran in the last pass (`runs/repair_pass.rst`):
 
-- The lane (run lane-r5) and control (run ctrl-r6) were built again on the
-  frozen RTL. Their detailed routes reached 66 and 31 markers after 12
-  passes, in single-threaded stubborn-tile passes. Control's 13th pass ended
-  clean after 4 h 5 min; the lane was stopped at 66 markers.
-- Control's routed layout, finished to GDS before the repair after routing,
-  fails sign-off only on setup (-91.8 ps at SS in the hazard tracker), hold
-  (-7.6 ps at FF on `lane_end_entry`), 28 slew pins, clock slew on 8 pins and
-  the record of figures; the other 25 checks pass, routing, DRC, LVS,
-  equivalence and IR among them. The flow's extracted setup figure equals
-  sign-off's. The repair stage's first round on it reached +0.07 ps, and its
-  detailed route of the changed nets did not end in the session.
-- The top (run top-r5) was built on the frozen RTL with the balanced clock,
-  against the partitions' tree views: 64 taps at 693.7 to 712.1 ps at SS
-  against a target of 699.6 ps, setup -6.85 ps at SS and hold +1.8 ps at FF
-  after the tree in one-corner sessions, and a global route without
-  overflow. It was not detailed-routed.
-- The ECO revision's bench passes all 12 runs on the patched RTL (and 5 fail
-  on the base RTL, as they must), with 99.3% line and 98.9% branch coverage
-  and mutants at 27 of 30 and 18 of 20 at the lane. The ECO stage ran only
-  on a global-routed copy of the lane.
-- No level was signed off. Control's figures below come from ctrl-r6.
+- The lane's detailed route (run lane-r6, the inputs of lane-r5) ended clean
+  after 19 passes in 3 h 42 min. Its routed layout, finished to GDS before
+  the repair after routing, fails sign-off only on setup (-43.4 ps at SS),
+  hold (-12.0 ps at FF on `cfg_port_sel`), 83 slew pins, clock slew on 12
+  pins and the record; the other 25 checks pass, routing, DRC, LVS,
+  equivalence and IR among them.
+- The repair stage after routing now repairs both corners of a partition in
+  one round and routes once, with hold and slew buffers where the resizer's
+  own repair stops, and takes a stopped route (DRT-1231) up again. On
+  control's routed layout (run ctrl-r7) it reached setup +0.1 ps, hold +1.6
+  ps and no slew pin on the flow's extracted figures, from -91.8 ps, -7.8
+  ps and 28 pins; on the lane +0.2 ps, -6.4 ps and none, from -43.4 ps,
+  -12.5 ps and 92.
+- Control's incremental route of the 817 changed nets stopped twice on
+  DRT-1231 at registers that the repair had not changed, and was in its
+  third attempt when the session ended. The lane's repair was stopped before
+  its route, for memory.
+- Not run: the routes after repair and the partitions' sign-off on them,
+  the top's detailed route and sign-off, flat timing, the ECO stage on the
+  routed lane, and the hand-off views.
+- No level was signed off. The lane's figures below come from lane-r6 and
+  control's from ctrl-r6, both before the repair after routing.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -77,7 +78,7 @@ Open items stand in `signoff/pending` with their figures.
 
 ![sgc_ctrl routed, run ctrl-r6](runs/img/sgc_ctrl_r6.png)
 
-![sgc_lane routed, run lane-r3](runs/img/sgc_lane_final.png)
+![sgc_lane routed, run lane-r6](runs/img/sgc_lane_r6.png)
 
 ## Targets and measured results
 
@@ -92,12 +93,12 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -91.8 ps (SS), hold -7.6 ps (FF), -2.4 ps (TT), met at SS, before the repair after routing; lane: setup -35.0 ps (SS), hold -7.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r6, ababdfd; lane-r3, e31adeb; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -91.8 ps (SS), hold -7.6 ps (FF), -2.4 ps (TT), met at SS, before the repair after routing; lane: setup -43.4 ps (SS), hold -12.0 ps (FF), -4.1 ps (TT), -0.7 ps (SS), before the repair after routing; top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r6, ababdfd; lane-r6, ababdfd; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 268 ps at SS, skew 64 ps, port skew 26.1 ps, clock slew 113.0 ps at TT on 8 pins | ctrl-r6, ababdfd, before the repair after routing |
 | Power, control | (workload activity) | 37.0 mW at TT, 31.9 mW of it in the macros | ctrl-r6, ababdfd |
-| Power, lane | (workload activity) | 53.7 mW at TT, 39.5 mW of it in the macros | lane-r3, e31adeb |
-| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 316 ps at SS, skew 105 ps, port skew 35 ps, clock slew 157 ps at TT on 23 pins | lane-r3, e31adeb |
+| Power, lane | (workload activity) | 54.3 mW at TT | lane-r6, ababdfd, before the repair after routing |
+| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 257 ps at SS, skew 68 ps, port skew 20.2 ps, clock slew 88.0 ps at TT on 12 pins | lane-r6, ababdfd, before the repair after routing |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
@@ -111,7 +112,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
 | SLVT cells | at most 35% per level | lane 1.12%, control 2.80% and top 2.51% routed | lane-r3, ctrl-r6, top-r4 |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.20% (ctrl-r6), lane 0.41%; top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.20% (ctrl-r6), lane 0.29% (lane-r6); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
 | Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 901, top 4 of at most 1,104 | lane-r3 stitching, e31adeb; final checks of ctrl-r4 (6e0e6d9) and top-r4 (63eb3ec) |
 | Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
