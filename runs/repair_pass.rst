@@ -140,22 +140,34 @@ Attempt    Markers after passes 0, 1, 2                     Stop
 2          7,367, 6,331                                     DRT-1231 in pass 2 on
                                                             ``u_descq/in_data_q[1][14]``
                                                             SI; 239 nets freed
-3          9,977, ...                                       still routing when the
-                                                            session ended
+3          9,977, 9,489, 9,481; then 7,931, 6,720,          ended after 64 passes with
+           6,462, 6,406, ... 6,290 after pass 13                    6,289 markers
 =========  ===============================================  =========================
 
 Neither register named by DRT-1231 was changed by the repair: each has the
 master and location of the routed layout (read from both databases). Their
-scan pins sit on nets that the hold buffers changed. Each attempt costs 30 to
-40 minutes before the error, so control was not finished to GDS and not
-judged in this pass.
+scan pins sit on nets that the hold buffers changed. Each attempt cost 30 to
+40 minutes before the error. The third attempt stalled: from pass 14 on its
+passes took no time and left 6,289 markers, and the router stopped at its
+64th pass. The repair stage then wrote the layout, whose extraction read
+setup -305.4 ps, hold -0.3 ps, 55 slew and 5 capacitance misses, and the
+final stage ran on it. That layout is not a result: the repair stage now
+fails when the route leaves markers (FLW-0950), and its stamps were removed.
+Control was not judged by sign-off in this pass. The cause of the stall has
+not been found; the marker report of the last pass is in the run's reports.
+
+The lane's round was run again later, beside it, to see its route: it stopped
+once on DRT-1231 in pass 0 (``rsp_data_q[211]`` SE, 155 nets freed), and the
+second attempt converged normally, with 8,826, 1,183, 827, 287, 209, 150,
+125, 110 and 81 markers after passes 0 to 8. It was stopped there at the end
+of the session, for memory and time.
 
 5 The repair stage on the lane (trial)
 ======================================
 
-The round ran on lane-r6's routed layout on 8 threads, and was stopped at the
-start of its detailed route, since the machine had no memory for a second
-route beside control's:
+The round ran on lane-r6's routed layout on 8 threads, and was first stopped
+at the start of its detailed route, since the machine had no memory for a
+second route beside control's (its later route is in section 4):
 
 =============================================  ==========  ==========  ==========
 Step                                           Setup (ps)  Hold (ps)   Slew pins

@@ -343,6 +343,12 @@ if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
 }
 global_connect
 write_db $output
+# A route that ends with markers (ctrl-r7's third attempt stalled at 6,289
+# after 64 passes) fails the stage, so that no later stage takes it as
+# routed; the database stays for inspection.
+if {$violations > 0} {
+  utl::error FLW 950 "$violations routing violations left after the repair at $repair_corner"
+}
 
 # -----------------------------------------------------------------------------
 # Timing after the round

@@ -63,9 +63,11 @@ What ran in the last pass (`runs/repair_pass.rst`):
   ps and 28 pins; on the lane +0.2 ps, -6.4 ps and none, from -43.4 ps,
   -12.5 ps and 92.
 - Control's incremental route of the 817 changed nets stopped twice on
-  DRT-1231 at registers that the repair had not changed, and was in its
-  third attempt when the session ended. The lane's repair was stopped before
-  its route, for memory.
+  DRT-1231 at registers that the repair had not changed, and its third
+  attempt stalled at 6,289 markers; that layout is not a result, and the
+  repair stage now fails on a route that leaves markers. The lane's route
+  after its repair converged to 81 markers in 9 passes and was stopped at
+  the end of the session.
 - Not run: the routes after repair and the partitions' sign-off on them,
   the top's detailed route and sign-off, flat timing, the ECO stage on the
   routed lane, and the hand-off views.
