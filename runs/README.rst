@@ -46,7 +46,7 @@ lane-r5    ababdfd  detailed routing      +0.1      0            -20.6  0       
 ctrl-r6    ababdfd  GDS, sign-off         -91.8     -3,847       -7.6   0         0      10,854
 top-r5     ababdfd  global routing        -6.9      -36          +1.8   0         --     85,202
 lane-r6    ababdfd  GDS, sign-off         -43.4     -282         -12.0  0         0      --
-ctrl-r7    68490c9  detailed routing      +0.1      0            +1.6   0         --     --
+ctrl-r7    68490c9  detailed routing      +0.1      0            +1.6   0         6,289  --
 =========  =======  ====================  ========  ===========  =====  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -71,7 +71,8 @@ routed layout before the repair stage (SS setup, FF hold), judged from a
 folder of its own; its detailed route ended clean. For ctrl-r7 (the repair
 stage on ctrl-r6's routed layout, flow of the commit that records it) the
 slack is the flow's after the repair on extracted parasitics with estimates
-for the changed nets; its detailed route had not ended when the session did.
+for the changed nets, and DRC is the marker count at which its third
+incremental route stalled; that layout is not a result.
 
 Records:
 
