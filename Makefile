@@ -100,14 +100,21 @@ route-$(1): cts-$(1)
 repair-$(1): route-$(1)
 	$(stage) $(call stamp,$(1),repair) \
 	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_extract.tcl \
-	    flow/scripts/route_repair.tcl) -- \
+	    flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl) -- \
 	  sh -c 'input=5_3_fillcell.odb; for round in $(call repair_rounds,$(1)); do \
 	    corners=$$$$(echo $$$$round | tr + " "); one=$$$$(test "$$$$corners" = "$$$$round" && echo SGC_ONE_CORNER=1); \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$$$round \
 	      CORNERS="$$$$corners" SGC_REPAIR_INPUT=$$$$input || exit 1; \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_$$$$round \
 	      CORNERS="$$$$corners" $$$$one SGC_REPAIR_INPUT=$$$$input SGC_REPAIR_OUTPUT=5_4_repair_$$$$round.odb || exit 1; \
-	    input=5_4_repair_$$$$round.odb; done; \
+	    pins=$(call results,$(1))/5_4_route_$$$$round.pins; rm -f $$$$pins; attempt=1; \
+	    until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \
+	      RUN_LOG_NAME_STEM=5_4_route_$$$$round.$$$$attempt CORNERS="$$$$corners" $$$$one \
+	      SGC_ROUTE_INPUT=5_4_repair_$$$$round.odb SGC_ROUTE_OUTPUT=5_4_route_$$$$round.odb \
+	      SGC_ROUTE_PINS=5_4_route_$$$$round.pins; do \
+	      listed=$$$$(cat $$$$pins 2>/dev/null | wc -l); \
+	      test $$$$listed -ge $$$$attempt -a $$$$attempt -lt 4 || exit 1; attempt=$$$$((attempt + 1)); done; \
+	    input=5_4_route_$$$$round.odb; done; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
 final-$(1): repair-$(1)

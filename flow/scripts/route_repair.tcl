@@ -1,11 +1,12 @@
 # =============================================================================
-# route_repair.tcl : one corner's repair on the extracted routed layout
+# route_repair.tcl : one round's repair on the extracted routed layout
 # =============================================================================
 
 # A round loads the corners named in CORNERS, reads the parasitics of the
 # routed layout for each, reads the committed constraints on it, repairs,
-# legalizes the changed cells with the rest locked, and routes the touched
-# nets again. The top runs one corner a round, since a session with both
+# legalizes the changed cells with the rest locked, and global-routes the
+# touched nets again; flow/scripts/route_eco.tcl then routes them in detail
+# in sessions of its own. The top runs one corner a round, since a session with both
 # corners gave its divided clock the slow latency at the fast corner. A
 # partition has only clk_core, so it repairs both corners in one round and
 # routes once: the detailed router passes over the whole block however small
@@ -39,6 +40,36 @@ if {![file readable $spef]} {
 foreach corner $repair_corners {
   read_spef -corner $corner $spef
 }
+# read_spef leaves the resizer without a parasitics source, and it then
+# judged every net that it built or changed by wire-load models, which carry
+# no wire (EST-0027): in the lane's round of run lane-r7 it drove 48 um of
+# scan wire from an HB1xp67 and ended at -57.5 ps setup, -115.4 ps hold and
+# 182 slew pins once routed and extracted, from +0.2 ps, -6.4 ps and none on
+# its own figures. With the placement source set and no estimate run, the
+# extracted parasitics stay on every unchanged net and each changed net gets
+# a Steiner estimate with the layer values of set_rc.tcl.
+est::set_parasitics_src placement
+# The estimates run short of the router's wires: on the lane's scan net
+# u_rspbuf0/_0771_ the extraction read 20.8 fF of wire, where its 62 um of
+# half-perimeter at the platform's signal wire values give 10.8 fF. Changed
+# nets are estimated at 1.5 times those values (a margin chosen from that
+# one net, not fitted over the block); unchanged nets keep their extraction.
+foreach scene [sta::scenes] {
+  set res [expr {1.5 * [est::wire_signal_resistance $scene]}]
+  set cap [expr {1.5 * [est::wire_signal_capacitance $scene]}]
+  est::set_h_wire_signal_rc_cmd $scene $res $cap
+  est::set_v_wire_signal_rc_cmd $scene $res $cap
+}
+# insert_buffer leaves its nets to the next repair command's update: the
+# nets on the buffers named by a pattern are estimated at once, so that the
+# figures and checks between the steps see them
+proc sgc_estimate_buffers {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} return
+  foreach net [get_nets -of_objects [get_pins -of_objects $cells]] {
+    est::estimate_parasitic_net $net
+  }
+}
 
 set ::clock_tree_built 1
 source $::env(SGC_FLOW_SDC)
@@ -61,11 +92,25 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 } else {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 }
-global_route -start_incremental
 
+# a master's name without its threshold voltage
+proc sgc_vt_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL|SRAM)$} $master {} base
+  return $base
+}
+# the nets on a cell's pins, so that a pin swap (RSZ-0043) counts as a change
+proc sgc_pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+    [$inst getOrient] [sgc_pin_nets $inst]]
 }
 
 # -----------------------------------------------------------------------------
@@ -97,13 +142,21 @@ proc sgc_clock_sink_buffers {limit} {
       set x [expr {$x + $pin_x}]
       set y [expr {$y + $pin_y}]
     }
-    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    # halfway between the leaf driver and the sinks: placed beside the
+    # sinks in run lane-r7, the buffer moved the long wire to its own input
+    # (386 ps of slew there at FF once routed)
+    set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found drv_x drv_y
+    set x [expr {($x / [llength $pins] + $drv_x) / 2.0}]
+    set y [expr {($y / [llength $pins] + $drv_y) / 2.0}]
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
     set name sgc_clock_sink_$added
     insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins -location $location \
       -buffer_name $name -net_name $name
     incr added
     incr count [llength $pins]
   }
+  sgc_estimate_buffers sgc_clock_sink_*
   utl::info FLW 944 "$added clock buffers for $count sinks over $limit ps of slew at SS"
 }
 
@@ -127,8 +180,11 @@ repair_timing_helper -hold -max_buffer_percent 30
 # In run ctrl-r6 repair_timing inserted nothing on the 55 control inputs
 # that missed hold at FF by up to 7.8 ps (RSZ-0064), although their setup
 # slack at SS was 23 to 36 ps. Each endpoint still short of hold gets a
-# buffer on its own pin, one a round, as long as its setup slack keeps more
-# than the buffer's delay at SS (about 15 ps for BUFx2 RVT) in hand.
+# buffer on its own pin, one a round, as long as its setup slack keeps the
+# buffer's delay at SS (about 15 ps for BUFx2 RVT) in hand. With 22 ps kept
+# the lane's configuration inputs stayed at -6.4 ps (run lane-r7); 16 ps
+# lets them take a buffer, and the last setup pass below takes back what
+# they lose.
 proc sgc_hold_buffers {cell margin setup_keep rounds} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set added 0
@@ -154,12 +210,13 @@ proc sgc_hold_buffers {cell margin setup_keep rounds} {
       incr inserted
     }
     incr added $inserted
+    sgc_estimate_buffers sgc_hold_*
     if {$inserted == 0} break
   }
   utl::info FLW 946 "$added hold buffers ($cell) inserted at endpoints short of $margin ps"
 }
 set ::sgc_hold_count 0
-sgc_hold_buffers BUFx2_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 22 3
+sgc_hold_buffers BUFx2_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 16 3
 sgc_repair_report "after the hold buffers"
 
 # -----------------------------------------------------------------------------
@@ -197,20 +254,74 @@ proc sgc_slew_buffers {cell threshold} {
     incr added
     incr count [llength $pins]
   }
+  sgc_estimate_buffers sgc_slew_*
   utl::info FLW 947 "$added slew buffers ($cell) for $count pins over $threshold ps"
+}
+
+# -----------------------------------------------------------------------------
+# Setup that sizing leaves: a later clock at the capturing register
+# -----------------------------------------------------------------------------
+# On the lane the setup that the repair cannot reach is from rst_n through
+# one buffer and one OA211 into u_rspbuf0/ready and u_rspbuf1/ready (-16.7
+# ps in a trial of this stage): the input's budget counts from the mean
+# clock arrival, and those registers sit on the port registers' branch,
+# 54 ps before the mean at SS. A register that misses setup, and whose own
+# paths out keep more than 40 ps of setup and 20 ps of hold, gets a buffer
+# of the tree's cell before its clock pin, one register at a time.
+proc sgc_skew_buffers {count} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -slack_max -1e-6]
+  set names {}
+  foreach path $paths {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  set added 0
+  foreach pin_name $names {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set inst [get_cells -of_objects $pin]
+    set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+    if {$clock_pin eq ""} continue
+    set out_setup 1e9
+    set out_hold 1e9
+    foreach out [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $out slack_max]
+      if {$slack ne "" && $slack < $out_setup} { set out_setup $slack }
+      set slack [get_property $out slack_min]
+      if {$slack ne "" && $slack < $out_hold} { set out_hold $slack }
+    }
+    if {$out_setup < 40 || $out_hold < 20} continue
+    lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+    set name sgc_skew_$added
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [list $clock_pin] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    incr added
+  }
+  sgc_estimate_buffers sgc_skew_*
+  utl::info FLW 955 "$added clock buffers before registers that miss setup"
 }
 
 # The hold buffers left control at -4.6 ps of setup and 8 slew pins in
 # their first trial (the setup check above sees each endpoint before its
 # neighbours' buffers): a last pass of design and setup repair takes them
-# back, and hold is read again after it.
+# back. That pass also removes buffers (UnbufferMove), and in a trial on
+# the lane it took hold from -0.2 to -9.7 ps on the control link inputs, so
+# hold is repaired once more after it; the hold repair keeps setup.
 if {"slow" in $repair_corners} {
   sgc_slew_buffers BUFx4_ASAP7_75t_L [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
+  sgc_skew_buffers 20
   repair_design_helper
   repair_timing_helper -setup -skip_last_gasp
   sgc_repair_report "after the last setup repair"
+  # no setup pass follows, so these buffers keep 22 ps: with 16 ps the
+  # lane's trial left -4.1 ps of setup on ctl_abort_entry[1]
+  repair_timing_helper -hold -max_buffer_percent 30
+  sgc_hold_buffers BUFx2_ASAP7_75t_R $::env(HOLD_SLACK_MARGIN) 22 3
+  sgc_repair_report "after the last hold repair"
 }
 report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
 
 # -----------------------------------------------------------------------------
 # Legalization with the unchanged cells locked
@@ -224,7 +335,8 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master location status
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} {
+  # a cell that changed only its Vt in place keeps its place too
+  if {[sgc_vt_base $master] ne [sgc_vt_base [[$inst getMaster] getName]] || $location ne [$inst getLocation]} {
     lappend changed $inst
   } elseif {$status eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -237,125 +349,73 @@ foreach inst $locked {
 }
 check_placement
 
-# every cell that is new, resized or moved has its nets routed again
+# Every cell that is new, moved or resized has its nets routed again, except
+# a cell that only changed its threshold voltage in place: the three Vt
+# flavours of a cell have the same size and pins and differ only in the
+# implant layers, so its wires still reach its pins. In run ctrl-r7 such
+# swaps of scan registers (207 of the 240 resized cells were Vt swaps) put
+# the scan enable net, with a pin on every register, among the nets routed
+# again, and the router stopped twice with DRT-1231 on scan enable and scan
+# input pins of registers that the repair had not changed.
 set touched {}
+set vt_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set moved [expr {![dict exists $before $name]}]
+  set pin_nets {}
   if {!$moved} {
-    lassign [dict get $before $name] master location
-    set moved [expr {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]}]
+    lassign [dict get $before $name] master location status orient pin_nets
+    set now [[$inst getMaster] getName]
+    set moved [expr {[sgc_vt_base $master] ne [sgc_vt_base $now] || $location ne [$inst getLocation] \
+      || $orient ne [$inst getOrient]}]
+    if {!$moved && $master ne $now} {
+      incr vt_swaps
+    }
   }
-  if {!$moved} continue
+  set index 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    set old_name [lindex $pin_nets $index]
+    incr index
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    # a cell that kept its place and pins has only the nets of the pins
+    # whose net changed routed again (a buffer put before the pin, or a pin
+    # swap); the old net of such a pin is on the new buffer's input or on the
+    # swapped pin
+    if {!$moved && $old_name eq [$net getName]} continue
     dict set touched [$net getName] $net
+    if {!$moved && $old_name ne ""} {
+      set old_net [$block findNet $old_name]
+      if {$old_net ne "NULL"} {
+        dict set touched $old_name $old_net
+      }
+    }
   }
 }
+set touched_pins 0
 dict for {name net} $touched {
+  incr touched_pins [llength [$net getITerms]]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 941 "[llength $changed] cells new, resized or moved, [dict size $touched] nets routed again"
+utl::info FLW 952 "$vt_swaps cells changed only their threshold voltage in place and keep their wires"
+utl::info FLW 941 "[llength $changed] cells new, resized or moved, [dict size $touched] nets ($touched_pins pins) routed again"
 
-global_route -end_incremental
+# A new global route gives every net its guides. Incremental global routing
+# (global_route -start_incremental around the repair) stopped the resizer's
+# setup repair on the lane with GRT-0703 once the resizer estimated the
+# changed nets itself, since a session read from disk holds no global routes
+# to update; the detailed router uses guides only for the nets without
+# wires.
+set grt_args {}
+append_env_var grt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var grt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$grt_args
+global_route -congestion_report_file $prefix.congestion.rpt -congestion_iterations 30 -verbose
 
-# -----------------------------------------------------------------------------
-# Detailed routing of the touched nets
-# -----------------------------------------------------------------------------
-# The router writes drt_iterN.odb after each pass into a folder of the
-# results, so that a stopped session can go on from the last pass.
-set route_args {-drc_report_iter_step 1}
-set_debug_level DRT snapshot 1
-file mkdir $::env(RESULTS_DIR)/drt_snapshots_repair_$repair_corner
-cd $::env(RESULTS_DIR)/drt_snapshots_repair_$repair_corner
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# A detailed route on a routed block can stop with DRT-1231 on a pin that
-# the repair did not touch (run ctrl-r7: the scan enable pin of a register
-# in u_cplseq, in the second pass): the wires of the nets on that cell and on
-# the cells within 2 um of it are then destroyed, and the route runs again.
-# The error's text reaches only the log, which names the pin.
-proc sgc_free_pin_access {log} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set text [read [set file [open $log]]]
-  close $file
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if {[llength $pins] == 0} {
-    return 0
-  }
-  set pin_name [lindex $pins end]
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    utl::error FLW 948 "no cell $inst_name for the pin without access $pin_name"
-  }
-  set box [$inst getBBox]
-  set reach [expr {2 * $dbu}]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set destroyed 0
-  foreach other [$block getInsts] {
-    set b [$other getBBox]
-    if {[$b xMax] < $x0 || [$b xMin] > $x1 || [$b yMax] < $y0 || [$b yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-  }
-  utl::info FLW 949 "pin $pin_name without access: wires of $destroyed nets around it destroyed"
-  return 1
-}
-
-set route_log $::env(LOG_DIR)/5_4_repair_$repair_corner.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $prefix.drc.rpt -verbose 1 {*}$route_args} message]} break
-  if {$attempt >= 4 || ![string match *DRT-1231* $message] || ![sgc_free_pin_access $route_log]} {
-    error $message
-  }
-}
-if {![design_is_routed]} {
-  utl::error FLW 942 "nets left unrouted after the repair at $repair_corner"
-}
-set violations 0
-if {[file exists $prefix.drc.rpt]} {
-  set drc_file [open $prefix.drc.rpt]
-  foreach line [split [read $drc_file] \n] {
-    if {[string match "violation type*" [string trim $line]]} { incr violations }
-  }
-  close $drc_file
-}
-utl::info FLW 943 "$violations routing violations after the repair at $repair_corner"
-check_antennas -report_file $prefix.antenna.rpt
-
-if {[info exists ::env(FILL_CELLS)] && $::env(FILL_CELLS) ne ""} {
-  filler_placement $::env(FILL_CELLS)
-}
-global_connect
+# The detailed route runs in sessions of its own (flow/scripts/route_eco.tcl),
+# so that a route stopped by DRT-1231 starts again from a database read from
+# disk: in run ctrl-r7 the third attempt in the same session began with 9,977
+# markers where the first had 8,499, and stalled at 6,289.
 write_db $output
-# A route that ends with markers (ctrl-r7's third attempt stalled at 6,289
-# after 64 passes) fails the stage, so that no later stage takes it as
-# routed; the database stays for inspection.
-if {$violations > 0} {
-  utl::error FLW 950 "$violations routing violations left after the repair at $repair_corner"
-}
-
-# -----------------------------------------------------------------------------
-# Timing after the round
-# -----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $prefix.after.spef
-foreach corner $repair_corners {
-  read_spef -corner $corner $prefix.after.spef
-}
-sgc_repair_report "extracted at $repair_corner, after repair"
