@@ -307,11 +307,17 @@ proc sgc_skew_buffers {count} {
 # back. That pass also removes buffers (UnbufferMove), and in a trial on
 # the lane it took hold from -0.2 to -9.7 ps on the control link inputs, so
 # hold is repaired once more after it; the hold repair keeps setup.
+# The clock buffers come only where that pass leaves setup: put before it in
+# a trial on control, 17 of them took hold from +1.7 to -2.1 ps, since each
+# sits on a leaf net of the tree and changes the arrival at every sink.
 if {"slow" in $repair_corners} {
   sgc_slew_buffers BUFx4_ASAP7_75t_L [expr {320.0 * (100 - $::env(SLEW_MARGIN)) / 100}]
-  sgc_skew_buffers 20
   repair_design_helper
   repair_timing_helper -setup -skip_last_gasp
+  if {[sta::worst_slack_cmd max] < 0} {
+    sgc_skew_buffers 20
+    repair_timing_helper -setup -skip_last_gasp
+  }
   sgc_repair_report "after the last setup repair"
   # no setup pass follows, so these buffers keep 22 ps: with 16 ps the
   # lane's trial left -4.1 ps of setup on ctl_abort_entry[1]
