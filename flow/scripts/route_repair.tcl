@@ -114,51 +114,14 @@ foreach inst [$block getInsts] {
 }
 
 # -----------------------------------------------------------------------------
-# Clock sinks over the slew limit
+# Clock slew
 # -----------------------------------------------------------------------------
-# The tree builder leaves a few registers far from their leaf driver (88 ps
-# of clock slew at TT on one lane register at the tree, against a limit of
-# 60 ps), and repair_design never touches clock nets. Each such group of
-# sinks gets a buffer of the tree's cell beside it. Slew at SS is never lower
-# than at TT, so the SS figure selects them.
-proc sgc_clock_sink_buffers {limit} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set sinks {}
-  foreach pin [get_pins -hierarchical */CLK] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net eq "NULL"} continue
-    dict lappend sinks [$net getName] $pin
-  }
-  set added 0
-  set count 0
-  dict for {net_name pins} $sinks {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-      set x [expr {$x + $pin_x}]
-      set y [expr {$y + $pin_y}]
-    }
-    # halfway between the leaf driver and the sinks: placed beside the
-    # sinks in run lane-r7, the buffer moved the long wire to its own input
-    # (386 ps of slew there at FF once routed)
-    set driver [lindex [get_pins -of_objects [get_nets $net_name] -filter "direction == output"] 0]
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found drv_x drv_y
-    set x [expr {($x / [llength $pins] + $drv_x) / 2.0}]
-    set y [expr {($y / [llength $pins] + $drv_y) / 2.0}]
-    set location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-    set name sgc_clock_sink_$added
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $pins -location $location \
-      -buffer_name $name -net_name $name
-    incr added
-    incr count [llength $pins]
-  }
-  sgc_estimate_buffers sgc_clock_sink_*
-  utl::info FLW 944 "$added clock buffers for $count sinks over $limit ps of slew at SS"
-}
+# The stage puts no buffer on the tree. A buffer before the far sinks of a
+# leaf, beside them (run lane-r7) or halfway to the driver (lane-r8), has the
+# leaf net routed again, and the incremental route detoured it: in lane-r8
+# clknet_leaf_30_u_rspbuf0/_4736_ grew from 27.6 to 47.1 fF, the buffer's
+# input saw 444 ps of slew at SS and its register missed hold by 137 ps. The
+# leaves that span too far are the tree builder's to fix.
 
 # On extracted parasitics the flow's setup figure equalled sign-off's (-91.8
 # ps in run ctrl-r6), so the margins here are smaller than at placement: 10%
@@ -168,7 +131,6 @@ proc sgc_clock_sink_buffers {limit} {
 set ::env(SLEW_MARGIN) 10
 set ::env(HOLD_SLACK_MARGIN) 10
 if {"slow" in $repair_corners} {
-  sgc_clock_sink_buffers 60.0
   repair_design_helper
   repair_timing_helper -setup -skip_last_gasp
 }
