@@ -372,9 +372,10 @@ The table lists each finding with its severity, its fix and its run.
        paths. A partition, which has only ``clk_core``, repairs both corners
        in one round. The two-corner sessions before it still leave the
        top's paths out.
-     - run at the partitions only: ctrl-r7 and the lane's round in
-       lane-r6 (``runs/repair_pass.rst``); their routes after repair did
-       not end, and the top has not been routed
+     - run at the partitions only: ctrl-r7 and lane-r7
+       (``runs/repair_pass.rst``), then ctrl-r8 and lane-r8, whose routes
+       after repair ended clean (``runs/route_repair_pass.rst``); the top
+       has not been routed
    * - R4-05
      - Port hold at the partitions read 27 to 32 ps worse at sign-off than
        in the flow.
@@ -386,20 +387,25 @@ The table lists each finding with its severity, its fix and its run.
        control, -12.5 against -12.0 ps on the lane), so the margin is 10 ps,
        for the 4 to 6 ps that hold inside a block reads worse in flat
        timing.
-     - ctrl-r7: control's lane inputs from -7.8 to +1.6 ps on the flow's
-       figures; the lane's round left -6.4 ps on inputs with under 22 ps of
-       setup slack; neither is routed and signed off yet
+     - ctrl-r8: control's hold +1.6 ps after its route after repair, on
+       the flow's extraction; lane-r8: the control link inputs stay short
+       (-3.2 ps on the repair's figures), since their registers' clock
+       branch is 25 ps after the mean at FF and 54 ps before it at SS, so
+       their setup slack is under a hold buffer's cost; the cause is the
+       branch, not the margin (``runs/route_repair_pass.rst``)
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
      - serious
      - The repair stage repairs slew and capacitance on the extracted
-       routed layout, puts a buffer beside the pins that the resizer leaves,
-       and buffers clock sinks over 60 ps of slew at SS. The tree builder's
-       handling of gated branches was not changed.
-     - ctrl-r7 (28 slew pins to none, 4 clock buffers for 21 sinks) and the
-       lane's round in lane-r6 (92 to none, 11 clock buffers for 37 sinks),
-       on the flow's figures; neither is routed and signed off yet
+       routed layout and puts a buffer beside the pins that the resizer
+       leaves. Buffers on clock sinks were tried and taken out: the
+       rerouted leaf net before them was detoured (lane-r8: 27.6 to 47.1
+       fF, a hold miss of 137 ps). The tree builder's leaves that span 60 um
+       are the cause of the clock slew and are not yet changed.
+     - ctrl-r8 and lane-r8 (``runs/route_repair_pass.rst``): slew pins 28
+       to 6 on control and 92 to 36 on the lane after the route after
+       repair, the lane's on nets that the incremental route detoured; open
    * - R4-07
      - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
        35% while control and the lane missed setup.

@@ -12,42 +12,45 @@ derates, on estimated parasitics and ideal clocks until a clock tree is built.
 Area is the placed standard-cell and macro area that the flow reports. A dash
 means that the stage was not reached.
 
-=========  =======  ====================  ========  ===========  =====  ========  =====  ============
-Run        Commit   Stage reached         WNS (ps)  TNS (ps)     Hold   Overflow  DRC    Area (um2)
-=========  =======  ====================  ========  ===========  =====  ========  =====  ============
-lane-p0    67770d3  global placement      -165      -28,349      --     --        --     7,281
-lane-p1    d71b6d1  detailed placement    -59       -155         --     --        --     7,318
-lane-p2    d71b6d1  detailed placement    -6.9      -26          --     --        --     7,318
-lane-p3    5584fa1  detailed placement    0.0       0            --     --        --     7,318
-ctrl-p1    cafc7f1  detailed placement    -133      -46,919      --     --        --     --
-ctrl-p2    8d9463b  detailed placement    -73       -18,875      --     --        --     --
-ctrl-p3    9456d81  detailed placement    -65       -3,175       --     --        --     --
-ctrl-p4    44b8e7a  detailed placement    -67       -3,887       --     --        --     --
-ctrl-p5    5584fa1  detailed placement    -3.5      -3.5         --     --        --     10,151
-top-p1     6dc8d81  detailed placement    0.0       0            --     --        --     83,963
-lane-r1    5d457c9  detailed routing      -16.1     --           -0.8   0         --     --
-ctrl-r1    5d457c9  GDS, sign-off         -98       -6,037       -17    0         0      10,590
-lane-r2    8b40155  detailed routing      -104.5    -663         --     0         --     --
-ctrl-r2    8b40155  GDS, sign-off         -89.7     -4,458       -7.3   0         0      10,916
-top-r1     32a4675  detailed routing      -585      -25,830      --     0         --     --
-bench-r2   072e4f7  bench, coverage       --        --           --     --        --     --
-ctrl-r3    dbff579  GDS, sign-off         -89.7     -4,458       -7.3   0         0      10,916
-lane-r3    e31adeb  GDS, sign-off         -35.0     -1,431       -7.9   0         0      7,989
-top-r2     949cd6c  global routing        -452.9    -20,716      --     0         --     --
-top-r3     ec91565  GDS, sign-off         -500.1    -16,870      -177   0         15     84,539
-ctrl-r4    6e0e6d9  GDS, sign-off         -93.0     -2,083       -31.6  0         0      10,920
-top-r4     63eb3ec  GDS, sign-off         -324.4    -90,990      -179   0         0      84,600
-ctrl-r5    c026f7d  detailed routing      -2.5      -10          -11.3  0         --     --
-lane-r4    bb4cf83  detailed routing      +0.1      0            -20.6  0         --     --
-top-t1     1ab6f1e  global routing        -285.5    -7,483       --     487       --     84,777
-top-t2     1ab6f1e  global routing        -234.4    -11,514      --     0         --     --
-top-t3     d8b2ed8  global routing        -131.5    -30,104      --     0         --     --
-lane-r5    ababdfd  detailed routing      +0.1      0            -20.6  0         66     7,900
-ctrl-r6    ababdfd  GDS, sign-off         -91.8     -3,847       -7.6   0         0      10,854
-top-r5     ababdfd  global routing        -6.9      -36          +1.8   0         --     85,202
-lane-r6    ababdfd  GDS, sign-off         -43.4     -282         -12.0  0         0      --
-ctrl-r7    68490c9  detailed routing      +0.1      0            +1.6   0         6,289  --
-=========  =======  ====================  ========  ===========  =====  ========  =====  ============
+=========  =======  ====================  ========  ===========  ======  ========  =====  ============
+Run        Commit   Stage reached         WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Area (um2)
+=========  =======  ====================  ========  ===========  ======  ========  =====  ============
+lane-p0    67770d3  global placement      -165      -28,349      --      --        --     7,281
+lane-p1    d71b6d1  detailed placement    -59       -155         --      --        --     7,318
+lane-p2    d71b6d1  detailed placement    -6.9      -26          --      --        --     7,318
+lane-p3    5584fa1  detailed placement    0.0       0            --      --        --     7,318
+ctrl-p1    cafc7f1  detailed placement    -133      -46,919      --      --        --     --
+ctrl-p2    8d9463b  detailed placement    -73       -18,875      --      --        --     --
+ctrl-p3    9456d81  detailed placement    -65       -3,175       --      --        --     --
+ctrl-p4    44b8e7a  detailed placement    -67       -3,887       --      --        --     --
+ctrl-p5    5584fa1  detailed placement    -3.5      -3.5         --      --        --     10,151
+top-p1     6dc8d81  detailed placement    0.0       0            --      --        --     83,963
+lane-r1    5d457c9  detailed routing      -16.1     --           -0.8    0         --     --
+ctrl-r1    5d457c9  GDS, sign-off         -98       -6,037       -17     0         0      10,590
+lane-r2    8b40155  detailed routing      -104.5    -663         --      0         --     --
+ctrl-r2    8b40155  GDS, sign-off         -89.7     -4,458       -7.3    0         0      10,916
+top-r1     32a4675  detailed routing      -585      -25,830      --      0         --     --
+bench-r2   072e4f7  bench, coverage       --        --           --      --        --     --
+ctrl-r3    dbff579  GDS, sign-off         -89.7     -4,458       -7.3    0         0      10,916
+lane-r3    e31adeb  GDS, sign-off         -35.0     -1,431       -7.9    0         0      7,989
+top-r2     949cd6c  global routing        -452.9    -20,716      --      0         --     --
+top-r3     ec91565  GDS, sign-off         -500.1    -16,870      -177    0         15     84,539
+ctrl-r4    6e0e6d9  GDS, sign-off         -93.0     -2,083       -31.6   0         0      10,920
+top-r4     63eb3ec  GDS, sign-off         -324.4    -90,990      -179    0         0      84,600
+ctrl-r5    c026f7d  detailed routing      -2.5      -10          -11.3   0         --     --
+lane-r4    bb4cf83  detailed routing      +0.1      0            -20.6   0         --     --
+top-t1     1ab6f1e  global routing        -285.5    -7,483       --      487       --     84,777
+top-t2     1ab6f1e  global routing        -234.4    -11,514      --      0         --     --
+top-t3     d8b2ed8  global routing        -131.5    -30,104      --      0         --     --
+lane-r5    ababdfd  detailed routing      +0.1      0            -20.6   0         66     7,900
+ctrl-r6    ababdfd  GDS, sign-off         -91.8     -3,847       -7.6    0         0      10,854
+top-r5     ababdfd  global routing        -6.9      -36          +1.8    0         --     85,202
+lane-r6    ababdfd  GDS, sign-off         -43.4     -282         -12.0   0         0      --
+ctrl-r7    68490c9  detailed routing      +0.1      0            +1.6    0         6,289  --
+lane-r7    68490c9  GDS                   -57.5     -824         -115.4  0         0      --
+ctrl-r8    0fb588c  GDS, sign-off         -198.5    -15,630      +1.3    0         0      --
+lane-r8    0fb588c  GDS, sign-off         -10.1     -114         -137.0  0         0      --
+=========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
 routing. For ctrl-r1 to ctrl-r3 and lane-r3 the slack is the sign-off run's (SS setup,
@@ -72,7 +75,13 @@ folder of its own; its detailed route ended clean. For ctrl-r7 (the repair
 stage on ctrl-r6's routed layout, flow of the commit that records it) the
 slack is the flow's after the repair on extracted parasitics with estimates
 for the changed nets, and DRC is the marker count at which its third
-incremental route stalled; that layout is not a result.
+incremental route stalled; that layout is not a result. For lane-r7 (the repair
+stage on lane-r6's routed layout, flow of 68490c9) the slack is the flow's on
+the extraction of its route after repair, which ended clean; it was finished
+to GDS and not judged by sign-off. For ctrl-r8 and lane-r8 (the repair stage
+on ctrl-r6's and lane-r6's routed layouts, flow of 0fb588c) the slack is the
+sign-off run's on the final database (SS setup; hold at SS for the lane,
+the worst corner at control).
 
 Records:
 
@@ -102,5 +111,8 @@ Records:
 - ``repair_pass.rst``: lane-r6, whose detailed route ended clean, its
   sign-off before repair, the repair stage's changes and its rounds on
   control (ctrl-r7) and the lane.
+- ``route_repair_pass.rst``: lane-r7, the causes of its figures and of
+  ctrl-r7's stall, the repair stage's second version, and ctrl-r8 and
+  lane-r8 with their sign-off runs.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

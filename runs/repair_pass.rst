@@ -159,8 +159,9 @@ not been found; the marker report of the last pass is in the run's reports.
 The lane's round was run again later, beside it, to see its route: it stopped
 once on DRT-1231 in pass 0 (``rsp_data_q[211]`` SE, 155 nets freed), and the
 second attempt converged normally, with 8,826, 1,183, 827, 287, 209, 150,
-125, 110 and 81 markers after passes 0 to 8. It was stopped there at the end
-of the session, for memory and time.
+125, 110 and 81 markers after passes 0 to 8. (This record first said that
+it was stopped there; it was not. It ended clean after pass 12, and its
+result is run lane-r7 in ``route_repair_pass.rst``.)
 
 5 The repair stage on the lane (trial)
 ======================================

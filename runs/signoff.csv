@@ -1,34 +1,34 @@
 name,figure,value
-sgc_ctrl,bench_cycles,11627
-sgc_ctrl,bench_rd_lines_per_kcycle,990
-sgc_ctrl,bench_wr_lines_per_kcycle,997
-sgc_ctrl,cell_area_um2,6554.82
+sgc_ctrl,bench_cycles,11606
+sgc_ctrl,bench_rd_lines_per_kcycle,991
+sgc_ctrl,bench_wr_lines_per_kcycle,998
+sgc_ctrl,cell_area_um2,6510.38
 sgc_ctrl,core_area_um2,19795.6
 sgc_ctrl,die_area_um2,20408
 sgc_ctrl,excepted_endpoints,0
 sgc_ctrl,exceptions,2
-sgc_ctrl,hold_slack_ns,-0.031617
+sgc_ctrl,hold_slack_ns,0.001349
 sgc_ctrl,period_ns,0.941
-sgc_ctrl,power_mw,36.5414
-sgc_ctrl,setup_slack_ns,-0.09302
-sgc_ctrl,synth_cells,39361
+sgc_ctrl,power_mw,37.0751
+sgc_ctrl,setup_slack_ns,-0.198481
+sgc_ctrl,synth_cells,38250
 sgc_ctrl,timed_endpoints,28174
-sgc_ctrl,wire_length_um,412887
-sgc_lane,bench_cycles,11627
-sgc_lane,bench_rd_lines_per_kcycle,990
-sgc_lane,bench_wr_lines_per_kcycle,997
-sgc_lane,cell_area_um2,6865.63
+sgc_ctrl,wire_length_um,432676
+sgc_lane,bench_cycles,11606
+sgc_lane,bench_rd_lines_per_kcycle,991
+sgc_lane,bench_wr_lines_per_kcycle,998
+sgc_lane,cell_area_um2,6767.31
 sgc_lane,core_area_um2,14541.5
 sgc_lane,die_area_um2,15073.2
 sgc_lane,excepted_endpoints,0
 sgc_lane,exceptions,2
-sgc_lane,hold_slack_ns,-0.007936
+sgc_lane,hold_slack_ns,-0.137
 sgc_lane,period_ns,0.941
-sgc_lane,power_mw,53.7018
-sgc_lane,setup_slack_ns,-0.035016
-sgc_lane,synth_cells,39134
-sgc_lane,timed_endpoints,42026
-sgc_lane,wire_length_um,486359
+sgc_lane,power_mw,54.3786
+sgc_lane,setup_slack_ns,-0.010092
+sgc_lane,synth_cells,39261
+sgc_lane,timed_endpoints,42022
+sgc_lane,wire_length_um,454403
 sgc_top,bench_cycles,11627
 sgc_top,bench_rd_lines_per_kcycle,990
 sgc_top,bench_wr_lines_per_kcycle,997

@@ -47,40 +47,44 @@ the lane's mutants. `make handoff` is to write the hand-off views of every
 level of both revisions (`doc/integration.rst`, section 9); it has not run,
 since no level has a final database on the frozen RTL.
 
-What ran in the last pass (`runs/repair_pass.rst`):
+What ran in the last pass (`runs/route_repair_pass.rst`):
 
-- The lane's detailed route (run lane-r6, the inputs of lane-r5) ended clean
-  after 19 passes in 3 h 42 min. Its routed layout, finished to GDS before
-  the repair after routing, fails sign-off only on setup (-43.4 ps at SS),
-  hold (-12.0 ps at FF on `cfg_port_sel`), 83 slew pins, clock slew on 12
-  pins and the record; the other 25 checks pass, routing, DRC, LVS,
-  equivalence and IR among them.
-- The repair stage after routing now repairs both corners of a partition in
-  one round and routes once, with hold and slew buffers where the resizer's
-  own repair stops, and takes a stopped route (DRT-1231) up again. On
-  control's routed layout (run ctrl-r7) it reached setup +0.1 ps, hold +1.6
-  ps and no slew pin on the flow's extracted figures, from -91.8 ps, -7.8
-  ps and 28 pins; on the lane +0.2 ps, -6.4 ps and none, from -43.4 ps,
-  -12.5 ps and 92.
-- Control's incremental route of the 817 changed nets stopped twice on
-  DRT-1231 at registers that the repair had not changed, and its third
-  attempt stalled at 6,289 markers; that layout is not a result, and the
-  repair stage now fails on a route that leaves markers. The lane's route
-  after its repair converged to 81 markers in 9 passes and was stopped at
-  the end of the session.
-- Not run: the routes after repair and the partitions' sign-off on them,
-  the top's detailed route and sign-off, flat timing, the ECO stage on the
-  routed lane, and the hand-off views.
-- No level was signed off. The lane's figures below come from lane-r6 and
-  control's from ctrl-r6, both before the repair after routing.
+- Both partitions went through the repair stage after routing and its
+  route after repair to a clean, finished layout, and each was judged by
+  one `signoff run` (runs ctrl-r8 and lane-r8, commit 0fb588c). 25 checks
+  pass at each, DRC, LVS, routing, equivalence, gate simulation, IR drop
+  and the bench among them.
+- Control (ctrl-r8) now meets hold at every corner and its clock checks
+  (clock slew 50.8 ps, port skew 26.4 ps). It misses setup by -198.5 ps and
+  has 6 slew pins, both behind nets that the incremental route after repair
+  detoured through the hazard tracker.
+- The lane (lane-r8) misses setup by -10.1 ps, hold by -137.0 ps behind a
+  clock-sink buffer whose rerouted leaf net grew from 27.6 to 47.1 fF,
+  36 slew pins and clock slew on 23 pins. The clock-sink buffers are out of
+  the stage since (040bd6b); that change has not run.
+- Causes found and fixed in the stage: after reading parasitics the
+  resizer judged every net it changed by wire-load models (EST-0027); a
+  retry after DRT-1231 in the same session took the stopped attempt's
+  wires as fixed, which is why control's route in ctrl-r7 stalled; cells
+  that only change Vt in place now keep their wires. The lane's round of the
+  last pass (lane-r7) had in fact ended clean and read -57.5 ps setup and
+  -115.4 ps hold on its extraction.
+- A repair after routing on these blocks gains where it keeps wires (Vt
+  swaps, short hold buffers) and loses where nets must be routed again
+  through dense areas. The next round is a detailed route of the whole
+  repaired layout, or a repair restricted to Vt swaps and hold buffers.
+- Not run: the top's rebuild on the new partition views, its route and
+  sign-off, flat timing, the ECO stage on the routed lane, and the hand-off
+  views.
+- No level is signed off.
 
 Open items stand in `signoff/pending` with their figures.
 
 ![sgc_top routed, run top-r4](runs/img/sgc_top_final.png)
 
-![sgc_ctrl routed, run ctrl-r6](runs/img/sgc_ctrl_r6.png)
+![sgc_ctrl routed and repaired, run ctrl-r8](runs/img/sgc_ctrl_r8.png)
 
-![sgc_lane routed, run lane-r6](runs/img/sgc_lane_r6.png)
+![sgc_lane routed and repaired, run lane-r8](runs/img/sgc_lane_r8.png)
 
 ## Targets and measured results
 
@@ -95,12 +99,12 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -91.8 ps (SS), hold -7.6 ps (FF), -2.4 ps (TT), met at SS, before the repair after routing; lane: setup -43.4 ps (SS), hold -12.0 ps (FF), -4.1 ps (TT), -0.7 ps (SS), before the repair after routing; top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r6, ababdfd; lane-r6, ababdfd; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -198.5 ps (SS), hold met at every corner; lane: setup -10.1 ps (SS), hold -137.0 ps (SS), -132.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r8, 0fb588c; lane-r8, 0fb588c; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 268 ps at SS, skew 64 ps, port skew 26.1 ps, clock slew 113.0 ps at TT on 8 pins | ctrl-r6, ababdfd, before the repair after routing |
-| Power, control | (workload activity) | 37.0 mW at TT, 31.9 mW of it in the macros | ctrl-r6, ababdfd |
-| Power, lane | (workload activity) | 54.3 mW at TT | lane-r6, ababdfd, before the repair after routing |
-| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 257 ps at SS, skew 68 ps, port skew 20.2 ps, clock slew 88.0 ps at TT on 12 pins | lane-r6, ababdfd, before the repair after routing |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 268.2 ps at SS, skew 75.9 ps, port skew 26.4 ps, clock slew 50.8 ps at TT | ctrl-r8, 0fb588c |
+| Power, control | (workload activity) | 37.1 mW at TT, 31.9 mW of it in the macros | ctrl-r8, 0fb588c |
+| Power, lane | (workload activity) | 54.4 mW at TT | lane-r8, 0fb588c |
+| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 259.6 ps at SS, skew 207.4 ps, port skew 34.6 ps, clock slew 143.9 ps at TT on 23 pins | lane-r8, 0fb588c |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
@@ -108,13 +112,13 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r4, the lane in lane-r3, the top in top-r4 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
-| Control cells | planned 21,000, ceiling 42,000 | 38,250 synthesized at 8 entries, 45,836 routed | ctrl-r6, ababdfd |
+| Control cells | planned 21,000, ceiling 42,000 | 38,250 synthesized at 8 entries, 46,042 routed | ctrl-r8, 0fb588c |
 | Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
 | Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.1% (56.0% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r6 (ababdfd) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 1.12%, control 2.80% and top 2.51% routed | lane-r3, ctrl-r6, top-r4 |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.20% (ctrl-r6), lane 0.29% (lane-r6); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| SLVT cells | at most 35% per level | lane 4.45%, control 3.37% and top 2.51% routed | lane-r8 and ctrl-r8 (0fb588c, level checks), top-r4 |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.20% (ctrl-r8, 0fb588c), lane 0.29% (lane-r8, 0fb588c); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
 | Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 901, top 4 of at most 1,104 | lane-r3 stitching, e31adeb; final checks of ctrl-r4 (6e0e6d9) and top-r4 (63eb3ec) |
 | Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
