@@ -134,17 +134,15 @@ both corners, not more delay, is the fix; it is listed.
 
 The detailed routes, each in sessions of its own:
 
-=========  =========================================  ==========================================
-Level      First session                              Second session
-=========  =========================================  ==========================================
-control    pass 0 4,462 markers, then DRT-1231 in     5,561, 1,091, 860, 129, 87, 71, 35, 35, 2,
-           pass 1 at ``u_cplseq/host_q[9][3]`` SE      0 after passes 0 to 9; 2 h 15 min
-           (the pin of ctrl-r7's first stop); 187
-           nets around it freed for the next session
-lane       DRT-1231 in pass 0 at ``rsp_data_q[211]``   9,049, 1,293, 983, 301, 198, 113, 80, 43,
-           SE (the pin of lane-r7's stop); 154 nets    32, 31, 17, 9, 9, 0 after passes 0 to 13;
-           freed                                      2 h 16 min
-=========  =========================================  ==========================================
+- Control, first session: 4,462 markers after pass 0, then DRT-1231 in
+  pass 1 at ``u_cplseq/host_q[9][3]`` SE (the pin of ctrl-r7's first stop);
+  187 nets around it were freed for the next session. Second session:
+  5,561, 1,091, 860, 129, 87, 71, 35, 35, 2 and 0 markers after passes 0 to
+  9, in 2 h 15 min.
+- Lane, first session: DRT-1231 in pass 0 at ``rsp_data_q[211]`` SE (the
+  pin of lane-r7's stop); 154 nets freed. Second session: 9,049, 1,293,
+  983, 301, 198, 113, 80, 43, 32, 31, 17, 9, 9 and 0 markers after passes 0
+  to 13, in 2 h 16 min.
 
 The register of each stop was unchanged and every net on it kept its
 wires (read from control's repaired layout: the scan enable net of
@@ -256,10 +254,33 @@ restricted to Vt swaps and hold buffers, with setup left to the
 placement-stage margins. The clock slew of the lane is the tree builder's:
 its ``u_rspbuf0`` leaves span about 60 um.
 
-7 Not run
+7 The ECO stage on lane-r8 (trial, stopped)
+===========================================
+
+The ECO stage (``make ECO_ALONE=1 NUM_CORES=8 eco-sgc_lane
+eco-final-sgc_lane``, flow of a58620e) ran on lane-r8's final database. Its
+log gives:
+
+- base lane, extracted: setup -14.0 ps (TNS -409.5 ps), hold -137.0 ps, 36
+  slew pins;
+- 19 dead cells removed (15 of the 19 that the netlists give); the two new
+  ``u_wrgen/poisoned`` flops joined the clock leaf ``clknet_leaf_109_clk_regs``
+  (2.4 and 0.6 um from its sinks) and scan chains 6 and 5; 9 of 58 joined
+  pins moved to a nearer buffered copy; 83 nets routed again;
+- the detailed route stopped after pass 0 (608 markers) with DRT-1231 at
+  ``u_wrbuf0/data_store[1][102]`` SI, and the stage's own retry in the same
+  session, with the nets beside the new cells freed, counted 30,650
+  markers after its pass 0.
+
+It was stopped there, 1 h into the run, since it could not end before this
+pass's records. The ECO script's retry runs in the same session, as the
+repair stage's did in ctrl-r7; it is listed to be moved to sessions of its
+own, as ``route_eco.tcl`` does.
+
+8 Not run
 =========
 
 The top's rebuild on the new partition views, its route, repair and
-sign-off; flat timing; the clock arrival table; the ECO stage on the routed
-lane and its sign-off; the hand-off views. A round of the stage without the
+sign-off; flat timing; the clock arrival table; the ECO stage's route to its
+end and the ECO sign-off; the hand-off views. A round of the stage without the
 clock-sink buffers (040bd6b) has not run.

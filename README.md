@@ -73,9 +73,11 @@ What ran in the last pass (`runs/route_repair_pass.rst`):
   swaps, short hold buffers) and loses where nets must be routed again
   through dense areas. The next round is a detailed route of the whole
   repaired layout, or a repair restricted to Vt swaps and hold buffers.
+- The ECO stage's trial on lane-r8 placed and joined the ECO's cells and
+  stopped in its route: DRT-1231, then 30,650 markers in the retry, which
+  runs in the same session as the repair stage's once did; it was stopped.
 - Not run: the top's rebuild on the new partition views, its route and
-  sign-off, flat timing, the ECO stage on the routed lane, and the hand-off
-  views.
+  sign-off, flat timing, the ECO sign-off, and the hand-off views.
 - No level is signed off.
 
 Open items stand in `signoff/pending` with their figures.
