@@ -53,6 +53,21 @@ set_load 5 [all_outputs]
 # enables without a register of its own.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
+
+# Hold budget between levels. Every register-to-register path across a level
+# edge is split at the pin like the setup budget: a sending level's output
+# changes no earlier than 20 ps after the mean clock arrival (minimum output
+# delay -20 ps), and a receiving level's input is taken to change no earlier
+# than 20 ps after it (minimum input delay 20 ps). The sum is unchanged from
+# a split of 0 and 0, so the margin left for the top's skew between levels'
+# mean arrivals stays the hold uncertainty. 20 ps lies under the clock-to-
+# output of the library's scan flop at FF (SDFHx1, LVT: 26.8 ps at its
+# smallest load and input slew), so a port register clocked at the
+# mean meets its side without a buffer. With 0 on both sides, the receiving
+# side carried the whole hold of its port registers, whose clock branch
+# arrives up to 37 ps after the mean at FF (see the specification's partition
+# port budgets). The reset and scan ports keep 0.
+set hold_budget 20
 set edge_budget 763
 set west_input_budget 450
 set west_output_budget 650
@@ -61,33 +76,33 @@ set west_output_budget 650
 set stream_inputs  [get_ports -filter "direction == input"  {desc_* cpl_*}]
 set stream_outputs [get_ports -filter "direction == output" {desc_* cpl_*}]
 set_input_delay  {*}$core_clock -max $west_input_budget $stream_inputs
-set_input_delay  {*}$core_clock -min 0 $stream_inputs
+set_input_delay  {*}$core_clock -min $hold_budget $stream_inputs
 set_output_delay {*}$core_clock -max $west_output_budget $stream_outputs
-set_output_delay {*}$core_clock -min 0 $stream_outputs
+set_output_delay {*}$core_clock -min -$hold_budget $stream_outputs
 
 # ordering requests and grants
 set order_inputs  [get_ports -filter "direction == input"  {ord_*}]
 set order_outputs [get_ports -filter "direction == output" {ord_*}]
 set_input_delay  {*}$core_clock -max $west_input_budget $order_inputs
-set_input_delay  {*}$core_clock -min 0 $order_inputs
+set_input_delay  {*}$core_clock -min $hold_budget $order_inputs
 set_output_delay {*}$core_clock -max $west_output_budget $order_outputs
-set_output_delay {*}$core_clock -min 0 $order_outputs
+set_output_delay {*}$core_clock -min -$hold_budget $order_outputs
 
 # register file side: table access, status and events
 set register_inputs  [get_ports -filter "direction == input"  {tab_*}]
 set register_outputs [get_ports -filter "direction == output" {tab_* status_* evt_*}]
 set_input_delay  {*}$core_clock -max $west_input_budget $register_inputs
-set_input_delay  {*}$core_clock -min 0 $register_inputs
+set_input_delay  {*}$core_clock -min $hold_budget $register_inputs
 set_output_delay {*}$core_clock -max $west_output_budget $register_outputs
-set_output_delay {*}$core_clock -min 0 $register_outputs
+set_output_delay {*}$core_clock -min -$hold_budget $register_outputs
 
 # lane links: elements and aborts out, progress in
 set lane_inputs  [get_ports -filter "direction == input"  {lane_*}]
 set lane_outputs [get_ports -filter "direction == output" {lane_*}]
 set_input_delay  {*}$core_clock -max $edge_budget $lane_inputs
-set_input_delay  {*}$core_clock -min 0 $lane_inputs
+set_input_delay  {*}$core_clock -min $hold_budget $lane_inputs
 set_output_delay {*}$core_clock -max $edge_budget $lane_outputs
-set_output_delay {*}$core_clock -min 0 $lane_outputs
+set_output_delay {*}$core_clock -min -$hold_budget $lane_outputs
 
 # reset
 set_input_delay  {*}$core_clock -max $edge_budget [get_ports rst_n]

@@ -47,15 +47,30 @@ set_load 5 [all_outputs]
 # registers through sgc_switch.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk_core]
+
+# Hold budget between levels. Every register-to-register path across a level
+# edge is split at the pin like the setup budget: a sending level's output
+# changes no earlier than 20 ps after the mean clock arrival (minimum output
+# delay -20 ps), and a receiving level's input is taken to change no earlier
+# than 20 ps after it (minimum input delay 20 ps). The sum is unchanged from
+# a split of 0 and 0, so the margin left for the top's skew between levels'
+# mean arrivals stays the hold uncertainty. 20 ps lies under the clock-to-
+# output of the library's scan flop at FF (SDFHx1, LVT: 26.8 ps at its
+# smallest load and input slew), so a port register clocked at the
+# mean meets its side without a buffer. With 0 on both sides, the receiving
+# side carried the whole hold of its port registers, whose clock branch
+# arrives up to 37 ps after the mean at FF (see the specification's partition
+# port budgets). The reset and scan ports keep 0.
+set hold_budget 20
 set edge_budget 763
 
 # element link and progress, control side
 set link_inputs  [get_ports -filter "direction == input"  {ctl_*}]
 set link_outputs [get_ports -filter "direction == output" {ctl_*}]
 set_input_delay  {*}$core_clock -max $edge_budget $link_inputs
-set_input_delay  {*}$core_clock -min 0 $link_inputs
+set_input_delay  {*}$core_clock -min $hold_budget $link_inputs
 set_output_delay {*}$core_clock -max $edge_budget $link_outputs
-set_output_delay {*}$core_clock -min 0 $link_outputs
+set_output_delay {*}$core_clock -min -$hold_budget $link_outputs
 
 # read requests, read responses, writes and acknowledgements, fabric side
 # The switch stands in the south strip right below the lane and sends every
@@ -73,17 +88,17 @@ set fabric_inputs  [get_ports -filter "direction == input"  {rdq_* rsp0_* rsp1_*
 set fabric_outputs [get_ports -filter "direction == output" {rdq_* wr0_* wr1_*}]
 set fabric_readies [get_ports {rsp0_ready rsp1_ready}]
 set_input_delay  {*}$core_clock -max $near_budget $fabric_inputs
-set_input_delay  {*}$core_clock -min 0 $fabric_inputs
+set_input_delay  {*}$core_clock -min $hold_budget $fabric_inputs
 set_output_delay {*}$core_clock -max $south_output_budget $fabric_outputs
-set_output_delay {*}$core_clock -min 0 $fabric_outputs
+set_output_delay {*}$core_clock -min -$hold_budget $fabric_outputs
 set_output_delay {*}$core_clock -max $near_budget $fabric_readies
-set_output_delay {*}$core_clock -min 0 $fabric_readies
+set_output_delay {*}$core_clock -min -$hold_budget $fabric_readies
 
 # configuration and event pulses, register file side
 set_input_delay  {*}$core_clock -max $edge_budget [get_ports cfg_port_sel*]
-set_input_delay  {*}$core_clock -min 0 [get_ports cfg_port_sel*]
+set_input_delay  {*}$core_clock -min $hold_budget [get_ports cfg_port_sel*]
 set_output_delay {*}$core_clock -max $edge_budget [get_ports evt_drop*]
-set_output_delay {*}$core_clock -min 0 [get_ports evt_drop*]
+set_output_delay {*}$core_clock -min -$hold_budget [get_ports evt_drop*]
 
 # reset
 set_input_delay  {*}$core_clock -max $edge_budget [get_ports rst_n]

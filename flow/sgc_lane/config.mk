@@ -58,13 +58,12 @@ export SGC_HOLD_SETUP_MARGIN = 20
 # control's with 30 read 2 (ctrl-r10).
 export SLEW_MARGIN = 30
 
-# Leaves of at most 20 sinks within 35 um. The tree builder's own choice (30
-# sinks within 50 um) gave leaves of u_rspbuf0 about 60 um across, and the
-# detailed router takes a leaf on the signal layers (M2 and M3 too), where
-# the routed leaves read up to 143.9 ps of clock slew at TT against 60
-# (lane-r8). A shorter leaf has less wire to charge through less resistance.
-export CTS_CLUSTER_SIZE     = 20
-export CTS_CLUSTER_DIAMETER = 35
+# The tree builder's own leaf clustering, as in lane-r6, whose routed tree
+# read the lane's lowest clock slew (88.0 ps at TT on 12 pins, limit 60).
+# Leaves of at most 20 sinks within 35 um (lane-r10, ctrl-r11) have no routed
+# lane figure; on control they read 221.1 ps, with leaves still 125 to 145 um
+# long and mostly on M2 and M3. The global router keeps its clock layers (M4
+# and up) for the tree's inner nets only; the leaves take the signal layers.
 
 # The lane's global route with the platform's quarter reserve kept restarting
 # its repair loops over the south channel between the west memories and the
