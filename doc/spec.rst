@@ -1153,8 +1153,23 @@ uncertainty                                             28 ps
 ======================================================  =========
 
 Each partition is therefore constrained with an input delay and an output
-delay of 600 ps (941 - 28 - 313) from the mean clock arrival, and minimum
-delays of 0 ps, so each level is hold-clean alone. A path between a top port
+delay of 600 ps (941 - 28 - 313) from the mean clock arrival, so each level
+meets setup alone.
+
+Hold is split at the pin in the same way. A partition output changes no
+earlier than 20 ps after the mean clock arrival (minimum output delay -20
+ps), and a partition input is taken to change no earlier than 20 ps after it
+(minimum input delay 20 ps), so each level is hold-clean alone and the two
+sides of a link add up as a split of 0 and 0 would. 20 ps lies under the
+clock-to-output of the scan flop at FF (SDFHx1, LVT: 26.8 ps at its smallest
+load and input slew), so an output register clocked at the mean meets its
+side without a buffer. With 0 ps on both sides, the receiving side carried
+the whole hold of its port registers: control's port registers sit on the
+ungated branch of its tree, whose delay buffers put them about 20 ps before
+the mean at SS and up to 37 ps after it at FF, and a hold buffer there costs
+more setup at SS than those paths have (run ctrl-r11: -13.2 ps at FF on 66
+control-link inputs, with 35 to 45 ps of setup slack). The reset and scan
+ports keep minimum delays of 0 ps. A path between a top port
 register and a partition then has 600 ps for the top register's clock-to-Q of
 about 125 ps and up to 475 ps of wire, enough for the longest fabric bus run of
 about 250 um and for the 470 um run from ``sgc_regs`` to ``u_lane3``. In shift

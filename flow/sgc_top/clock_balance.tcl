@@ -146,6 +146,104 @@ utl::info FLW 931 "[llength $taps] taps, target [format %.1f $target] ps at SS,\
   partitions [join [lmap end $partition_ends {format %.1f $end}] {, }] ps"
 
 # -----------------------------------------------------------------------------
+# Shared delay
+# -----------------------------------------------------------------------------
+# The top's registers need 200 to 400 ps more than the tree gives them to meet
+# the partitions' insertion delay. A chain of its own at every tap made that
+# latency non-common between any two taps (15 to 20 buffers on each side of
+# a path inside u_switch/u_wr0_stage3, trial top-t4), so the 5% derate and
+# the hold repair that followed it took 155.9 ps of setup. The delay is
+# therefore placed as high in the tree as it can go: from the root down, a
+# tree net whose taps are all short by at least one step gets the chain that
+# the least short of them needs, ahead of all its loads, and the taps below
+# then share it. The chains that each tap still needs follow.
+proc sgc_tree_parents {pin} {
+  # tree nets from a tap's load pin up to the root, nearest first
+  set nets {}
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL"} { return $nets }
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 96 && $net ne "NULL"} {incr depth} {
+    lappend nets $net
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq "NULL"} break
+    set source [$driver getInst]
+    if {![regexp {^(BUF|CLKBUF|HB)} [[$source getMaster] getName]]} break
+    set input [$source findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return $nets
+}
+
+proc sgc_share_delay {taps target tolerance step} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  for {set level 0} {$level < 200} {incr level} {
+    # taps below every tree net, and each net's depth from the root
+    set below {}
+    set depth {}
+    foreach entry $taps {
+      set tap [lindex $entry 0]
+      set short [expr {$target - [sgc_balance_arrival $tap]}]
+      set parents [lreverse [sgc_tree_parents [lindex $tap 1 0]]]
+      set index 0
+      foreach net $parents {
+        set name [$net getName]
+        dict lappend below $name $short
+        dict set depth $name $index
+        incr index
+      }
+    }
+    set inserted 0
+    dict for {name shorts} $below {
+      if {[dict get $depth $name] != $level} continue
+      set least [tcl::mathfunc::min {*}$shorts]
+      if {$least < $step + $tolerance} continue
+      set count [expr {int(floor(($least - $tolerance) / $step))}]
+      set net [$block findNet $name]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [get_pins [$iterm getName]] }
+      }
+      set driver_xy {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lassign [$iterm getAvgXY] found x y
+          set driver_xy [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+        }
+      }
+      if {$driver_xy eq "" || [llength $loads] == 0} continue
+      for {set index 0} {$index < $count} {incr index} {
+        set buffer sgc_share_$::sgc_share_added
+        insert_buffer -buffer_cell $::sgc_balance_cell -load_pins $loads -location $driver_xy \
+          -buffer_name $buffer -net_name $buffer
+        incr ::sgc_share_added
+      }
+      incr inserted $count
+    }
+    utl::info FLW 938 "shared delay, tree level $level: $inserted buffers"
+    if {$inserted > 0} {
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      incr added $inserted
+    }
+    if {[dict size $depth] == 0} break
+    set deepest [tcl::mathfunc::max {*}[dict values $depth]]
+    if {$level >= $deepest} break
+  }
+  return $added
+}
+
+set ::sgc_share_added 0
+sgc_share_delay $taps $target $balance_tolerance 22.0
+utl::info FLW 939 "$::sgc_share_added shared delay buffers"
+
+# -----------------------------------------------------------------------------
 # Delay buffers
 # -----------------------------------------------------------------------------
 # A buffer moves a leaf by about 12 ps and a partition pin by about 20 ps,
