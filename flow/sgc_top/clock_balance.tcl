@@ -88,10 +88,17 @@ proc sgc_balance_taps {} {
     set latency_file [open $latency_path]
     set inside [string trim [read $latency_file]]
     close $latency_file
+    set inside_fast ""
+    set fast_path $::env(SGC_PARTITION_VIEWS)/$name/abstract/${name}_fast_latency.txt
+    if {[file readable $fast_path]} {
+      set fast_file [open $fast_path]
+      set inside_fast [string trim [read $fast_file]]
+      close $fast_file
+    }
     set iterm [$inst findITerm clk]
     lassign [$iterm getAvgXY] found x y
     set pin [get_pins [$iterm getName]]
-    lappend taps [list partition:[$inst getName] [list $pin] [expr {$x / $dbu}] [expr {$y / $dbu}] $inside [list $pin]]
+    lappend taps [list partition:[$inst getName] [list $pin] [expr {$x / $dbu}] [expr {$y / $dbu}] $inside [list $pin] $inside_fast]
   }
   return $taps
 }
@@ -108,6 +115,26 @@ proc sgc_balance_arrival {tap} {
   }
   if {$count == 0} { return "" }
   return [expr {$total / $count + [lindex $tap 4]}]
+}
+
+# mean FF arrival in ps of a tap's registers, or of its partition pin with the
+# partition's own mean at FF; empty where the view gives none
+proc sgc_balance_arrival_fast {tap} {
+  set total 0.0
+  set count 0
+  foreach pin [lindex $tap 5] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk_core fast]} continue
+    set total [expr {$total + [dict get $times clk_core fast] * 1e12}]
+    incr count
+  }
+  if {$count == 0} { return "" }
+  set inside 0.0
+  if {[string match partition:* [lindex $tap 0]]} {
+    set inside [lindex $tap 6]
+    if {$inside eq ""} { return "" }
+  }
+  return [expr {$total / $count + $inside}]
 }
 
 proc sgc_balance_buffers {tap count} {
@@ -277,6 +304,24 @@ foreach entry $taps {
   if {$arrival > $target + 2 * $balance_tolerance} {
     utl::info FLW 936 "[lindex $entry 0 0] at [format %.1f $arrival] ps, [format %.1f [lindex $entry 1]] ps before"
   }
+}
+# The taps are balanced at SS. Their spread at FF is reported, since a top
+# register's chain and a partition's own tree need not scale alike between
+# the corners, and hold between the levels is judged at FF.
+set fast_top {}
+set fast_partitions {}
+foreach entry $taps {
+  set arrival [sgc_balance_arrival_fast [lindex $entry 0]]
+  if {$arrival eq ""} continue
+  if {[string match partition:* [lindex $entry 0 0]]} {
+    lappend fast_partitions "[string range [lindex $entry 0 0] 10 end] [format %.1f $arrival]"
+  } else {
+    lappend fast_top $arrival
+  }
+}
+if {[llength $fast_top] > 0} {
+  utl::info FLW 940 "at FF: top taps [format %.1f [tcl::mathfunc::min {*}$fast_top]] to\
+    [format %.1f [tcl::mathfunc::max {*}$fast_top]] ps, partitions [join $fast_partitions {, }] ps"
 }
 utl::info FLW 934 "$::sgc_balance_added delay buffers, taps now [format %.1f [tcl::mathfunc::min {*}$spread]] to\
   [format %.1f [tcl::mathfunc::max {*}$spread]] ps at SS against [format %.1f $target] ps"
