@@ -47,10 +47,15 @@ sdc  = ["build/eco/tree/constraints/sgc_lane_shift.sdc"]
 # Port budgets
 # -----------------------------------------------------------------------------
 # The ECO keeps the base lane's pins and budgets, derived in the functional SDC.
+# Hold is split at the pin as well (the specification's partition port
+# budgets): an input may change from 20 ps after the mean arrival, and an
+# output changes no earlier than 20 ps after it (minimum output delay -20 ps,
+# tighter than the 0 that the entries allow). The reset, scan_en and scan
+# ports keep a minimum input delay of 0.
 [[timing.port]]
 name      = ["rsp0_*", "rsp1_*", "ack0_*", "ack1_*", "rdq_ready", "wr0_ready", "wr1_ready"]
 modes     = ["func"]
-input_ns  = [0.0, 0.450]
+input_ns  = [0.020, 0.450]
 output_ns = [0.0, 0.450]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
@@ -58,7 +63,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["rdq_*", "wr0_*", "wr1_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.450]
+input_ns  = [0.020, 0.450]
 output_ns = [0.0, 0.650]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
@@ -72,9 +77,17 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
-name      = "*"
+name      = ["rst_n", "scan_en"]
 modes     = ["func"]
 input_ns  = [0.0, 0.763]
+output_ns = [0.0, 0.763]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.020, 0.763]
 output_ns = [0.0, 0.763]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
