@@ -103,7 +103,7 @@ cts-$(1): place-$(1)
 
 route-$(1): cts-$(1)
 	$(stage) $(call stamp,$(1),route) \
-	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl flow/scripts/grt_hold.tcl \
+	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl flow/scripts/grt_hold.tcl flow/scripts/leaf_layers.tcl \
 	    $(call hooks,$(1))) -- \
 	  $(call orfs,$(1)) do-route
 

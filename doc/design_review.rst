@@ -338,9 +338,21 @@ The table lists each finding with its severity, its fix and its run.
        counting its mean inside arrival from its views (specification,
        section 7.1.1). The partitions' trees are built of SLVT buffers.
        Flat timing writes the arrival of every partition and top unit.
+       Since trial top-t4 showed each tap's own chain of 15 to
+       20 buffers (933 in all) as non-common latency on paths inside the
+       switch, the delay that every tap below a tree net needs goes once
+       ahead of that net, from the root down, and only the rest per tap.
      - trials top-t1 to top-t3 at the tree and global route: in top-t3, 65
-       taps within 668.9 to 688.2 ps against a target of 674.8 ps at SS; no
-       routed top yet
+       taps within 668.9 to 688.2 ps against a target of 674.8 ps at SS;
+       trial top-t5 (``runs/hold_budget_pass.rst``): 471 delay buffers in
+       place of 933 for the same spread (691.9 to 710.4 ps at SS; 460.3 to
+       497.1 ps at FF against the partitions' 471.5 to 484.8 ps), and at
+       global route setup -134.3 ps on one two-corner ``clk_axil`` endpoint
+       with 8 endpoints failing (top-t4: -155.9 ps, TNS -20.66 ns); hold
+       -47.7 ps from the lanes into ``u_switch/u_wr1_stage0``, where the
+       gate's own subtree takes 174 ps at FF on global-route parasitics
+       (its leaf buffer 97.5 ps), against 12 to 15 ps a stage on the
+       shared chain; no routed top yet
    * - R4-02
      - Scan connections are timed at the functional clock. The top's worst
        setup path was ``scan_in[34]`` to ``u_lane3/scan_in[2]``.

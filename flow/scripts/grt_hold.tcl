@@ -84,3 +84,6 @@ estimate_parasitics -global_routing
 set sgc_hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set sgc_setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts "grt_hold: after, worst hold [format %.1f $sgc_hold_after] ps, worst setup [format %.1f $sgc_setup_after] ps"
+
+# The clock leaves last, on the clock layers (flow/scripts/leaf_layers.tcl).
+source [file join [file dirname [info script]] leaf_layers.tcl]
