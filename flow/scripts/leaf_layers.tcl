@@ -4,8 +4,9 @@
 # The global router keeps its clock layer range (MIN_CLK_ROUTING_LAYER to
 # MAX_ROUTING_LAYER, M4 to M6 at the partitions) for a clock net only when
 # no register clock pin hangs on it, so the leaf nets take the signal layers
-# from M2. On control's tree database (ctrl-r13, 645 leaf nets) 86% of the
-# leaves' guides lay on M2 and M3 (46 and 36 ohm/um against 20 on M4 and 19
+# from M2 (the clock range is M4 to M7 at the top). On control's tree
+# database (ctrl-r13, 645 leaf nets) 86% of the leaves' guides lay on M2 and
+# M3 (46 and 36 ohm/um against 20 on M4 and 19
 # on M5), and routed leaves of 125 to 145 um mostly on M2 and M3 read up to
 # 221 ps of clock slew at TT against 60 (ctrl-r11). Here, after every other
 # global route of the stage, the leaf nets alone are routed again with the
@@ -14,7 +15,8 @@
 # net's. The second route sees only the leaves, which use about 2% of the
 # upper layers' tracks; the detailed router takes them with the rest.
 #
-# Sourced at the end of POST_GLOBAL_ROUTE_TCL: after it, the router's own
+# The partitions source it at the end of their POST_GLOBAL_ROUTE_TCL, and it
+# is the top's POST_GLOBAL_ROUTE_TCL. After it, the router's own
 # state holds the leaves only, so nothing after it may read global routes
 # (the stage only writes the database).
 

@@ -56,6 +56,11 @@ export HOLD_SLACK_MARGIN = 5
 export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export SGC_LAYER_ADJUSTMENT = 0.20
 
+# Clock leaves on the clock layers (M4 to M7) as at the partitions: in trial
+# top-t5 the leaf buffer of u_switch/u_wr1_stage0's gated branch took 97.5
+# ps at FF on global-route parasitics, its leaf wires on the signal layers.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/leaf_layers.tcl
+
 # Clock tree
 # The partitions' clock pins lie up to 560 um from the clock pin, so the tree
 # builder buffers its wires every 60 um (a lane pin saw 318 ps of slew
