@@ -351,7 +351,7 @@ The table lists each finding with its severity, its fix and its run.
        with 8 endpoints failing (top-t4: -155.9 ps, TNS -20.66 ns); hold
        -47.7 ps from the lanes into ``u_switch/u_wr1_stage0``, where the
        gate's own subtree takes 174 ps at FF on global-route parasitics
-       (its leaf buffer 97.5 ps), against 12 to 15 ps a stage on the
+       (97.5 ps on one inner net of it), against 12 to 15 ps a stage on the
        shared chain; no routed top yet
    * - R4-02
      - Scan connections are timed at the functional clock. The top's worst

@@ -123,10 +123,17 @@ runs from ``u_lane0/wr1_data[243]`` into
 ``u_switch/u_wr1_stage0/skid_data[288]``: the launch reaches the lane's
 clock pin at 388.9 ps, the capture reaches the clock gate of
 ``u_wr1_stage0`` at 526.4 ps through 12 shared and 1 own delay buffers (12
-to 17 ps each), and the gate's own subtree then takes 174 ps, its leaf
-buffer 97.5 ps: the gated branch's leaf wires, on the signal layers like
-the partitions' leaves, carry the miss. The trial's detailed route was not
-run.
+to 17 ps each), and the gate's own subtree then takes 174 ps, of which
+97.5 ps from the output of its second-level buffer to the output of the
+leaf buffer. The leaf net itself is small (15 register pins within about 10
+um, 11.2 to 12.8 fF), so the delay lies in the inner net of the gated
+subtree, which the global router already keeps on M4 and up; how far the
+registers behind that gate spread was not read. Routing the top's leaves
+again on M4 to M7 (a second global route of the same database with
+``leaf_layers.tcl``: 478 leaf nets, their guides moved from 9,256 um on M2
+and 4,804 um on M3 to 9,573 um on M4 and 4,086 um on M5) left this path at
+-48.1 ps, as expected of a cause that is not a leaf. The trial's detailed
+route was not run.
 
 6 Not done
 ==========

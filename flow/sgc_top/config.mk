@@ -57,8 +57,7 @@ export FASTROUTE_TCL        = $(PROJECT_ROOT)/flow/scripts/fastroute.tcl
 export SGC_LAYER_ADJUSTMENT = 0.20
 
 # Clock leaves on the clock layers (M4 to M7) as at the partitions: in trial
-# top-t5 the leaf buffer of u_switch/u_wr1_stage0's gated branch took 97.5
-# ps at FF on global-route parasitics, its leaf wires on the signal layers.
+# top-t5, 478 leaf nets had 14,060 of their 17,973 um of guides on M2 and M3.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/scripts/leaf_layers.tcl
 
 # Clock tree
