@@ -82,13 +82,16 @@ export SGC_LAYER_ADJUSTMENT = 0.15
 # -----------------------------------------------------------------------------
 # Clock tree
 # -----------------------------------------------------------------------------
-# The tree builder's own clustering and its non-default rule, as in run
-# ctrl-r8, whose routed tree read 50.8 ps of clock slew at TT (limit 60).
-# Without the rule (ctrl-r9, ctrl-r10) routed leaves read 112 to 153 ps, and
-# without it and with leaves of at most 20 sinks within 35 um (ctrl-r11) 221
-# ps: the worst leaves ran 99 to 131 of their 125 to 145 um on M2 and M3.
-# The rule was dropped in cfdfd9b after GRT-0183 (heap underflow during 3D
-# maze routing) stopped ctrl-r9's repair at global route on one of the 119
-# ruled nets; that stop is data-dependent and is watched for in each run.
+# The tree builder's own clustering, without its non-default rule. The rule
+# (double spacing on about 119 inner nets) gave ctrl-r8 50.8 ps of clock slew
+# at TT (limit 60), but doubled the detailed route's time (ctrl-r12, ctrl-r14:
+# about 30 min a pass, 10,745 markers after pass 2), and it stopped ctrl-r9's
+# repair at global route with GRT-0183. Without it routed leaves read 112 to
+# 153 ps (ctrl-r9, ctrl-r10), and 221 ps with leaves of at most 20 sinks
+# within 35 um (ctrl-r11): the worst leaves ran 99 to 131 of their 125 to
+# 145 um on M2 and M3, the signal layers that the global router gives every
+# leaf. The leaves are now routed again on M4 to M6 at the end of the
+# global-route stage (flow/scripts/leaf_layers.tcl), which is the cause that
+# ctrl-r15 tests against ctrl-r10.
 # The flags repeat the flow's own, since CTS_ARGS replaces them.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST) -apply_ndr none
