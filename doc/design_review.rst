@@ -417,8 +417,13 @@ The table lists each finding with its severity, its fix and its run.
        control-link inputs; on ctrl-r10's database their registers' clock
        arrives 37 ps after the mean at FF and their setup slack is 35 to 45
        ps, under a hold buffer's cost, so the cause is the port registers'
-       clock branch (three of the tree builder's delay buffers), still open
-       (``runs/margin_pass.rst``)
+       clock branch (three of the tree builder's delay buffers)
+       (``runs/margin_pass.rst``); since 02844c7 hold is split at the pin
+       between levels (20 ps each side, specification section 9.6), and
+       ctrl-r15 meets functional hold at every corner; shift hold misses by
+       1.8 ps at FF on 6 control-link inputs, whose shift constraints keep 0
+       (``runs/hold_budget_pass.rst``); open at the lane, whose route with
+       the split did not end
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
@@ -444,7 +449,13 @@ The table lists each finding with its severity, its fix and its run.
        repaired with 30% in hand, leaves of at most 20 sinks in 35 um, no
        rule): 10 slew pins at up to 330.9 ps and 221.1 ps of clock slew on
        37 pins, the worst leaves routed mostly on M2 and M3
-       (``runs/margin_pass.rst``); open
+       (``runs/margin_pass.rst``); the cause: the global router keeps the
+       clock layers for inner clock nets only, so every leaf took M2 and M3;
+       leaves are now routed again on the clock layers
+       (``flow/scripts/leaf_layers.tcl``), and ctrl-r15's clocks pass (36.1
+       ps at TT); slew pins remain (30 at SS, worst 419.0 ps, in the hazard
+       tracker), and the lane and the top have not run with the leaf route
+       (``runs/hold_budget_pass.rst``); open
    * - R4-07
      - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
        35% while control and the lane missed setup.

@@ -56,6 +56,11 @@ ctrl-r10   808265e  GDS, sign-off         -51.4     -634         -15.8   0      
 lane-r10   404dad9  detailed routing      -9.4      --           -15.7   0         35     --
 top-t4     5124991  global routing        -155.9    -20,658      -61.6   0         --     --
 ctrl-r11   404dad9  GDS, sign-off         -35.6     -400         -13.2   0         0      --
+lane-r11   02844c7  detailed routing      +2.4      --           -10.8   0         18     --
+ctrl-r13   02844c7  detailed routing      +2.6      --           +1.0    0         11823  --
+ctrl-r14   817d803  detailed routing      +2.6      --           +1.0    0         10745  --
+top-t5     fd93e47  global routing        -134.3    -183         -47.7   0         --     --
+ctrl-r15   d8feb4a  GDS, sign-off         -47.4     -1,044       -1.8    0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -108,6 +113,15 @@ copy of the repository on views of the partitions' trees of this pass; its
 slack is the flow's after the repair at global route, in the two-corner
 session (setup at SS, hold at FF).
 
+For lane-r11, ctrl-r13 and ctrl-r14 (``hold_budget_pass.rst``) the slack is
+the flow's at global route after its hold pass, and DRC the marker count
+after the last finished pass of a detailed route that was stopped
+unfinished. top-t5 ran in a copy of the repository (404dad9 with the clock
+balance of fd93e47) on top-t4's placement and views; its slack is the
+flow's after the repair at global route in the two-corner session, its TNS
+that of the 8 failing endpoints. ctrl-r15's slack is the sign-off run's (SS
+setup; the hold column is shift mode at FF, since functional hold passes).
+
 Records:
 
 - ``lane_placement.rst``: lane-p0 to lane-p3.
@@ -145,5 +159,8 @@ Records:
 - ``margin_pass.rst``: the partitions without the repair stage, with
   margins and a hold pass before routing (ctrl-r11, ctrl-r12, lane-r10),
   the top's trial top-t4 and the ECO revision's synthesis.
+- ``hold_budget_pass.rst``: the hold split between levels, clock leaves
+  routed on the clock layers, the top's shared clock delay (lane-r11,
+  ctrl-r13 to ctrl-r15, top-t5).
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

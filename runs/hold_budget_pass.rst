@@ -1,12 +1,12 @@
 .. =============================================================================
 .. hold_budget_pass.rst : the hold split between levels, clock leaves on the
-.. clock layers, the top's shared clock delay (lane-r11, ctrl-r13, ctrl-r14,
+.. clock layers, the top's shared clock delay (lane-r11, ctrl-r13 to ctrl-r15,
 .. top-t5)
 .. =============================================================================
 
-====================================================
+=====================================================
 Hold split between levels, clock leaves, shared delay
-====================================================
+=====================================================
 
 Both partitions were rebuilt from synthesis in the build folder that the
 previous pass left (the lane on 8 threads at nice 2, control on 6). The top's
@@ -72,7 +72,13 @@ stays 0 and whose setup slack is under the delay cell's cost (read on the
 global-route database in a session of its own). lane-r10 had read -9.4 ps
 setup and -15.7 ps hold there.
 
-(detailed route, sign-off: below)
+Its detailed route converged slowly: 31,207 markers after pass 0, 8,775
+after pass 1, 697 after pass 4, 230 after pass 9, 92 after pass 11, then 59,
+42, 42, 44, 41, 41, 26 and 18 after pass 19. From pass 12 on a pass took about 25
+min on one effective thread (cpu time close to wall time), the markers
+mostly metal spacing on M3. It was stopped unfinished at landing, so the
+lane has no routed layout of this pass, and its figures remain lane-r8's.
+The leaf route of 817d803 did not apply to it.
 
 4 Control
 =========
@@ -90,7 +96,70 @@ routed again on the clock layers.
 ctrl-r14 (flow of 817d803)
 --------------------------
 
-(below)
+ctrl-r13 again from its tree database, with the leaves routed again on M4
+to M6 at the end of the global-route stage. Its global route and hold pass
+repeated ctrl-r13's figures (hold +1.0 ps, setup +2.6 ps, 68 delay cells).
+The 650 leaf nets' guides moved from 12,697 um on M2 and 11,197 um on M3
+(2,129 on M4, 380 on M5) to 14,574 um on M4 and 10,253 um on M5, with 4,221
+um left on each of M2 and M3 for the pin stacks. The detailed route read
+33,597 markers after pass 0, 11,931 after pass 1 and 10,745 after pass 2,
+about 30 min a pass as in ctrl-r12, whose tree had the same non-default
+rule; it was stopped in pass 3, since it could not end before this pass
+landed, and control was started again without the rule (ctrl-r15).
+
+ctrl-r15 (flow of d8feb4a)
+--------------------------
+
+The tree builder's own clustering without its non-default rule, as in
+ctrl-r10, with the hold split and the leaves on M4 to M6. Rebuilt from
+synthesis; route stage 50.7 min, finish 4.1 min, views 1.9 min.
+
+At global route (no overflow, 32.0% use) the hold pass added 86 delay cells
+and ended at +5.9 ps hold and +2.6 ps setup; the 650 leaf nets' guides then
+moved from 12,563 um on M2 and 11,126 um on M3 to 14,580 um on M4 and
+10,250 um on M5. The detailed route ended clean after 10 passes (29,285,
+9,731, 8,293, 1,095, 233, 51, 21, 17, 17 and 0 markers), in about half the
+time of the routes with the non-default rule.
+
+Sign-off (``signoff run -j 6 --record signoff/sgc_ctrl.toml``, 17 min):
+SIGNOFF FAIL, 25 checks passed. The one failure was the pending row
+``sgc_ctrl:clocks``, under which nothing failed any more; the row is
+removed.
+
+==========================================  ============  ==============
+Figure                                      ctrl-r11      ctrl-r15
+==========================================  ============  ==============
+clock slew at TT (limit 60 ps)              221.1 ps      36.1 ps
+port skew at SS (limit 47.05 ps)            19.7 ps       18.3 ps
+mean clock arrival at SS                    288.6 ps      293.0 ps
+setup at SS                                 -35.6 ps      -47.4 ps
+setup endpoints failing, total              37, -0.40 ns  84, -1.04 ns
+hold, func, worst corner                    -13.2 ps FF   met
+hold, shift, FF                             met           -1.8 ps
+slew pins over 320 ps at SS, worst          10, 330.9 ps  30, 419.0 ps
+power at TT                                 36.3 mW       37.2 mW
+static IR drop                              0.34%         0.29%
+placed instances                            --            46,598
+==========================================  ============  ==============
+
+- Clocks pass: with the leaves on M4 and M5, clock slew fell to 36.1 ps,
+  from 221.1 ps in ctrl-r11 (leaves of at most 20 sinks within 35 um) and
+  112.1 ps in ctrl-r10 (the builder's own clustering, as here); none of the
+  three had the non-default rule.
+- Functional hold passes at every corner: the control-link inputs, which
+  missed by 13.2 ps in ctrl-r11, meet the 20 ps split. Shift hold misses by
+  1.8 ps at FF on 6 endpoints from ``lane_end_valid``; the shift
+  constraints keep a minimum input delay of 0 on the data ports.
+- Setup is worse (-47.4 ps at SS from
+  ``u_hazard/front_src_last_q[30]`` into ``u_hazard/held_hit_q[0]``, the
+  hazard tracker's compare that the requirements name as control's critical
+  path), and 30 pins exceed the slew limit (worst 419.0 ps at
+  ``u_hazard/_35421_/A1``). Both sit in the hazard tracker; their paths were
+  not read further in this pass.
+- Level checks (``scripts/level_checks.sh sgc_ctrl``): pass; utilization
+  51.1% at the start and 56.3% final, SLVT 4.55% of 46,598 cells, 8 scan
+  chains of at most 898 flops, scan shift through every chain and the
+  four-state reset simulation on the final netlist.
 
 5 The top's trial top-t5
 ========================
@@ -138,4 +207,14 @@ route was not run.
 6 Not done
 ==========
 
-(below)
+- The lane has no routed layout with the hold split or the leaf route, so
+  the ECO stage and its sign-off, the top's rebuild on routed views, its
+  route and sign-off, flat timing, the hand-off views and the release did
+  not run.
+- Control's setup (-47.4 ps) and slew pins (30) in the hazard tracker were
+  not read further.
+- The reset input's minimum input delay stays 0 at both partitions, and
+  the shift constraints keep 0 on the data ports: the lane's only hold miss
+  at global route and control's shift hold miss sit there.
+- The top's trials ran on the previous pass's tree views, not on views of
+  routed partitions; no top was routed in detail.

@@ -2,18 +2,18 @@ name,figure,value
 sgc_ctrl,bench_cycles,11606
 sgc_ctrl,bench_rd_lines_per_kcycle,991
 sgc_ctrl,bench_wr_lines_per_kcycle,998
-sgc_ctrl,cell_area_um2,6467.41
+sgc_ctrl,cell_area_um2,6563.52
 sgc_ctrl,core_area_um2,19795.6
 sgc_ctrl,die_area_um2,20408
 sgc_ctrl,excepted_endpoints,0
 sgc_ctrl,exceptions,2
-sgc_ctrl,hold_slack_ns,-0.013244
+sgc_ctrl,hold_slack_ns,-0.001773
 sgc_ctrl,period_ns,0.941
-sgc_ctrl,power_mw,36.2813
-sgc_ctrl,setup_slack_ns,-0.035575
+sgc_ctrl,power_mw,37.2044
+sgc_ctrl,setup_slack_ns,-0.047362
 sgc_ctrl,synth_cells,38250
 sgc_ctrl,timed_endpoints,28174
-sgc_ctrl,wire_length_um,429901
+sgc_ctrl,wire_length_um,433444
 sgc_lane,bench_cycles,11606
 sgc_lane,bench_rd_lines_per_kcycle,991
 sgc_lane,bench_wr_lines_per_kcycle,998

@@ -48,58 +48,52 @@ the lane's mutants. `make handoff` is to write the hand-off views of every
 level of both revisions (`doc/integration.rst`, section 9); it has not run,
 since no level has a final database on the frozen RTL.
 
-What ran in the last pass (`runs/margin_pass.rst`), both partitions rebuilt
-from synthesis:
+What ran in the last pass (`runs/hold_budget_pass.rst`); the pass before
+it is in `runs/margin_pass.rst`:
 
-- The partitions no longer run the repair stage after routing: its route of
-  every signal net had made control's layout worse on both runs that tried
-  it (ctrl-r9, ctrl-r10), and its incremental route had lost the lane's
-  hold (lane-r8). They now repair with margins before routing: setup with
-  50 ps in hand (the lane too), then a hold pass after global routing with
-  20 ps kept for setup, which puts a small delay cell ahead of each
-  register whose hold the resizer leaves (`flow/scripts/grt_hold.tcl`).
-  The top keeps the stage.
-- Control, run ctrl-r11: setup -35.6 ps at SS, control's best so far
-  (ctrl-r10 -51.4 ps); hold -13.2 ps at FF on 66 control-link inputs, whose
-  registers' clock arrives about 37 ps after the mean arrival that the
-  input delays count from, so their setup slack (35 to 45 ps) is under what
-  a hold buffer costs; 10 slew pins at up to 330.9 ps; clock slew 221.1 ps
-  at TT on 37 pins, on leaves routed mostly on M2 and M3. 25 checks pass,
-  among them DRC, LVS, routing, equivalence, gate simulation, parasitics,
-  IR drop (0.34%), bench, coverage and mutants; the level checks pass.
-  The cause of the control-link hold and of the clock slew are in the
-  record. Run ctrl-r12 (ba332a4) brings back the tree builder's
-  non-default rule (the only routed control tree that met clock slew,
-  ctrl-r8, had it), a slew margin of 40% and more room for the hold delay
-  cells; its detailed route, slower with the rule, had not ended when this
-  pass landed.
-- The lane, run lane-r10: global route without overflow, setup -9.4 ps and
-  hold -15.7 ps there; its detailed route had 35 markers after 10 passes
-  (2 h 32 min) when the machine ran out of memory, with a CI run started
-  beside the two partitions' routes. Its rerun repeated the same passes
-  and was stopped after pass 3, since it could not end before this pass
-  landed, so the lane's figures are still those of lane-r8.
-- The top's trial on the partitions' tree views (top-t4): with the
-  platform's routing reserve its global route overflowed by 644 in the
-  switch's strip; with a fifth of each layer kept (now committed) it
-  routed without overflow, and after the repair at global route setup read
-  -155.9 ps (TNS -20.66 ns) in `u_switch/u_wr0_stage3`, where the hold
-  repair had put long hold buffers on a select path, since that gated
-  branch reaches its registers about 56 ps after the ungated ones. Its
-  detailed route was stopped for memory.
-- The ECO revision's patch was synthesized on this pass's lane netlist
-  (37 gates and 2 registers added, 19 base gates removed). The ECO stage
-  has not run, since no routed base lane exists.
-- Not run: the top's rebuild on routed partition views, its route and
-  sign-off, flat timing, the ECO stage and its sign-off, the hand-off views
-  and the release.
+- Hold is split between the levels as setup is: a partition output changes
+  no earlier than 20 ps after the mean clock arrival and an input may
+  change from 20 ps after it (in place of 0 and 0), so the receiving side
+  no longer carries the whole hold of port registers whose clock branch
+  arrives late at FF (ctrl-r11: -13.2 ps on 66 control-link inputs). The
+  specification's partition port budgets and the sign-off configurations
+  give the split; the reset and scan ports keep 0.
+- Clock leaves on the clock layers: the global router keeps M4 and up only
+  for clock nets without register clock pins, so every leaf took the signal
+  layers (86% of control's leaf guides on M2 and M3, the cause of its clock
+  slew). The leaves are now routed again on the clock layers at the end of
+  the global-route stage at every level (`flow/scripts/leaf_layers.tcl`).
+- The top's clock balance puts the delay that all taps under a tree net
+  need once ahead of that net: 471 delay buffers in place of 933 for the
+  same spread at SS, and after the repair at global route setup -134.3 ps
+  on one endpoint of the two-corner `clk_axil` (top-t4: -155.9 ps, TNS
+  -20.66 ns) and hold -47.7 ps from the lanes into the switch (trial
+  top-t5, on the previous pass's tree views).
+- Control, run ctrl-r15 (d8feb4a), rebuilt from synthesis with the hold
+  split, the leaves on M4 to M6 and the tree builder's own clustering
+  without its non-default rule: clocks pass (clock slew 36.1 ps at TT
+  against 221.1 ps in ctrl-r11, port skew 18.3 ps) and functional hold
+  passes at every corner. Open: setup -47.4 ps at SS on 84 endpoints in the
+  hazard tracker, shift hold -1.8 ps at FF on 6 control-link inputs, and 30
+  pins over the slew limit (worst 419.0 ps). 25 checks pass; the level
+  checks pass. Its detailed route ended clean in 10 passes, in
+  about half the time of the runs with the rule (ctrl-r13 and ctrl-r14,
+  stopped unfinished).
+- The lane, run lane-r11 (02844c7, hold split, the builder's own leaf
+  clustering, without the leaf route): global route +2.4 ps setup and
+  -10.8 ps hold (only the reset input's register); its detailed route did
+  not end (18 markers after pass 19, about 25 min a pass) and was stopped
+  at landing, so the lane's figures are still those of lane-r8.
+- Not run: the ECO stage and its sign-off, the top's rebuild on routed
+  partition views, its route and sign-off, flat timing, the hand-off views
+  and the release, since no routed base lane exists.
 - No level is signed off.
 
 Open items stand in `signoff/pending` with their figures.
 
 ![sgc_top routed, run top-r4](runs/img/sgc_top_final.png)
 
-![sgc_ctrl routed, run ctrl-r11](runs/img/sgc_ctrl_r11.png)
+![sgc_ctrl routed, run ctrl-r15](runs/img/sgc_ctrl_r15.png)
 
 ![sgc_lane routed and repaired, run lane-r8](runs/img/sgc_lane_r8.png)
 
@@ -116,10 +110,10 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -35.6 ps (SS), hold -7.9 ps (SS), -13.2 ps (FF), no repair stage; lane: setup -10.1 ps (SS), hold -137.0 ps (SS), -132.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r11, 404dad9; lane-r8, 0fb588c; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup -47.4 ps (SS), functional hold met, shift hold -1.8 ps (FF); lane: setup -10.1 ps (SS), hold -137.0 ps (SS), -132.9 ps (FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r15, d8feb4a; lane-r8, 0fb588c; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 19.7 ps at SS (mean 288.6 ps), clock slew 221.1 ps at TT on 37 pins (ctrl-r10: 112.1 ps on 31; ctrl-r8, with the tree's non-default rule: 50.8 ps) | ctrl-r11, 404dad9 |
-| Power, control | (workload activity) | 36.3 mW at TT | ctrl-r11, 404dad9 |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 18.3 ps at SS (mean 293.0 ps), clock slew 36.1 ps at TT, clocks check passes (ctrl-r11, leaves on signal layers: 221.1 ps) | ctrl-r15, d8feb4a |
+| Power, control | (workload activity) | 37.2 mW at TT | ctrl-r15, d8feb4a |
 | Power, lane | (workload activity) | 54.4 mW at TT | lane-r8, 0fb588c |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 259.6 ps at SS, skew 207.4 ps, port skew 34.6 ps, clock slew 143.9 ps at TT on 23 pins | lane-r8, 0fb588c |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
@@ -129,13 +123,13 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r4, the lane in lane-r3, the top in top-r4 |
 | Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
-| Control cells | planned 21,000, ceiling 42,000 | 38,250 synthesized at 8 entries, 45,700 routed | ctrl-r11, 404dad9 |
+| Control cells | planned 21,000, ceiling 42,000 | 38,250 synthesized at 8 entries, 46,598 placed and routed | ctrl-r15, d8feb4a |
 | Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
 | Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.1% (56.0% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r6 (ababdfd) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 4.45%, control 4.30% and top 2.51% routed | lane-r8 (0fb588c) and ctrl-r11 (404dad9), level checks; top-r4 |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.34% (ctrl-r11, 404dad9), lane 0.29% (lane-r8, 0fb588c); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| SLVT cells | at most 35% per level | lane 4.45%, control 4.55% and top 2.51% routed | lane-r8 (0fb588c) and ctrl-r15 (d8feb4a), level checks; top-r4 |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.29% (ctrl-r15, d8feb4a), lane 0.29% (lane-r8, 0fb588c); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
 | Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 901, top 4 of at most 1,104 | lane-r3 stitching, e31adeb; final checks of ctrl-r4 (6e0e6d9) and top-r4 (63eb3ec) |
 | Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
 | Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
@@ -143,6 +137,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Mutants, ECO revision | 26 of 30 and 14 of 20 | lane 27 and 18 | `signoff --only mutants` on the ECO tree, db8d435 |
 | Clock tree, top, balanced (flow's figure) | one arrival for every register of the engine | 64 taps at 693.7 to 712.1 ps at SS against a target of 699.6 ps, on placement parasitics | top-r5, ababdfd, on the partitions' tree views |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 691.7 to 710.7 ps at SS against a target of 697.7 ps, 933 delay buffers, on placement parasitics | top-t4, 5124991, on the partitions' tree views of ctrl-r11 and lane-r10 |
+| Clock tree, top, shared delay (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 691.9 to 710.4 ps at SS against 697.7 ps with 471 delay buffers; top taps 460.3 to 497.1 ps at FF against the partitions' 471.5 to 484.8 ps; on placement parasitics | top-t5, clone of 404dad9 with fd93e47's balance, on the views of top-t4 |
 
 ## Running
 
