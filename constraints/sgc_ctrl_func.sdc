@@ -38,7 +38,10 @@ set_load 5 [all_outputs]
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Every control port has its own register next to its pin. Of the 913 ps left
+# Every control port has its own register next to its pin, except the
+# stream valids and readies from the west strip (desc_valid, cpl_ready,
+# ord_req_valid, ord_gnt_ready), which control takes straight into its load
+# enables. Of the 913 ps left
 # after setup uncertainty the partition keeps 150 ps: clock to output of
 # SDFHx1 (67 ps at SS) or its setup time (40 ps), one buffer (28 ps), 5%
 # derate, a short wire and 30 ps of skew against the mean arrival. The top

@@ -38,7 +38,9 @@ set_load 5 [all_outputs]
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
-# Every lane port has its own register next to its pin. Of the 913 ps left
+# Every lane port has its own register next to its pin, except the write
+# readies (wr0_ready, wr1_ready), which drive the load enables of the lane's
+# write output registers. Of the 913 ps left
 # after setup uncertainty the lane keeps 150 ps: clock to output of SDFHx1
 # (67 ps at SS) or its setup time (40 ps), one buffer (28 ps), 5% derate, a
 # short wire and 30 ps of skew against the mean arrival. The top gets 763 ps,
@@ -75,12 +77,14 @@ set_output_delay {*}$core_clock -max $edge_budget $link_outputs
 set_output_delay {*}$core_clock -min -$hold_budget $link_outputs
 
 # read requests, read responses, writes and acknowledgements, fabric side
-# The switch stands in the south strip right below the lane and sends every
-# fabric-side input from a register, over at most about 60 um, so those inputs
-# and the two response readies that the switch registers at once get 450 ps.
-# The write readies drive the load of the lane's write output registers
-# without a register of their own, and the response readies leave through the
-# buffer's count logic, which is why these ports take the shorter top budget.
+# The switch stands in the south strip below the lanes and sends every
+# fabric-side input from a register. The read request and write readies come
+# from the arbiters right below the lane, over about 60 um. Read responses and
+# acknowledgements are broadcast from the port registers under u_lane1 and
+# u_lane2 to all four lanes, about 230 um to u_lane0 and u_lane3. Those inputs
+# and the two response readies, which the switch registers at once, get 450 ps.
+# The write readies drive the load enables of the lane's write output
+# registers, which is why they take this shorter top budget too.
 # The other outputs reach the switch's request and write registers over the
 # same short distance through one arbiter, so they get 650 ps, and the lane
 # keeps 263 ps to bring them from registers anywhere in its 106 um width.

@@ -1770,9 +1770,11 @@ module sgc_tb;
   endtask
 
   // Two requests to one line, the older in the last held place and the younger
-  // in a lower one, become eligible together and are granted in order.
+  // in a lower one, become eligible together and are granted in order. With
+  // the grant output full, two of the six accepted requests are grants in
+  // control's grant registers, so four places can be filled.
   task automatic run_same_line_pairs();
-    for (int place = 0; place < ORD_HELD - 1; place++) begin
+    for (int place = 0; place < ORD_HELD - 3; place++) begin
       longint     line;
       bit [117:0] holder;
       int         older;
@@ -1789,7 +1791,7 @@ module sgc_tb;
       fill_grant_output(host_base(2) + 64'h7500_0000 + 8 * place);
       dummies.delete();
       for (int k = 0; k < place; k++) void'(request(line + 1 + k, 2));
-      for (int k = place; k < ORD_HELD - 1; k++) dummies.push_back(request(host_base(2) + 64'h7600_0000 + 8 * place + k, 2));
+      for (int k = place; k < ORD_HELD - 3; k++) dummies.push_back(request(host_base(2) + 64'h7600_0000 + 8 * place + k, 2));
       older = request(line, 3);
       wait_requests_accepted("ordering same-line pair");
 

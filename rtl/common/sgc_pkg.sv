@@ -12,7 +12,7 @@ package sgc_pkg;
   localparam int ABORT_INDEX_W  = $clog2(HAZ_ENTRIES);
   localparam int LANES          = 4;
   localparam int LANE_QUEUE     = (HAZ_ENTRIES + LANES - 1) / LANES;
-  localparam int ORD_HELD       = 4;
+  localparam int ORD_HELD       = 6;
   localparam int DRAIN_CYCLES   = 512;
   localparam int READ_TAGS      = 32;
   localparam int WRITE_TAGS     = 32;

@@ -669,10 +669,16 @@ module sgc_hazard
     end
   end
 
+  // the free places are counted from a vector, since ~ inside the cast would
+  // act on the widened bit
+  logic [R-1:0]          held_free_next;
+
+  assign held_free_next = ~held_valid_next;
+
   always_comb begin
     free_count_next = '0;
     for (int r = 0; r < R; r++) begin
-      free_count_next = free_count_next + $bits(free_count_next)'(~held_valid_next[r]);
+      free_count_next = free_count_next + $bits(free_count_next)'(held_free_next[r]);
     end
   end
 

@@ -126,10 +126,11 @@ module sgc_rotate
   logic [STEP_W-2:0]        cur_last_line;
   logic [LANE_QUEUE-1:0]    rotated;
 
-  // step decode, with step_read and step_last kept in flops
+  // step decode, with step_read, next_read and step_last kept in flops
   logic                     step_index;
   logic                     step_lead;
   logic                     step_read;
+  logic                     next_read;
   logic                     step_first;
   logic                     step_data;
   logic                     step_last_data;
@@ -162,10 +163,25 @@ module sgc_rotate
   logic [QUEUE_W-1:0]       load_elem;
   logic                     load;
 
+  // A destination line's first beat goes only once every source line that
+  // the two beats of the line read is staged: the slot at free_ptr when
+  // either beat reads, and the slot after it too when the first beat frees
+  // its slot and the second beat reads on. A line thus never starts without
+  // a staged source line, and its second beat can always follow at once.
   // An aborted element first closes an open destination line with an empty
   // second beat, then frees its remaining slots as their responses land.
+  logic [SLOT_W:0]          free_ptr_next;
+  logic                     staged_one;
+  logic                     staged_two;
+  logic                     need_one;
+  logic                     need_two;
+
+  assign staged_one  = free_ptr != staged_ptr;
+  assign staged_two  = staged_one & (free_ptr_next != staged_ptr);
+  assign need_one    = step_read | (~step_index & next_read);
+  assign need_two    = ~step_index & step_free & next_read;
   assign aborted     = ctx_aborted[cur_elem];
-  assign line_ready  = ~step_read | (free_ptr != staged_ptr);
+  assign line_ready  = (~need_one | staged_one) & (~need_two | staged_two);
   assign credit_ok   = (beat_credit[cur_port] != '0) & (step_index | (line_credit != '0));
   assign go          = cur_valid & credit_ok & (aborted ? step_index : line_ready);
 
@@ -237,12 +253,15 @@ module sgc_rotate
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       step_read <= 1'b0;
+      next_read <= 1'b0;
       step_last <= 1'b0;
     end else if (load) begin
       step_read <= ~ctx_half[load_elem];
+      next_read <= ctx_source_end[load_elem] != '0;
       step_last <= 1'b0;
     end else if (go) begin
       step_read <= read_after;
+      next_read <= (step + STEP_W'(1)) < cur_source_end;
       step_last <= last_after;
     end
   end
@@ -320,9 +339,11 @@ module sgc_rotate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_ptr <= '0;
+      free_ptr      <= '0;
+      free_ptr_next <= (SLOT_W + 1)'(1);
     end else if (free_valid) begin
-      free_ptr <= free_ptr + 1'b1;
+      free_ptr      <= free_ptr_next;
+      free_ptr_next <= free_ptr_next + 1'b1;
     end
   end
 

@@ -97,16 +97,43 @@ module sgc_west_ports
   // ---------------------------------------------------------------------------
   // Ordering requests
   // ---------------------------------------------------------------------------
-  logic                    req_in_ready;
+  // The port takes a request while fewer than ORD_HELD accepted requests
+  // have not had their grants taken by the grant register here. Control holds
+  // ORD_HELD requests, so it takes every request from the register in the
+  // cycle after its acceptance, and no accepted request waits here, out of
+  // sight of the element check.
+  localparam int PENDING_W = $clog2(ORD_HELD + 1);
 
-  assign ord_req_ready = req_in_ready && rst_n;
+  logic                    req_in_ready;
+  logic                    req_room;
+  logic                    req_open;
+  logic                    req_accept;
+  logic                    gnt_transfer;
+  logic [PENDING_W-1:0]    pending;
+  logic [PENDING_W-1:0]    pending_next;
+
+  assign req_open      = rst_n && req_room;
+  assign ord_req_ready = req_in_ready && req_open;
+  assign req_accept    = ord_req_valid && ord_req_ready;
+  assign gnt_transfer  = ctl_ord_gnt_valid && ctl_ord_gnt_ready;
+  assign pending_next  = pending + PENDING_W'(req_accept) - PENDING_W'(gnt_transfer);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending  <= '0;
+      req_room <= 1'b1;
+    end else begin
+      pending  <= pending_next;
+      req_room <= pending_next < PENDING_W'(ORD_HELD);
+    end
+  end
 
   sgc_skid #(
     .WIDTH (LINE_W + HOST_W)
   ) u_ord_req_reg (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (ord_req_valid && rst_n),
+    .in_valid  (ord_req_valid && req_open),
     .in_ready  (req_in_ready),
     .in_data   ({ord_req_host, ord_req_addr}),
     .out_valid (ctl_ord_req_valid),
@@ -136,5 +163,19 @@ module sgc_west_ports
 
   // nothing accepted is held here
   assign empty = !ctl_desc_valid && desc_in_ready && !cpl_valid && cpl_in_ready;
+
+  // ---------------------------------------------------------------------------
+  // Assertions
+  // ---------------------------------------------------------------------------
+  // Assertions are judged once a reset has been seen: before it, the state
+  // is whatever the simulator started with. This flag drives nothing but
+  // the assertions.
+  bit reset_seen = 1'b0;
+  always @(posedge clk) if (!rst_n) reset_seen <= 1'b1;
+
+  req_never_waits : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                                     !ctl_ord_req_valid || ctl_ord_req_ready);
+  pending_bounded : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+                                     pending <= PENDING_W'(ORD_HELD));
 
 endmodule
