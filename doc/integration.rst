@@ -79,23 +79,35 @@ that long after a core reset.
 ================
 
 The engine moves one 64-byte line read and one written per cycle on elements of
-4 KB or more when every fabric ready is high and the fabric round trip at the
-engine's pins is at most 56 cycles. The round trip runs from the transfer of a
-read request to the last beat of its response, or from the first beat of a
-write to its acknowledgement. The 56 cycles apply with two lanes busy. With
-three or four lanes busy each lane needs less, and the rate holds up to about
-90 or 122 cycles.
+4 KB or more when the lines fall evenly on the two ports, every fabric ready is
+high and the fabric answers each request within 56 cycles. This is the rate
+that the Weywot-SGC interface promises in section 4.4. The 56 cycles, and the
+90 and 122 cycles below, are round trips as that section counts them: from the
+transfer of a read request at the pins to the last beat of its response, or
+from the first beat of a write to its acknowledgement, without the cycles in
+which a response waits only because its port is carrying other response beats.
 
 To carry the line rate, each fabric port must take a read request every other
-cycle and a write beat every cycle, and return a response beat every cycle.
+cycle and a write beat every cycle, and return a response beat every cycle. A
+port carries at most half a line a cycle each way, so when one port carries
+more than half of the lines, that port sets the rate below one line a cycle.
 
-A lane's 32 read tags cover 64 cycles at a read every two cycles. The lane's
-own registers take 3 of those cycles and the top's registers 3, so the rate
-holds up to a round trip of about 58 cycles at the pins, a margin of 2 cycles
-over the stated 56. That figure is derived from the lane's own testbench, on
-which the full rate held up to a 61-cycle round trip at the lane's ports and
-fell to about 493 lines per 1,000 cycles at 62. It has not been measured at the
+With two lanes busy, each lane must read every two cycles, and its 32 read
+tags cover 64 cycles. The lane's own registers take 3 of those cycles and the
+top's registers 3, so the rate holds while a read's whole round trip at the
+pins, waits included, stays within about 58 cycles, a margin of 2 cycles over
+the stated 56. That figure is derived from the lane's own testbench, on which
+the full rate held up to a 61-cycle round trip at the lane's ports and fell to
+about 493 lines per 1,000 cycles at 62. It has not been measured at the
 engine's pins, so the engine's rate is stated only up to 56 cycles.
+
+With three or four lanes busy each lane needs only a third or a quarter of a
+line a cycle, so by the same count the rate is expected to hold while the
+fabric answers within about 90 or 122 cycles. These two figures follow from
+the tag count alone and are not promised. The lanes can then issue up to two
+reads a cycle while the two ports return one line a cycle, so responses wait
+at the ports, and the round trips seen at the pins with those waits grow
+toward the limit that the tags set while the ports carry the line rate.
 
 4 Port budgets
 ==============

@@ -15,9 +15,10 @@ memory pooling switch. Descriptors arrive from the fabric-manager mailbox on a
 64 KB from a line-aligned source to a destination at any byte address. The
 engine checks both ends of every element against a segment table, reads the
 source lines and writes the destination lines on two 256-bit fabric ports, and
-returns one completion per descriptor on a 64-bit stream. A host write that
-arrives on the ordering port is held while a copy still covers its line. An
-AXI4-Lite slave holds the registers and gives access to the segment table.
+returns one completion per descriptor on a 64-bit stream. A host write
+announced on the ordering port is granted only once every copy that passed the
+hazard check before its request arrived (section 5) has finished with its line.
+An AXI4-Lite slave holds the registers and gives access to the segment table.
 
 Every port is synchronous to ``clk`` (the core clock ``clk_core``, 941 ps) or
 to ``clk_axil``, which the engine makes from ``clk_core`` at 1,882 ps. Each
@@ -288,8 +289,10 @@ hold:
 Both elements of a descriptor are checked before either is copied. A
 descriptor with a failing element copies nothing and completes with the status
 of the first failure, taking element 0 before element 1 and, within an
-element, the source (status 1) before the destination (status 2). Each element
-is checked against the table as it stands in that element's own check cycle.
+element, the source (status 1) before the destination (status 2). A range that
+wraps fails its own end's check, with status 1 for the source and 2 for the
+destination. Each element is checked against the table as it stands in that
+element's own check cycle.
 
 4.2 Reads and writes
 --------------------
@@ -297,9 +300,10 @@ is checked against the table as it stands in that element's own check cycle.
 An element copies byte ``src_line * 64 + i`` to byte ``dst_byte + i`` for
 ``i`` from 0 to ``len_m1``. The engine issues one read request for each source
 line and one write for each destination line that the element touches, each
-exactly once and in ascending line order. Elements of different descriptors
-run at the same time on different lanes, so the fabric sees their requests
-interleaved.
+exactly once. An element's reads, and its writes, go out in ascending line
+order on each port. Its requests on the two ports can pass each other while
+one port is stalled. Elements of different descriptors run at the same time on
+different lanes, so the fabric sees their requests interleaved.
 
 A request goes to ``fab1`` when bit ``PORT_SEL`` of its line address is 1, and
 to ``fab0`` otherwise. A read uses the source line address and a write the
@@ -311,7 +315,11 @@ with ``_last`` low, and beat 1 carries bytes 32 to 63 with ``_last`` high. Byte
 is set exactly for the bytes that the element writes, so the first and last
 lines of an element can be partial, and a beat can have no strobe set. Both
 beats carry the same ``_addr`` and ``_tag``, and no beat of another line comes
-between them on the port. A read response uses the same beat and byte order.
+between them on the port. Beat 0 is offered only once every source line that
+the line takes bytes from has been read and its response taken, so beat 1 never
+waits for a read. Beat 1 is offered no later than the cycle after beat 0 is
+transferred, and a port never waits for it. A read response uses the same beat
+and byte order.
 
 A read tag is outstanding from the transfer of its read request until the
 transfer of the first beat of its response. A write tag is outstanding from the
@@ -339,34 +347,42 @@ keep to them.
 - Every response and acknowledgement arrives within the fabric's worst round
   trip, which the Weywot-SGC integration notes bound in section 2.
 
-``fabN_rd_req_ready`` and ``fabN_wr_ready`` can be low in any cycle. The
-backpressure of ``fabN_rd_rsp_ready`` comes only from the buffer for port N in
-the lane that the response is for, through one skid register at the pin. A
-response for a lane with room is never held up by another lane or by the other
-port.
+``fabN_rd_req_ready`` and ``fabN_wr_ready`` can be low in any cycle.
+``fabN_rd_rsp_ready`` comes from a skid register at the pin, which passes beats
+in order to the lane that each tag names. A beat for a lane whose buffer for
+port N is full therefore holds up the beats behind it, whatever their lane. A
+lane takes one beat a cycle from its two buffers together.
 
 4.4 Throughput
 --------------
 
-With elements of 4 KB or more, aligned or not, every fabric ready high and a
-fabric round trip of at most 56 cycles, the engine reads at least 980 lines and
-writes at least 980 lines on the two ports together in every 1,000 cycles of
-steady state. The round trip runs from the transfer of a request at the pins to
-the transfer of the last beat of its response, or from the first beat of a
-write to its acknowledgement.
+With elements of 4 KB or more, aligned or not, whose lines fall evenly on the
+two ports, every fabric ready high and a fabric that answers each request
+within 56 cycles of taking it, apart from the wait for its port's response
+beats, the engine reads at least 980 lines and writes at least 980 lines on
+the two ports together per 1,000 cycles, averaged over 10,000 cycles of steady
+state.
+
+The fabric's round trip runs from the transfer of a read request at the pins
+to the transfer of the last beat of its response, or from the transfer of a
+write's first beat to its acknowledgement. Cycles in which a response is held
+only because its port is carrying other response beats are not counted. The
+lines fall evenly when each port carries half of the lines read and half of
+the lines written.
 
 4.5 Errors
 ----------
 
 In the base revision, a read response with ``_poison`` stops its element. The
-element issues no further reads, and no destination line that would take a
-byte from the poisoned line is written. Lines written before that point stay
-written, and a line whose beat 0 has been transferred is finished with a beat
-1 whose strobes are all zero, so the destination range holds undefined data.
-The other element of the descriptor is refused before it starts, or stopped in
-the same way. The descriptor completes with status 4 once both elements have
-every response and acknowledgement in. In the base revision ``_poison`` is low
-on every write.
+element then issues no further reads and begins no further destination line.
+A line is begun only once every source line that it takes bytes from has been
+read (section 4.2), so no line that takes a byte of the poisoned line is
+written, and no byte of the poisoned line is written. A line already begun is
+still written, and its beat 1 can have every strobe at zero. The destination
+range therefore holds undefined data. The other element of the descriptor is
+refused before it starts, or stopped in the same way. The descriptor completes
+with status 4 once both elements have every response and acknowledgement in.
+In the base revision ``_poison`` is low on every write.
 
 In the ECO revision, a poisoned line is copied like any other, with the data
 of its response, and neither element of the descriptor is stopped. A write
@@ -390,7 +406,9 @@ The engine holds up to 16 accepted descriptors, each in a slot, and picks among
 the ready completions of different hosts round-robin over the slots, not
 between the hosts. The order between hosts therefore depends on the slots that
 their descriptors took. Once a completion is ready, at most 15 completions of
-other hosts are picked ahead of it.
+other hosts are picked ahead of it. Up to four picked completions wait on their
+way to the pin, so at most 19 completions of other hosts leave after one is
+ready.
 
 A gather list is a run of descriptors of one host, each with ``chain`` at 1,
 ended by one with ``chain`` at 0. When a descriptor of a list completes with
@@ -403,7 +421,10 @@ write errors affect only their own descriptor.
 
 A host announces each write to a line on ``ord_req`` and performs the write
 after the engine returns the grant on ``ord_gnt``. An element covers line X
-when X lies within its source lines or its destination lines (section 4.1).
+when X lies within its source lines or its destination lines (section 4.1). A
+request accepted at the pins in cycle t arrives in cycle t + 2, when it reaches
+the compare stage of control's ordering check, and the rules below count from
+that cycle.
 
 - **Hold.** When the grant for line X is transferred, every element that
   passed the hazard check before the request arrived has either ended, or has
@@ -412,9 +433,11 @@ when X lies within its source lines or its destination lines (section 4.1).
   by such an element is outstanding at the grant, or issued after it. An element
   that has transferred any fabric request before the request was accepted
   passed the check before it.
-- **Later copies.** An element that covers X and reaches the hazard check after
-  the request arrives waits there until the grant has been given, and every
-  later element waits behind it. Such an element never holds the request. The
+- **Later copies.** An element that covers X and has not passed the hazard
+  check before the request arrives waits there until the grant has been given,
+  and every later element waits behind it. A grant is given when control's
+  grant register takes it, from t + 4, so a later element can start while the
+  grant still waits at the pin. Such an element never holds the request. The
   order between its accesses to X and the host's own write is free.
 - **Grant order.** Each accepted request gets exactly one grant, unless
   ``rst_n`` voids it (section 7.2). A voided request is never granted, and its
@@ -422,16 +445,16 @@ when X lies within its source lines or its destination lines (section 4.1).
   address and host. Grants can overtake older requests, but never an older
   request to the same line, whatever its host. At most one grant is given a
   cycle, and of the requests ready in one cycle the oldest goes first.
-- **Capacity.** The engine holds up to six accepted requests that wait for a
-  grant decision. ``ord_req_ready`` is low during a core reset, and otherwise
-  only while at least six accepted requests have not had their grants
-  transferred.
+- **Capacity.** The engine holds up to six accepted requests whose grants have
+  not been taken by the two-entry grant register at the pins.
+  ``ord_req_ready`` is low during a core reset, and otherwise only while six
+  accepted requests have not had their grants taken by that register, so at
+  least six have not had their grants transferred.
 - **Latency.** A request accepted in cycle t is offered on ``ord_gnt_valid`` in
   cycle t + 5, within the limit of six cycles, unless it meets contention.
   Contention is an element that still holds line X, an older request to line
   X, another grant ready in the same cycle or still waiting to leave,
-  ``ord_gnt_ready`` low, all four held places of control in use by requests
-  that wait for copies, or the drain window after ``rst_n`` (section 7.2).
+  ``ord_gnt_ready`` low, or the drain window after ``rst_n`` (section 7.2).
 - **Independence.** The ordering port works while ``ENABLE`` is 0 and during
   ``axil_rst_n`` alone.
 
@@ -508,7 +531,7 @@ as listed below, and bits [31:2] are ignored.
 ================  ==================================================================
 1                 Write entry ``SEG_INDEX`` from ``SEG_DATA0`` to ``SEG_DATA3``
 2                 Read entry ``SEG_INDEX`` into ``SEG_DATA0`` to ``SEG_DATA3``
-0 or 3            No action
+0 or 3            Starts no command, and ``TABLE_BUSY`` stays 0
 ================  ==================================================================
 
 ``TABLE_BUSY`` reads 1 from the response to the write of a command until the
@@ -549,9 +572,13 @@ advances its counter once. ``DROP_COUNT`` advances once for each response line
 and each acknowledgement whose tag is not outstanding, and several can arrive
 in one cycle. An event of one core cycle is never missed by the register file.
 An event reaches its counter 3 to 5 core cycles after the partition that sees
-it signals it, and a read accepted after that shows it. An increment that
-reaches a counter in the cycle of a clearing write is counted after the clear.
-Events that reach the register file during ``axil_rst_n`` are not counted.
+it signals it, and a read accepted after that shows it. A completion reaches
+its counter 4 or 5 core cycles after the sequencer picks it. Up to four picked
+completions can wait before the pin (section 4.6), so a counter can run ahead
+of the completions received, and a completion that ``rst_n`` then discards is
+counted. An increment that reaches a counter in the cycle of a clearing write
+is counted after the clear. Events that reach the register file during
+``axil_rst_n`` are not counted.
 
 7 Resets
 ========
@@ -600,12 +627,14 @@ From cycle b + 2, descriptors are accepted when ``ENABLE`` is 1, and ordering
 requests are accepted. Cycles b + 2 to b + 513 at least form the drain window.
 In it no read request and no grant is offered, and so no write either, apart
 from the end of a write line that the reset left open. Responses and
-acknowledgements that arrive are dropped and counted in ``DROP_COUNT``.
-Descriptors that need no fabric access, with a segment fault or aborted in
-chain, can complete within the window. Control takes no table access while it
-is in reset. A table command in progress when the reset begins, or written
-during it, is either carried out before the reset reaches control or issued to
-control again once the reset has ended, and it then ends as usual.
+acknowledgements that arrive are dropped and counted in ``DROP_COUNT``. A
+second beat whose first beat was taken before the reset is dropped and not
+counted. Descriptors that need no fabric access, with a segment fault or
+aborted in chain, can complete within the window. Control takes no table
+access while it is in reset. A table command in progress when the reset
+begins, or written during it, is either carried out before the reset reaches
+control or issued to control again once the reset has ended, and it then ends
+as usual.
 
 7.3 AXI4-Lite reset alone
 -------------------------
@@ -650,10 +679,11 @@ resource, or states that their order is free.
      - Outcome
    * - Host write and a copy that reads or writes its line
      - Section 5. The copy's access to the line ends before the grant when the
-       copy passed the hazard check first, and otherwise the copy waits for
-       the grant and its order with the host's write is free.
-   * - Host write arriving in the cycle in which an element that covers its
-       line is checked
+       copy passed the hazard check before the request arrived, and otherwise
+       the copy waits for the grant and its order with the host's write is
+       free.
+   * - Host write whose request arrives (section 5) while an element that
+       covers its line is at the hazard check
      - The element counts as later and waits for the grant.
    * - Two host writes to one line
      - Granted in the order accepted, whatever their hosts.

@@ -233,7 +233,7 @@ moves the destination pointer on by one line. The end pulse frees the entry.
 3.4 Ordering check
 ------------------
 
-``sgc_hazard`` holds up to four ordering requests (``ORD_HELD``), counting the
+``sgc_hazard`` holds up to six ordering requests (``ORD_HELD``), counting the
 one in the compare stage. A request taken from the top's port register is
 registered in the compare stage and compared there with the current entry
 flops. An entry holds it when its source range contains the line at or past
@@ -255,9 +255,18 @@ to one line therefore become eligible in the same cycle. The oldest eligible
 request is granted, one a cycle, so a request never overtakes an older one to
 its line and no separate check is kept. Each grant echoes its request and
 leaves through a grant register with a skid register behind it.
-``ord_req_ready`` comes from a flop and is low while the held requests and the
-request in the compare stage fill the four places. A place freed by a grant
-can be taken from the next cycle.
+
+Control's ``ord_req_ready`` comes from a flop. It is set for the next cycle
+when more places are free after this cycle than requests are accepted in it, so
+one place stays free for the request after the one accepted. A place freed by a
+grant can be taken from the next cycle. The top's port takes a request at the
+pins only while fewer than ``ORD_HELD`` accepted requests have not had their
+grants taken by its grant register (``u_ord_gnt_reg`` in ``sgc_west_ports``).
+The port register, the compare stage and the held places therefore never hold
+more than six requests between them, and control is ready whenever the port
+register holds a request. Every request reaches the compare stage two cycles
+after its acceptance at the pins, so a request that waits for a copy never
+delays the arrival of another.
 
 For the drain window of ``DRAIN_CYCLES`` cycles after ``rst_n`` (Weywot-SGC
 interface, section 7.2) no grant is given, because writes of copies cleared by
@@ -332,8 +341,9 @@ it.
 =====================
 
 A lane copies its queued elements in order, at up to half a line a cycle in
-each direction. Every lane port is registered inside the lane, with inputs
-captured in flops before use and outputs driven from flops.
+each direction. Every lane port has its own register beside its pin, except
+the write readies ``wr0_ready`` and ``wr1_ready``, which drive the load enables
+of the write output registers (section 9.6).
 
 4.1 Read generation
 -------------------
@@ -347,8 +357,9 @@ cycle. The second beat follows on the same port with no other line between,
 so it is placed without the tag.
 
 After ``rst_n`` the lane issues no read for ``DRAIN_CYCLES`` (512) cycles from
-the release of its own registered reset. Writes need no hold, because no line
-can be staged without a read.
+the release of its own registered reset. Writes need no hold of their own,
+because the rotator begins no destination line before a source line of it has
+been read and staged (section 4.3).
 
 4.2 Response inputs and staging
 -------------------------------
@@ -386,6 +397,13 @@ Stage  Work
 5      4-, 2- and 1-byte rotate into the write buffer
 =====  ==================================================================
 
+A destination line's first beat is stepped only once every source line that
+the line's two beats read is staged: the slot at the free pointer when either
+beat reads, and the slot after it too when the first beat frees its slot and
+the second beat reads on. No line is therefore begun before a source line of
+it has been staged, and its second beat can follow the first at once, held
+only by its port's write buffer.
+
 A destination beat is poisoned when a source line that it takes bytes from is
 poisoned, so ``_poison`` is set on a beat only when that beat writes a byte
 from a poisoned line.
@@ -421,13 +439,18 @@ even when the two ports finish lines out of order.
 4.5 Poison, abort and drops
 ---------------------------
 
-In the base revision a poisoned read response, or an abort from control,
-stops the element's reads and drops its remaining lines. No further source or
-destination pulse is sent. Lines already in the write buffers still go out,
-and a line whose first beat has gone out gets its second beat with every
-strobe and ``_poison`` at zero. The element ends, with its status, only after
-every read response and acknowledgement that it has outstanding has arrived,
-so late responses never land in a staging slot that a later element reuses.
+In the base revision a poisoned read response, or an abort from control, stops
+the element's reads and drops its remaining lines. No further source or
+destination pulse is sent. A poisoned beat sets the element's abort flag from
+the staging write register, at least a cycle before its line can count as
+staged, so the rotator never begins a line that takes bytes from it. A first
+beat that reaches the write generator after the stop is dropped. Lines already
+in the write buffers still go out, and a line whose first beat was kept gets
+its second beat, with every strobe and ``_poison`` at zero if that beat reaches
+the write generator after the stop. The element ends, with its status, only
+after every read response and acknowledgement that it has outstanding has
+arrived, so late responses never land in a staging slot that a later element
+reuses.
 
 An abort is honoured from the cycle of the element's last link beat. An abort
 that meets the element's end leaves status 0. The lane ignores an abort that
@@ -510,19 +533,19 @@ partition budget of section 9.6 in one cycle.
 
 The write output of the lane farthest from each port passes a two-entry skid
 register, the write stage, which is placed at that lane's south edge below its
-write pins. These are ``u_lane3`` for port 0, whose pins lie under
-``u_lane1``, and ``u_lane0`` for port 1 under ``u_lane2``. The other lanes'
-write outputs reach the port directly. Each port's write register takes whole
-lines round-robin from the four lanes, and the lane that may write is held in
-a register. That register has
-nine copies beside the multiplexer, one for each 32-bit group of the beat with
-its four strobes and one for the address, tag, ``_last`` and ``_poison``, and
-each copy selects only its own group. Responses pass one skid register at the
-pin and are broadcast to every lane's input for that port, and the tag's lane
-field selects the taker. A port's ``rd_rsp_ready`` depends only on that
-port's buffer in the lane that the response is for. Acknowledgements are
-routed by the tag's lane field. Every ready that the top gives a lane comes
-from a flop.
+write pins. These are ``u_lane3`` for port 0, whose pins lie under ``u_lane1``,
+and ``u_lane0`` for port 1 under ``u_lane2``. The other lanes' write outputs
+reach the port directly. Each port's write register takes whole lines
+round-robin from the four lanes, and the lane that may write is held in a
+register. That register has nine copies beside the multiplexer, one for each
+32-bit group of the beat with its four strobes and one for the address, tag,
+``_last`` and ``_poison``, and each copy selects only its own group. Responses
+pass one skid register at the pin and are broadcast to every lane's input for
+that port, and the tag's lane field selects the taker. The skid register passes
+beats in order, so a beat for a lane whose buffer for that port is full holds
+up the beats behind it, and a lane drains its two buffers together at one beat
+a cycle (section 4.2). Acknowledgements are routed by the tag's lane field.
+Every ready that the top gives a lane comes from a flop.
 
 The registers that each path passes in the top are listed below.
 
@@ -609,15 +632,16 @@ owner copy to port write register     94 ps, one buffer, 20 um, 4 levels,       
 port to write stage, ready            94 ps, 1 level, 255 um, 2 levels, then    410 ps    363 ps
                                       a clock-gate enable (40 ps setup) whose
                                       clock is about 140 ps early
-write stage ready to lane pin         94 ps, 40 um                              124 ps    476 ps
+write stage ready to lane pin         94 ps, 40 um                              124 ps    326 ps
 previous path, lane pin to port       178 ps in the lane, 255 um, 4 levels,     511 ps    402 ps
 register                              setup
-previous ready, port to lane pin      94 ps, 1 level, 255 um                    296 ps    304 ps
+previous ready, port to lane pin      94 ps, 1 level, 255 um                    296 ps    154 ps
 ====================================  ========================================  ========  =======
 
 The time needed by each path is its derated delay plus setup, and the slack is
 913 ps less that time, or 773 ps less it for the clock-gate enable. A ready to
-a lane is counted against the 600 ps that section 9.6 leaves outside a lane.
+a lane is counted against the 450 ps that section 9.6 gives the top on the
+lane's fabric-side inputs.
 These figures are estimates until the next routed top.
 
 5.1.2 Write latency and line rate
@@ -761,15 +785,16 @@ registers'.
 
 The skew budget between levels follows from the derates. The 5% OCV derate
 applies to the part of the clock path that two registers do not share. On a
-path between two partitions the paths part at the top's tree, below the
-root, so nearly the whole arrival is not common. At a target of about 770 ps
-the derates then cost about 0.05 x 770 x 2 = 77 ps of a path's margin in
-the worst case, of which the 28 ps setup uncertainty holds none. The port
-budgets of section 9.6 leave a partition 313 ps on each side, and the
-balanced taps stay within 20 ps of each other, so the skew and OCV of a path
-between levels take about 100 ps of the 287 ps top share. Flat timing across
-the hierarchy measures the arrival at every register of every level
-(``scripts/flat_timing.sh``, file ``clock_arrival.txt``).
+path between two partitions the paths part at the top's tree, below the root,
+so nearly the whole arrival is not common. At a target of about 770 ps the
+derates then cost about 0.05 x 770 x 2 = 77 ps of a path's margin in the worst
+case, of which the 28 ps setup uncertainty holds none. The port budgets of
+section 9.6 leave the top 450 to 763 ps of a path that crosses a partition
+edge, and 613 ps between two partitions. The balanced taps stay within 20 ps of
+each other, so the skew and OCV of a path between levels take about 100 ps of
+the top's share. Flat timing across the hierarchy measures the arrival at every
+register of every level (``scripts/flat_timing.sh``, file
+``clock_arrival.txt``).
 
 7.2 Resets
 ----------
@@ -952,8 +977,10 @@ cells                  lane 42,000, control about 38,400 at 8 entries, top
 core area              (cells + macros) / 0.52 in a lane, / 0.54 in control
 logic per cycle        710 ps with RVT flops, 745 ps with LVT flops
 ordering decision      5 register stages against 6 cycles
-fabric round trip      at most 56 cycles for the full line rate
-partition ports        600 ps input and output delay, every port registered
+fabric round trip      at most 56 cycles, port waits not counted, for the full
+                       line rate with lines even on the two ports
+partition ports        763 ps on links between partitions, 450 ps in and 650 ps
+                       out beside the switch and the west strip
 static IR drop         3% per rail, 2.5% top grid and 0.5% in a partition
 SLVT                   at most 35% of the cells of each level
 channels               at most 12 um between partitions
@@ -1084,7 +1111,7 @@ Cycle  Register                                 Level
 =====  =======================================  ==============
 t + 1  ``ord_req`` port register                top
 t + 2  request in the compare stage             ``sgc_ctrl``
-t + 3  mask and eligibility registers           ``sgc_ctrl``
+t + 3  held place and its mask registers        ``sgc_ctrl``
 t + 4  grant register, control output           ``sgc_ctrl``
 t + 5  ``ord_gnt`` port register                top
 =====  =======================================  ==============
@@ -1095,11 +1122,15 @@ t + 5  ``ord_gnt`` port register                top
 A fabric port moves a 256-bit beat a cycle each way, half a 64-byte line, so
 two ports carry one line a cycle each way. A lane issues a read at most every
 two cycles and writes and reads one staging beat a cycle, so it moves half a
-line a cycle, and at least two lanes must be busy for the line rate. The bar
-of the Weywot-SGC interface, section 4.4, is 980 lines per 1,000 cycles. An
-unaligned 4 KB element writes 65 lines for every 64 that it reads, so when
-writes run at the line rate, reads run at 64/65 of it, 985 lines per 1,000
-cycles. The bar allows for this.
+line a cycle, and at least two lanes must be busy for the line rate. The bar of
+the Weywot-SGC interface, section 4.4, is 980 lines per 1,000 cycles, averaged
+over 10,000 cycles, with the lines even on the two ports. A port that carries
+more than half of the lines sets the rate below one line a cycle. An unaligned
+4 KB element writes 65 lines for every 64 that it reads, so when writes run at
+the line rate, reads run at 64/65 of it, 985 lines per 1,000 cycles. The bar
+allows for this. The tag loop below counts every cycle at the pins, waits at
+the port included, while the 56 cycles of the bar leave out the cycles in which
+a response waits only for other response beats of its port.
 
 With two lanes busy, each must run at half a line a cycle. A read tag is held
 from its issue to the first beat of its response in the lane's port register,
@@ -1125,61 +1156,101 @@ measured at the top, where the workload run checks the rate at 56 cycles.
 
 A write tag is held from the first beat entering the lane's output register to
 its acknowledgement, with one top register each way, and two outward for the
-staged lane of each port (section 5.1.2). The workload run measures
-both directions. With three or four lanes busy each lane needs only a third or
-a quarter of a line a cycle, and the round trip may grow to about 90 or 122
-cycles. The staging buffer holds a line from its read to its last use by the
-rotator, about 70 cycles at 56, against 64 slots at half a line a cycle, or
-128 cycles, so it does not limit the rate.
+staged lane of each port (section 5.1.2). The workload run measures both
+directions. With three or four lanes busy each lane needs only a third or a
+quarter of a line a cycle, so by the same count the rate is expected to hold
+while the fabric answers within about 90 or 122 cycles, waits at the port not
+counted. These figures are not promised. The lanes can then issue up to two
+reads a cycle while the two ports return one line a cycle, so responses wait at
+the ports and the round trips at the pins, waits included, grow while the ports
+carry the line rate. The staging buffer holds a line from its read to its last
+use by the rotator, about 70 cycles at 56, against 64 slots at half a line a
+cycle, or 128 cycles, so it does not limit the rate.
 
 9.6 Partition port budgets
 --------------------------
 
-Every partition port is registered inside the partition, so a path across a
-partition edge runs from a register on one side to a register on the other
-within one cycle. The longest such path links two partitions, from
-``u_ctrl``'s east edge along the north channel to the middle of ``u_lane3``,
-about 335 um. Buffered wire at SS is taken as about 0.6 ps a micron (estimate,
-until the first placed timing), so the top's wire needs about 200 ps. Of 913
-ps, a top share of 287 ps leaves 313 ps to each partition side.
+Each partition is closed alone against input and output delays counted from
+the mean clock arrival at its registers. A port with its own register beside
+the pin leaves the partition 150 ps of the 913 ps that remain after the setup
+uncertainty: the clock-to-output of ``SDFHx1`` (67 ps at SS) or its setup time
+(40 ps), one buffer (28 ps), the 5% derate, a short wire and 30 ps of skew
+against the mean arrival. Such a port takes an input or output delay of
+763 ps. A link between two partitions then leaves the top 613 ps between the
+two registers, for a run of up to about 460 um of north channel from control
+to the far lane, and a path from a register of the top to such a port has
+about 690 ps after that register's clock-to-output. Buffered wire at SS is
+taken as about 0.6 ps a micron (estimate), so the 460 um run needs about
+280 ps.
 
-======================================================  =========
-Share of the 941 ps cycle                               Budget
-======================================================  =========
-sending register to partition pin, inside a partition   313 ps
-top wiring between the two pins                         287 ps
-partition pin to receiving register, with setup         313 ps
-uncertainty                                             28 ps
-======================================================  =========
+The ports between a partition and the top's own registers in the south and
+west strips are split differently. Their inputs get 450 ps, which leaves the
+partition 463 ps, enough to take an input straight into its load enables.
+Their outputs get 650 ps, which leaves the partition 263 ps to bring an output
+from a register anywhere in its width. The delays of mode ``func`` are listed
+below with the time that each leaves inside the partition.
 
-Each partition is therefore constrained with an input delay and an output
-delay of 600 ps (941 - 28 - 313) from the mean clock arrival, so each level
-meets setup alone.
+=========  ======================================================  ======  ======
+Level      Ports                                                   Delay   Inside
+=========  ======================================================  ======  ======
+lane       control links (``ctl_*``), ``cfg_port_sel``,            763 ps  150 ps
+           ``evt_drop``, ``rst_n``
+lane       fabric-side inputs (``rdq_ready``, ``rsp0_*``,          450 ps  463 ps
+           ``rsp1_*``, ``wr0_ready``, ``wr1_ready``, ``ack0_*``,
+           ``ack1_*``)
+lane       response readies (``rsp0_ready``, ``rsp1_ready``)       450 ps  463 ps
+lane       read request and write outputs (``rdq_*``, ``wr0_*``,   650 ps  263 ps
+           ``wr1_*``)
+control    lane links (``lane_*``), ``rst_n``                      763 ps  150 ps
+control    west-facing inputs (``desc_*``, ``cpl_*``, ``ord_*``,   450 ps  463 ps
+           ``tab_*``)
+control    west-facing outputs (``desc_*``, ``cpl_*``, ``ord_*``,  650 ps  263 ps
+           ``tab_*``, ``status_*``, ``evt_*``)
+both       ``scan_in``, ``scan_out``                               650 ps  263 ps
+=========  ======================================================  ======  ======
 
-Hold is split at the pin in the same way. A partition output changes no
-earlier than 20 ps after the mean clock arrival (minimum output delay -20
-ps), and a partition input is taken to change no earlier than 20 ps after it
-(minimum input delay 20 ps), so each level is hold-clean alone and the two
-sides of a link add up as a split of 0 and 0 would. 20 ps lies under the
-clock-to-output of the scan flop at FF (SDFHx1, LVT: 26.8 ps at its smallest
-load and input slew), so an output register clocked at the mean meets its
-side without a buffer. With 0 ps on both sides, the receiving side carried
-the whole hold of its port registers: control's port registers sit on the
-ungated branch of its tree, whose delay buffers put them about 20 ps before
-the mean at SS and up to 37 ps after it at FF, and a hold buffer there costs
-more setup at SS than those paths have (run ctrl-r11: -13.2 ps at FF on 66
-control-link inputs, with 35 to 45 ps of setup slack). A partition's reset
-input comes from the top's reset register (``core_reset_n``) and takes the
-same split. The scan ports keep minimum delays of 0 ps, since the top joins
-them to its own pins. In shift the data ports take the same 20 ps split (0.2%
-of the period), as the partitions' port registers still drive them and
-sign-off times them into the receiving registers' data pins. A path between a top port
-register and a partition then has 600 ps for the top register's clock-to-Q of
-about 125 ps and up to 475 ps of wire, enough for the longest fabric bus run of
-about 250 um and for the 470 um run from ``sgc_regs`` to ``u_lane3``. In shift
-every partition port has 30% of the 10 ns period. Flat timing across the
-hierarchy then checks these budgets, and it depends on the top clock tree
-matching the partitions' insertion delay.
+The lane's fabric-side inputs all come from registers in the switch. The read
+request and write readies come from the arbiters right below the lane, over
+about 60 um. Read responses and acknowledgements are broadcast from the port
+registers under ``u_lane1`` and ``u_lane2`` to all four lanes, about 230 um to
+``u_lane0`` and ``u_lane3``, and these runs set the 450 ps. The switch
+registers the two response readies at once.
+
+Most partition ports have their own register beside the pin. The ports below
+drive logic directly, and the 450 ps of their group leaves the partition time
+for it.
+
+=========  ========================================  ==============================================
+Level      Ports                                     Drive
+=========  ========================================  ==============================================
+lane       ``wr0_ready``, ``wr1_ready``              load enables of the write output registers
+control    ``desc_valid``, ``cpl_ready``,            load enables of the descriptor queue, the
+           ``ord_req_valid``, ``ord_gnt_ready``      completion output, the ordering compare stage
+                                                     and the grant register
+=========  ========================================  ==============================================
+
+Hold is split at the pin. A partition output changes no earlier than 20 ps
+after the mean clock arrival (minimum output delay -20 ps), and a partition
+input is taken to change no earlier than 20 ps after it (minimum input delay
+20 ps), so each level is hold-clean alone and the two sides of a link add up
+as a split of 0 and 0 would. 20 ps lies under the clock-to-output of the scan
+flop at FF (``SDFHx1``, LVT: 26.8 ps at its smallest load and input slew), so an
+output register clocked at the mean meets its side without a buffer. With
+0 ps on both sides, the receiving side carried the whole hold of its port
+registers. Control's port registers sit on the ungated branch of its tree,
+whose delay buffers put them about 20 ps before the mean at SS and up to 37 ps
+after it at FF, and a hold buffer there costs more setup at SS than those
+paths have (run ctrl-r11: -13.2 ps at FF on 66 control-link inputs, with 35 to
+45 ps of setup slack). A partition's reset input comes from the top's reset
+register (``core_reset_n``) and takes the same split. The scan ports keep
+minimum delays of 0 ps, since the top joins them to its own pins.
+
+In shift every partition data port has 30% of the 10 ns period (3,000 ps) and
+the same 20 ps hold split (0.2% of the period), as the partitions' port
+registers still drive them and sign-off times them into the receiving
+registers' data pins. Flat timing across the hierarchy checks these budgets
+on the assembled engine, and it depends on the top clock tree matching the
+partitions' insertion delay.
 
 9.7 Static IR drop
 ------------------
@@ -1329,8 +1400,9 @@ The models settled the points below, which this specification now states.
   waits a cycle even if another entry frees in that cycle (section 3.3).
 - One request is granted a cycle, the oldest eligible first, and a request
   passed over for another is under contention (section 3.4).
-- ``ord_req_ready`` comes from flops and is low while the held requests and the
-  request in the compare stage fill the four places (section 3.4).
+- Control's ``ord_req_ready`` comes from flops and is low while the held
+  requests and the request in the compare stage fill the six places (section
+  3.4).
 - The result of an element whose own source and destination share a line is
   undefined (Weywot-SGC interface, section 8).
 - Requests voided by ``rst_n`` are never granted, and the requesters must send
