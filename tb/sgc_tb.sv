@@ -450,8 +450,7 @@ module sgc_tb;
       rec.accepted  = cycle;
       rec.offered   = -1;
       rec.reported  = 1'b0;
-      rec.free_path = (ord_pending.size() == 0) && !u_sb.live_covers(rec.addr)
-                      && !u_fabric.line_busy(rec.addr) && cycle >= grant_from;
+      rec.free_path = uncontended(rec.addr);
       ord_pending.push_back(rec);
       ord_accepted_at[rec.id] = cycle;
       ord_valid_q = 1'b0;
@@ -489,6 +488,24 @@ module sgc_tb;
     end
   endfunction
 
+  // A request meets no contention when nothing covers its line, the drain
+  // window has ended, and each other accepted request is either free itself,
+  // so its grant leaves in an earlier cycle, or held by a copy. Held requests
+  // in all of control's ORD_HELD places are contention too (Weywot-SGC
+  // interface, section 5).
+  function automatic bit uncontended(bit [LINE_W-1:0] addr);
+    int held;
+    if (u_sb.live_covers(addr) || u_fabric.line_busy(addr) || cycle < grant_from) return 1'b0;
+    held = 0;
+    foreach (ord_pending[i]) begin
+      if (ord_pending[i].offered >= 0 || ord_pending[i].addr == addr) return 1'b0;
+      if (ord_pending[i].free_path) continue;
+      if (!u_sb.live_covers(ord_pending[i].addr) && !u_fabric.line_busy(ord_pending[i].addr)) return 1'b0;
+      held++;
+    end
+    return held < ORD_HELD;
+  endfunction
+
   function automatic void grant_offer(bit [LINE_W-1:0] addr, bit [7:0] host);
     int match;
     match = -1;
@@ -509,6 +526,12 @@ module sgc_tb;
     end
     ord_pending[match].offered = cycle;
     grant_offered[ord_pending[match].id] = cycle;
+
+    // the grant of a request that met contention, such as a held request
+    // just released, can take the cycle of a younger free request
+    if (!ord_pending[match].free_path) begin
+      foreach (ord_pending[i]) if (ord_pending[i].offered < 0) ord_pending[i].free_path = 1'b0;
+    end
     if (cycle < grant_from)
       fail($sformatf("grant for line %h inside the drain window after rst_n (allowed from cycle %0d)", addr, grant_from));
     if (u_fabric.line_busy(addr))
@@ -518,6 +541,9 @@ module sgc_tb;
       latency = int'(cycle - ord_pending[match].accepted);
       if (latency > ord_latency_max) ord_latency_max = latency;
       ord_latency_checked++;
+      if (latency > 6 && !ord_pending[match].reported)
+        fail($sformatf("ordering request for line %h accepted in cycle %0d without contention offered %0d cycles later",
+                       addr, ord_pending[match].accepted, latency));
     end
   endfunction
 
@@ -1405,6 +1431,9 @@ module sgc_tb;
     end
     wait_idle(8000, "ordering latency");
 
+    // latency beside requests held by a copy
+    run_latency_beside_held();
+
     // held on a source line not yet read
     a = fresh(1, 64 * 64);
     hold_rsps(src_of(a) + 40, 1);
@@ -1565,9 +1594,46 @@ module sgc_tb;
     // progress pointers of every entry, with copies running on the other lanes
     run_pointer_rounds();
 
+    // a request that waits while control's places are full, and later copies of its line
+    run_later_copies();
+
     check_memory("ordering");
     $display("ordering: %0d grants without contention, the longest %0d cycles after the request", ord_latency_checked,
              ord_latency_max);
+  endtask
+
+  // Three requests to lines that no copy covers are accepted in consecutive
+  // cycles while a copy holds up to three others. Each of the three must be
+  // offered in cycle t + 5.
+  task automatic run_latency_beside_held();
+    for (int held = 3; held >= 0; held--) begin
+      bit [117:0] a;
+      int         ids [3];
+      int         waiting [$];
+      longint     first;
+      string      what;
+
+      what = $sformatf("ordering latency beside %0d held requests", held);
+      a = fresh(1, 256 * 64);
+      void'(send(1, 1'b0, a));
+      wait_read(src_of(a), 400, what);
+      for (int k = 0; k < held; k++) waiting.push_back(request(dst_line_of(a) + 200 + 4 * k, 2));
+      wait_requests_accepted(what);
+      wait_cycles(10);
+
+      for (int j = 0; j < 3; j++) ids[j] = request(host_base(2) + 64'h7800_0000 + 8 * held + j, 2);
+      for (int j = 0; j < 3; j++) wait_granted(ids[j], 60, what);
+      first = ord_accept_of(ids[0]);
+      for (int j = 0; j < 3; j++) begin
+        if (ord_accept_of(ids[j]) != first + j)
+          fail($sformatf("%s: set-up failed, request %0d accepted in cycle %0d, not %0d", what, j, ord_accept_of(ids[j]), first + j));
+        else if (granted(ids[j]) && grant_offered[ids[j]] != first + j + 5)
+          fail($sformatf("%s: request %0d for a free line offered %0d cycles after its acceptance, not 5", what, j,
+                         grant_offered[ids[j]] - first - j));
+      end
+      foreach (waiting[k]) if (granted(waiting[k])) fail($sformatf("%s: set-up failed, a held request was granted early", what));
+      wait_idle(3000, what);
+    end
   endtask
 
   // One 16 KB page copied to every host while host 1 writes line 200 of it.
@@ -1977,6 +2043,66 @@ module sgc_tb;
     reg_expect(REG_DROP_COUNT, 1, "ordering_reset_drain DROP_COUNT");
     if (u_sb.descs[u_sb.elems[first].desc].completed >= 0)
       fail("ordering_reset_drain: the descriptor cut by the reset completed");
+  endtask
+
+  // A long copy holds four requests on its destination. A request for line X,
+  // which no copy covers, is then followed by a copy that covers X, writing it
+  // last in the first round and reading it in the second. That copy must wait
+  // for the grant, and the grant must not wait for the copy.
+  task automatic run_later_copies();
+    set_enable(1'b1);
+    gnt_ready_pct        = 100;
+    u_fabric.rd_latency  = 29;
+    u_fabric.rd_jitter   = 0;
+    u_fabric.ack_latency = 29;
+    u_fabric.ack_jitter  = 0;
+
+    for (int reads = 0; reads < 2; reads++) begin
+      bit [117:0] long_copy;
+      bit [117:0] later;
+      longint     line;
+      longint     deadline;
+      longint     started_at;
+      int         held [4];
+      int         id;
+      string      what;
+
+      what = reads ? "later copy reading X" : "later copy writing X last";
+      long_copy = fresh(1, 65536);
+      void'(send(1, 1'b0, long_copy));
+      wait_read(src_of(long_copy), 400, what);
+      for (int k = 0; k < 4; k++) held[k] = request(dst_line_of(long_copy) + 900 + 8 * k, 2);
+      wait_requests_accepted(what);
+
+      // the request for X, then the later copy
+      if (reads) begin
+        later = fresh(3, 4 * 64);
+        line  = src_of(later) + 2;
+      end else begin
+        later = fresh(3, 65536);
+        line  = dst_line_of(later) + 1023;
+      end
+      id = request(line, 2);
+      wait_requests_accepted(what);
+      wait_cycles(10);
+      void'(send(3, 1'b0, later));
+      wait_accepted(100, what);
+
+      deadline = cycle + 3000;
+      while (!granted(id) && !was_read(src_of(later)) && cycle < deadline) @(negedge clk);
+      started_at = was_read(src_of(later)) ? u_fabric.first_rd[40'(src_of(later))] : -1;
+      if (started_at >= 0 && (!granted(id) || started_at < grant_taken[id]))
+        fail($sformatf("%s: a copy accepted after the request for line %h read in cycle %0d, before the request's grant",
+                       what, line, started_at));
+      else if (!granted(id))
+        fail($sformatf("%s: the request for line %h was not granted", what, line));
+      else if (grant_offered[id] > ord_accept_of(id) + 6)
+        fail($sformatf("%s: the request for line %h was offered %0d cycles after its acceptance", what, line,
+                       grant_offered[id] - ord_accept_of(id)));
+      foreach (held[k]) if (granted(held[k])) fail($sformatf("%s: set-up failed, a held request was granted early", what));
+      wait_idle(6000, what);
+    end
+    check_memory("later copies");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2889,6 +3015,107 @@ module sgc_tb;
     if (data != u_fabric.drops_expected)
       fail($sformatf("core reset: DROP_COUNT reads %0d after the one-cycle resets, expected %0d", data,
                      u_fabric.drops_expected));
+
+    // copies with an empty first beat, accepted in the drain window
+    run_drain_first_beat();
+  endtask
+
+  // Copies accepted in the first cycles after rst_n write their first lines
+  // from byte 32 or later, so beat 0 of each takes no byte. It must still wait
+  // for the drain window to end, because the write tags of the copies cut by
+  // the reset stay outstanding until their late acknowledgements. The first
+  // round has one such copy on lane 0, and the second has eight, enough to
+  // fill every lane, on both ports. A host write to each first line is
+  // announced in the window and must wait for that line's acknowledgement.
+  task automatic run_drain_first_beat();
+    bit [31:0] data;
+    longint    baseline;
+
+    u_fabric.rd_latency  = 29;
+    u_fabric.rd_jitter   = 0;
+    u_fabric.ack_latency = 29;
+    u_fabric.ack_jitter  = 0;
+    reg_write(REG_DROP_COUNT, 0);
+    baseline = u_fabric.drops_expected;
+
+    for (int round = 0; round < 2; round++) begin
+      bit [117:0] early [$];
+      bit [117:0] late  [$];
+      int         ids   [$];
+      int         first;
+      longint     at;
+      string      what;
+
+      what = round ? "drain window, every lane" : "drain window, lane 0";
+
+      // copies written in full, with their acknowledgements held
+      for (int i = 0; i <= 3 * round; i++) begin
+        early.push_back(fresh(i + 1, 16 * 64));
+        hold_acks(dst_line_of(early[i]), 16);
+        void'(send(i + 1, 1'b0, early[i]));
+      end
+      foreach (early[i]) wait_event("wr", dst_line_of(early[i]) + 15, 600, what, at);
+      wait_cycles(5);
+
+      // copies offered during the reset
+      want_rst_n = 1'b0;
+      while (rst_n_q) @(negedge clk);
+      @(negedge clk);
+      first = elems_sent;
+      if (round == 0) begin
+        longint line;
+        line = alloc_dst(1, 3);
+        line += line % 2;
+        late.push_back(element(1, 1, alloc_src(1, 1), line * 64 + 32, 32));
+        void'(send(1, 1'b0, late[0]));
+      end else begin
+        for (int k = 0; k < 8; k++) begin
+          int     host;
+          int     length;
+          longint line;
+          host   = k / 2 + 1;
+          length = urange(1, 600);
+          line   = alloc_dst(host, length / 64 + 3);
+          line  += (line + k) % 2;
+          late.push_back(element(host, host, alloc_src(host, length / 64 + 1), line * 64 + urange(32, 63), length));
+        end
+        for (int k = 0; k < 8; k += 2) void'(send(k / 2 + 1, 1'b0, late[k], 1'b1, late[k + 1]));
+      end
+      wait_cycles(1);
+      want_rst_n = 1'b1;
+      wait_accepted(100, what);
+      if (u_sb.descs[u_sb.elems[first].desc].accepted != reset_end_at + 1)
+        fail($sformatf("%s: set-up failed, the first copy was accepted in cycle %0d, not %0d", what,
+                       u_sb.descs[u_sb.elems[first].desc].accepted, reset_end_at + 1));
+
+      // the held acknowledgements arrive in the window, then the host writes
+      while (cycle < reset_end_at + 60) @(negedge clk);
+      foreach (early[i]) release_acks(dst_line_of(early[i]), 16);
+      while (cycle < reset_end_at + 160) @(negedge clk);
+      for (int k = 0; k < late.size() && k < 6; k++) ids.push_back(request(dst_line_of(late[k]), 2));
+
+      foreach (ids[k]) begin
+        longint line;
+        line = dst_line_of(late[k]);
+        wait_granted(ids[k], DRAIN_CYCLES + 400, what);
+        if (!was_written(line)) begin
+          fail($sformatf("%s: line %h was never written", what, line));
+        end else if (u_fabric.first_wr[40'(line)] < reset_end_at + 1 + DRAIN_CYCLES) begin
+          fail($sformatf("%s: beat 0 of line %h went out in cycle %0d, %0d cycles after the reset", what, line,
+                         u_fabric.first_wr[40'(line)], u_fabric.first_wr[40'(line)] - reset_end_at));
+        end
+        expect_order(u_fabric.last_ack.exists(40'(line)) ? u_fabric.last_ack[40'(line)] : -1, taken(ids[k]), 0,
+                     $sformatf("%s, host write to line %h", what, line));
+      end
+      forget_after_drain();
+      wait_idle(4000, what);
+    end
+
+    check_memory("drain window");
+    reg_read(REG_DROP_COUNT, data);
+    if (data != u_fabric.drops_expected - baseline)
+      fail($sformatf("drain window: DROP_COUNT reads %0d, expected %0d late acknowledgements", data,
+                     u_fabric.drops_expected - baseline));
   endtask
 
   task automatic core_reset_with_offers(bit [117:0] e, longint stale, longint held_line);
