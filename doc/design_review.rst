@@ -523,9 +523,11 @@ The table lists each finding with its severity, its fix and its run.
        write to an idle line then waited 208 cycles behind four writes held
        by one long copy.
      - minor
-     - The Weywot-SGC interface, section 5, now counts all four held places
-       in use as contention.
-     - no bench test added
+     - Control holds six requests and the ordering port takes a request
+       only while fewer than six await the grant register at the pins, so
+       requests held by copies never delay others (49c8e0f).
+     - bench run ``ordering``: three requests beside 3, 2, 1 and 0 held
+       requests, each offered at t + 5
    * - R4-14
      - The specification said a waiting element is released from t + 2,
        while the RTL releases it in t + 1, because it clears an ending entry

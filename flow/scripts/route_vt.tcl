@@ -128,7 +128,8 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
   foreach path_end [find_timing_paths -path_delay max -group_path_count 5000 \
                       -endpoint_path_count 1 -slack_max $setup_target] {
     foreach pin [[$path_end path] pins] {
-      if {[get_property $pin direction] ne "output"} continue
+      # a path that ends at an output port has the port as its last pin
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} continue
       dict set candidates [$pin instance] 1
     }
   }
@@ -200,6 +201,7 @@ for {set round 1} {$round <= $max_rounds} {incr round} {
     set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
     set reverted 0
     foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
       set cell [$pin instance]
       if {[dict exists $round_changes $cell]} {
         set new [[[sta::sta_to_db_inst $cell] getMaster] getName]
