@@ -69,6 +69,8 @@ module sgc_scoreboard
   int          host_queue [256][$];
   bit          aborting   [256];
   bit          line_seen  [longint];
+  bit [63:0]   line_strb  [longint];
+  longint      line_cycle [longint];
   op_t         ops [$];
   int          replayed;
 
@@ -293,8 +295,43 @@ module sgc_scoreboard
     end
   endfunction
 
+  function automatic longint line_key(int e, bit [LINE_W-1:0] line);
+    return (longint'(e) << 24) | longint'(line - elems[e].dst_first);
+  endfunction
+
+  // A copy that meets a stopped element may start once that element has
+  // ended, before the stopped element's completion is taken. Its writes to
+  // lines that the stopped element never wrote were then given to the stopped
+  // element. Such a write, taken after this copy was accepted and with exactly
+  // this copy's strobes, is moved to the copy.
+  function automatic void claim_writes(int e);
+    for (int k = 0; k < elems[e].lines; k++) begin
+      bit [LINE_W-1:0] line;
+      longint          own;
+      line = elems[e].dst_first + LINE_W'(k);
+      own  = line_key(e, line);
+      if (line_seen.exists(own)) continue;
+      for (int p = e - 1; p >= 0; p--) begin
+        longint key;
+        if (elems[p].mode == MODE_COPY || elems[p].mode == MODE_NONE) continue;
+        if (line < elems[p].dst_first || line > elems[p].dst_last) continue;
+        key = line_key(p, line);
+        if (!line_seen.exists(key) || line_strb[key] != line_mask(e, line)) continue;
+        if (line_cycle[key] <= descs[elems[e].desc].accepted) continue;
+        line_seen[own]  = 1'b1;
+        line_strb[own]  = line_strb[key];
+        line_cycle[own] = line_cycle[key];
+        line_seen.delete(key);
+        elems[p].writes--;
+        elems[e].writes++;
+        break;
+      end
+    end
+  endfunction
+
   function automatic void check_writes(int e);
     if (e < 0) return;
+    if (elems[e].mode == MODE_COPY && elems[e].writes != elems[e].lines) claim_writes(e);
     case (elems[e].mode)
       MODE_COPY:
         if (elems[e].writes != elems[e].lines)
@@ -343,6 +380,11 @@ module sgc_scoreboard
       e = live[i];
       if (elems[e].mode == MODE_NONE) continue;
       if (line < elems[e].dst_first || line > elems[e].dst_last) continue;
+      // noted for each element tried, so the one that takes the write keeps it
+      if (!line_seen.exists(line_key(e, line))) begin
+        line_strb[line_key(e, line)]  = strb;
+        line_cycle[line_key(e, line)] = cycle;
+      end
       key  = (longint'(e) << 24) | longint'(line - elems[e].dst_first);
       if (line_seen.exists(key)) continue;
       mask = line_mask(e, line);

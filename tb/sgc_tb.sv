@@ -2302,8 +2302,12 @@ module sgc_tb;
   // The queue's macro has one port, which alternates between writes and reads
   // while both wait. Source faults leave the checker at one a cycle, so with
   // the macro full and a descriptor offered in every cycle, at least every
-  // other cycle must accept one.
+  // other cycle must accept one. Behind a stopped completion port the slots
+  // fill first and then the macro's 64 places.
+  localparam int DESC_QUEUE = 64;
+
   task automatic run_queue_turns();
+    int     filled_from;
     int     stalled_at;
     int     start;
     int     taken;
@@ -2312,12 +2316,17 @@ module sgc_tb;
     // the queue fills behind a stopped completion port
     cpl_ready_pct = 0;
     desc_gap_pct  = 0;
+    filled_from   = desc_accepted_count;
     for (int k = 0; k < 160; k++) void'(send(4, 1'b0, element(SEG_TINY_HOST1, 4, 0, 0, 64)));
     do begin
       stalled_at = desc_accepted_count;
       wait_cycles(40);
     end while (desc_accepted_count != stalled_at);
     if (desc_queue.size() == 0) fail("queue turns: every descriptor was accepted, so the queue never filled");
+    $display("queue turns: %0d descriptors accepted with the completion port stopped", stalled_at - filled_from);
+    if (stalled_at - filled_from < INFLIGHT_DESC + DESC_QUEUE)
+      fail($sformatf("queue turns: %0d descriptors accepted with the completion port stopped, fewer than the %0d slots and %0d queue places",
+                     stalled_at - filled_from, INFLIGHT_DESC, DESC_QUEUE));
 
     // acceptance from the first completion on, while the macro drains and fills
     cpl_seen.delete();
