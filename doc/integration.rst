@@ -216,7 +216,8 @@ File                           Use
 ``LEVEL_typical.lib``          timing at TT, for power and clock slew
 ``LEVEL_fast.lib``             timing at FF, for hold of the parent
 ``LEVEL.v``                    final netlist, for equivalence and gate simulation
-``LEVEL_slow.spef`` and others extracted parasitics of the final layout
+``LEVEL_CORNER.spef``          extracted parasitics of the final layout, for
+                               ``slow``, ``typical`` and ``fast``
 ``LEVEL_func.sdc``             functional mode constraints, written flat
 ``LEVEL_shift.sdc``            scan shift mode constraints, written flat
 =============================  ==================================================
@@ -231,18 +232,8 @@ need none of the project's scripts.
 
 The engine is not signed off in either revision. The open items, each with
 its latest figure and run, stand in ``signoff/pending`` of the repository,
-and the runs are recorded under ``runs/``. The main ones for an integrator
-are listed below.
-
-- Control's routed layout misses setup by about 92 ps at SS in the hazard
-  tracker and hold by about 8 ps at FF on the ``lane_end_entry`` inputs
-  before the repair after routing; the lane's misses setup by about 43 ps
-  at SS in a write buffer and hold by about 12 ps at FF on
-  ``cfg_port_sel``. The repair after routing meets setup on both on the
-  flow's figures, but its routes had not ended, so neither partition has a
-  final layout after repair.
-- The top has no routed layout on the frozen RTL, so its views, the top's
-  clock arrival and the flat timing across the levels are not yet measured
-  on it.
-- The ECO revision's layouts have not been built, since the ECO is made on
-  the routed base lane.
+the runs are recorded under ``runs/``, and the README's table of targets
+gives the latest measured figure of each. The main one for an integrator is
+that the top has no layout on the RTL that these notes describe, so its
+views, the top's clock arrival and the flat timing across the levels are
+not measured on it.

@@ -875,29 +875,28 @@ registers. In the top's own logic the first synthesis inferred few of them
 8.1 Die and partitions
 ----------------------
 
-The die is about 530 by 170 um (3.1:1). The partitions stand in one row, about
-105 um tall, with plain channels of 10 um between them, at most the 12 um
-allowed. The regions are listed from west to east.
+The die is 623.3 by 207.6 um (3.00:1). The partitions stand in one row,
+142.6 um tall, with plain channels of 10 um between them, at most the 12 um
+allowed. The regions are listed from west to east. The outlines are those
+that the floorplan generator (``flow/floorplan/plan.py``) derives from the
+first-synthesis sizes (section 9.2).
 
 ==================  ==================  ==============================================
 Region              Size (um)           Contents
 ==================  ==================  ==============================================
-west strip          15 x 170            west port registers, ``sgc_regs``,
+west strip          15 wide             west port registers, ``sgc_regs``,
                                         ``sgc_clkdiv``
-``u_ctrl``          130 x 105           control partition
-``u_lane0`` to      84 x 105 each       copy lanes, with 10 um channels between the
+``u_ctrl``          143.2 x 142.6       control partition
+``u_lane0`` to      105.7 x 142.6 each  copy lanes, with 10 um channels between the
 ``u_lane3``                             partitions
-south strip         45 high             ``sgc_switch``, fabric port registers and
+south strip         55 high             ``sgc_switch``, fabric port registers and
                                         the six port buses
-north channel       at most 12 high     control-to-lane links
+north channel       10.1 high           control-to-lane links
 ==================  ==================  ==============================================
 
-The width adds up to 15 + 130 + 4 x 10 + 4 x 84 = 521 um and the height to
-45 + 105 + 12 = 162 um. The rest of the 530 by 170 um is margin at the east and
-north edges. These outlines were derived from the plan's sizes. The first
-synthesis found the lane and control larger (section 9.2), so the outlines,
-with the die, are re-derived from the first-synthesis sizes at the first
-placement, and the figures are recorded in the run records.
+The width adds up to 15 + 143.2 + 4 x (10 + 105.7) + 2.2 = 623.2 um, with
+2.2 um east of ``u_lane3``, snapped up to the site grid, and the height to
+55 + 142.6 + 10.1 = 207.6 um.
 
 8.2 Strips and channels
 -----------------------
