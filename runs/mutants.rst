@@ -251,6 +251,75 @@ other eleven pass:
    BENCH FAIL at cycle 9467: queue turns: 29 descriptors accepted with the
    completion port stopped, fewer than the 16 slots and 64 queue places
 
+2.10 Abort of a context in the ECO revision (ECO lane 30 and 93)
+----------------------------------------------------------------
+
+The ECO lane's check (``signoff run -j 3 signoff/sgc_lane_eco.toml --only
+lock,design,bench,coverage,mutants``) caught 26 of 30 and 18 of 20. Its
+survivors 10, 19, 28 and 92 are the base lane's mutants of sections 2.3, 2.5
+and 2.6 on the same statements. The two below are new, and they carry the
+numbers of the ECO check. The ECO patch leaves ``sgc_rdgen.sv`` as it is, so
+the line numbers are those of the base RTL.
+
+- lane 30: ``rtl/lane/sgc_rdgen.sv:158``, ``abort_entry_q[0]`` inverted in
+  ``ctx_entry[e] == ENTRY_W'(abort_entry)`` (``g_ctx[1].abort_here``)
+- lane 93: ``rtl/lane/sgc_rdgen.sv:167``, ``g_ctx[0].alloc_here`` stuck at 0
+  as the condition of ``end else if (alloc_here)`` (``ctx_aborted``)
+
+Both mutants sit in lane 0, the instance that the check mutates. Mutant 30
+makes an abort stop context 1 when the entry named differs from the context's
+own in bit 0, and spares it when the entry is its own. In the mutated netlist
+the select of mutant 93 drives only the multiplexer ahead of
+``ctx_aborted[0]``. An element that takes context 0 then keeps the context's
+old flag, or sets it on an abort in the same cycle, instead of loading
+``link_aborted``. Either change needs an abort at the lane (``abort_valid_q``)
+or a ``ctx_aborted`` bit already set.
+
+No abort reaches a lane in the ECO revision. Control sends one only for a sent
+entry whose completion slot ranks as a poisoned read (``slot_poisoned`` in
+``sgc_dispatch``). A slot takes that rank only from an end event with status
+``LST_POISON_READ``, and its rank is loaded as done when the slot is taken.
+The refusal event carries the same status, but a refusal needs a poisoned slot
+in the cycle before. A lane ends an element with ``LST_POISON_READ`` only when
+the element's ``ctx_aborted`` bit is set. In the ECO revision
+``poison_abort_valid`` of ``sgc_stage`` is tied to 0, so that bit is set only
+by an abort from control. Every abort therefore needs an earlier one, and
+reset clears the valid and flag bits of the loop (the lanes' ``abort_valid_q``
+and ``ctx_aborted``, and control's ``lane_abort_valid``, end valid bits and
+slot valid bits). A poisoned line ends its element with ``LST_POISON_DATA``
+instead, and the descriptor completes with status 5 (Weywot-SGC interface,
+section 4.5). Neither mutant can change an outcome that the interface defines,
+so both are unreachable in this revision. The command's proofs take the lane's
+inputs as free, so they can drive an abort. They gave no result for 30 and a
+difference for 93.
+
+Each mutant was applied by hand to lane 0 alone, in a scratch copy of the ECO
+tree, through a parameter on the lane and its read generator. A probe bound
+into every lane and into control counted the conditions above. The bench was
+built with the command's Verilator command line and run as the command runs a
+mutant (``+verilator+seed+1 +verilator+rand+reset+1``). All twelve runs passed
+with each mutant, and their logs matched those of the same copy without a
+mutant, apart from paths and run times. The scratch copy was not kept in the
+repository.
+
+The counts below are sums over the twelve runs, from the first reset on. They
+were the same with mutant 30, with mutant 93 and with neither.
+
+=========================================================  ===========
+Condition                                                  Count
+=========================================================  ===========
+cycles with ``abort_valid_q`` high, four lanes             0
+cycles with a ``ctx_aborted`` bit set, four lanes          0
+element ends with ``LST_POISON_READ``, four lanes          0
+cycles with a poisoned-read slot in control                0
+refusals at dispatch                                       0
+element ends with ``LST_POISON_DATA``, four lanes          77
+poisoned beats written to staging, four lanes              87
+lane 0 cycles with context 1 live and the compare changed  58,905
+allocations of context 0 in lane 0                         280
+of these, ``link_aborted`` unlike the kept flag            0
+=========================================================  ===========
+
 3 Scoreboard attribution of writes
 ==================================
 
