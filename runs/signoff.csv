@@ -1,19 +1,19 @@
 name,figure,value
-sgc_ctrl,bench_cycles,11606
+sgc_ctrl,bench_cycles,11595
 sgc_ctrl,bench_rd_lines_per_kcycle,991
-sgc_ctrl,bench_wr_lines_per_kcycle,998
-sgc_ctrl,cell_area_um2,6564.25
+sgc_ctrl,bench_wr_lines_per_kcycle,997
+sgc_ctrl,cell_area_um2,6861.92
 sgc_ctrl,core_area_um2,19795.6
 sgc_ctrl,die_area_um2,20408
 sgc_ctrl,excepted_endpoints,0
 sgc_ctrl,exceptions,2
-sgc_ctrl,hold_slack_ns,0.009459
+sgc_ctrl,hold_slack_ns,0.006695
 sgc_ctrl,period_ns,0.941
-sgc_ctrl,power_mw,37.2095
-sgc_ctrl,setup_slack_ns,0.005564
-sgc_ctrl,synth_cells,38250
-sgc_ctrl,timed_endpoints,28174
-sgc_ctrl,wire_length_um,433342
+sgc_ctrl,power_mw,37.4769
+sgc_ctrl,setup_slack_ns,0.004373
+sgc_ctrl,synth_cells,41369
+sgc_ctrl,timed_endpoints,28786
+sgc_ctrl,wire_length_um,422761
 sgc_lane,bench_cycles,11606
 sgc_lane,bench_rd_lines_per_kcycle,991
 sgc_lane,bench_wr_lines_per_kcycle,998
