@@ -14,21 +14,21 @@ sgc_ctrl,setup_slack_ns,0.004373
 sgc_ctrl,synth_cells,41369
 sgc_ctrl,timed_endpoints,28786
 sgc_ctrl,wire_length_um,422761
-sgc_lane,bench_cycles,11606
+sgc_lane,bench_cycles,11595
 sgc_lane,bench_rd_lines_per_kcycle,991
-sgc_lane,bench_wr_lines_per_kcycle,998
-sgc_lane,cell_area_um2,6757.55
+sgc_lane,bench_wr_lines_per_kcycle,997
+sgc_lane,cell_area_um2,6864.15
 sgc_lane,core_area_um2,14541.5
 sgc_lane,die_area_um2,15073.2
 sgc_lane,excepted_endpoints,0
 sgc_lane,exceptions,2
-sgc_lane,hold_slack_ns,0.006729
+sgc_lane,hold_slack_ns,-0.002756
 sgc_lane,period_ns,0.941
-sgc_lane,power_mw,54.5278
-sgc_lane,setup_slack_ns,-0.002788
-sgc_lane,synth_cells,39261
-sgc_lane,timed_endpoints,42022
-sgc_lane,wire_length_um,458627
+sgc_lane,power_mw,54.6901
+sgc_lane,setup_slack_ns,-0.015029
+sgc_lane,synth_cells,39227
+sgc_lane,timed_endpoints,42054
+sgc_lane,wire_length_um,512241
 sgc_lane_eco,bench_cycles,11606
 sgc_lane_eco,bench_rd_lines_per_kcycle,991
 sgc_lane_eco,bench_wr_lines_per_kcycle,998
