@@ -17,34 +17,34 @@ sgc_ctrl,wire_length_um,422761
 sgc_lane,bench_cycles,11595
 sgc_lane,bench_rd_lines_per_kcycle,991
 sgc_lane,bench_wr_lines_per_kcycle,997
-sgc_lane,cell_area_um2,6864.15
+sgc_lane,cell_area_um2,6864.69
 sgc_lane,core_area_um2,14541.5
 sgc_lane,die_area_um2,15073.2
 sgc_lane,excepted_endpoints,0
 sgc_lane,exceptions,2
-sgc_lane,hold_slack_ns,-0.002756
+sgc_lane,hold_slack_ns,-0.000169
 sgc_lane,period_ns,0.941
-sgc_lane,power_mw,54.6901
-sgc_lane,setup_slack_ns,-0.015029
+sgc_lane,power_mw,54.692
+sgc_lane,setup_slack_ns,0.003925
 sgc_lane,synth_cells,39227
 sgc_lane,timed_endpoints,42054
-sgc_lane,wire_length_um,512241
-sgc_lane_eco,bench_cycles,11606
+sgc_lane,wire_length_um,512126
+sgc_lane_eco,bench_cycles,11595
 sgc_lane_eco,bench_rd_lines_per_kcycle,991
-sgc_lane_eco,bench_wr_lines_per_kcycle,998
-sgc_lane_eco,cell_area_um2,6760.73
+sgc_lane_eco,bench_wr_lines_per_kcycle,997
+sgc_lane_eco,cell_area_um2,6867.06
 sgc_lane_eco,core_area_um2,14541.5
 sgc_lane_eco,die_area_um2,15073.2
-sgc_lane_eco,eco_changed_pct,0.105674
+sgc_lane_eco,eco_changed_pct,0.0939324
 sgc_lane_eco,excepted_endpoints,0
 sgc_lane_eco,exceptions,2
-sgc_lane_eco,hold_slack_ns,0.006729
+sgc_lane_eco,hold_slack_ns,-0.002769
 sgc_lane_eco,period_ns,0.941
-sgc_lane_eco,power_mw,54.5313
-sgc_lane_eco,setup_slack_ns,-0.00211
-sgc_lane_eco,synth_cells,39427
-sgc_lane_eco,timed_endpoints,42030
-sgc_lane_eco,wire_length_um,458951
+sgc_lane_eco,power_mw,54.6946
+sgc_lane_eco,setup_slack_ns,-0.015053
+sgc_lane_eco,synth_cells,39364
+sgc_lane_eco,timed_endpoints,42062
+sgc_lane_eco,wire_length_um,512585
 sgc_top,bench_cycles,11627
 sgc_top,bench_rd_lines_per_kcycle,990
 sgc_top,bench_wr_lines_per_kcycle,997
