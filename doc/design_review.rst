@@ -425,8 +425,12 @@ The table lists each finding with its severity, its fix and its run.
        (``runs/hold_budget_pass.rst``); with the split at the reset input
        and in shift too (f05a2c3), ctrl-r17 meets hold at every corner in
        both modes (+9.5 ps at FF) and gives SIGNOFF PASS, and lane-r13
-       meets hold (+6.7 ps at FF) (``runs/vt_pass.rst``); closed at the
-       partitions, open at the top, which has no run on these views
+       meets hold (+6.7 ps at FF) (``runs/vt_pass.rst``); on the RTL of
+       49c8e0f, ctrl-r18 passes (+6.7 ps at FF), and lane-r15, with the
+       closure stage's delay cells (``flow/scripts/route_close.tcl``),
+       meets register hold and misses output hold by 0.17 ps at FF on
+       three outputs (``runs/mend_pass.rst``); open at the lane's outputs
+       and at the top, which has no routed run on these views
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
@@ -463,7 +467,10 @@ The table lists each finding with its severity, its fix and its run.
        (``flow/scripts/route_fix.tcl``): ctrl-r17 has no slew miss and
        passes sign-off, lane-r13 has one pin at 321.5 ps at SS (a scan
        connection) and clock slew 28.4 ps at TT (``runs/vt_pass.rst``);
-       open at the lane and the top
+       on the RTL of 49c8e0f, ctrl-r18 has no slew miss, and lane-r15 has
+       none once the closure stage put a buffer halfway along lane-r14's one
+       slew net, at 342.3 ps (``runs/mend_pass.rst``); closed at the
+       partitions, open at the top
    * - R4-07
      - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
        35% while control and the lane missed setup.

@@ -66,6 +66,13 @@ ctrl-r16   12ccd39  GDS, sign-off         -0.14     -0.39        +9.3    0      
 ctrl-r17   27b1914  GDS, SIGNOFF PASS     +5.6      0            +9.5    0         0      --
 lane-r13   27b1914  GDS, sign-off         -2.8      -4.5         +6.7    0         0      --
 eco-r13    3772600  GDS, sign-off         -2.1      -2.9         +6.7    0         0      --
+bench-r3   47a5079  bench, coverage       --        --           --      --        --     --
+ctrl-r18   e619ba3  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
+lane-r14   e619ba3  GDS, sign-off         -15.0     -27.7        -2.8    0         0      --
+top-r6     e619ba3  global routing        -157.9    -277         -170.1  0         --     --
+eco-r14    e619ba3  GDS, sign-off         -15.1     -27.8        -2.8    0         0      --
+lane-r15   4348196  GDS, sign-off         +3.9      0            -0.17   0         0      --
+eco-r15    4348196  GDS, SIGNOFF PASS     +3.9      0            +0.4    0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -134,6 +141,18 @@ which 27b1914 names for both since control's step opened no setup net;
 slack is the sign-off run's. eco-r13 is the ECO stage on lane-r13's final
 database; its slack is the sign-off run's of ``signoff/sgc_lane_eco.toml``.
 
+bench-r3 is the function checks of every level and of the ECO revision on
+the final bench of the RTL freeze 49c8e0f (``mutants.rst``). ctrl-r18 and
+lane-r14 were built from synthesis in an empty build folder on that RTL
+(``mend_pass.rst``); their slack is the sign-off run's (SS setup, FF hold,
+both modes). lane-r15 is lane-r14 with the closure stage of 4348196; its
+hold column is output hold at FF, since register hold passes. eco-r14 and
+eco-r15 are the ECO stage on lane-r14's and lane-r15's final databases,
+judged by ``signoff/sgc_lane_eco.toml``. top-r6 ran on the views of ctrl-r18
+and lane-r14; its slack is the flow's during the repair at global route in
+the two-corner session (setup after the setup repair, hold before the hold
+repair), and it was stopped there.
+
 Records:
 
 - ``lane_placement.rst``: lane-p0 to lane-p3.
@@ -178,5 +197,9 @@ Records:
   threshold-voltage swaps and the repair of the slew nets on the routed
   partitions, the hold split at the reset input and in shift (lane-r12,
   ctrl-r16, ctrl-r17 signed off, lane-r13).
+- ``mend_pass.rst``: the RTL mends of 49c8e0f, ctrl-r18 signed off,
+  lane-r14, the closure stage and lane-r15, the ECO runs eco-r14 and
+  eco-r15, top-r6, and the pending rows keyed to items.
+- ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -7,8 +7,8 @@ design  = "designs/sgc_lane_eco.json"
 
 [vars]
 # Instances of the base lane, the placed_cells figure of its sign-off run
-# (run lane-r13; -D base_cells=N to override).
-base_cells = "43530"
+# (run lane-r15; -D base_cells=N to override).
+base_cells = "44720"
 
 [files]
 synth = "build/sgc_lane/results/asap7/sgc_lane/eco/1_2_yosys.v"
@@ -121,18 +121,19 @@ reason = "scan flops and the clock gates' test enables join scan_en after the fl
 # Frozen base layout
 # -----------------------------------------------------------------------------
 # The removed gates are named as the base synthesis gave them, so the list
-# must follow that synthesis if it is run again. Their synthesis buffers
-# (_4306_, _4331_, _5697_, _7582_) are already gone from the base layout.
+# must follow that synthesis if it is run again. Three more that the
+# netlists give as dead (u_rdgen/_4635_, u_rdgen/_4660_, u_wrgen/_5690_) are
+# already gone from the base layout.
 [frozen]
 start  = "build/sgc_lane/results/asap7/sgc_lane/base/6_final.odb"
 keep   = ["clock_tree", "pins", "outline", "placement"]
 except = ["u_wrgen/poisoned*",
-          "u_rdgen/_4303_", "u_rdgen/_4304_", "u_rdgen/_4305_", "u_rdgen/_4328_", "u_rdgen/_4330_",
+          "u_rdgen/_4632_", "u_rdgen/_4633_", "u_rdgen/_4634_", "u_rdgen/_4657_", "u_rdgen/_4659_",
           "u_stage/_3780_",
-          "u_wrgen/_5692_", "u_wrgen/_5693_", "u_wrgen/_5694_", "u_wrgen/_5695_", "u_wrgen/_5696_",
-          "u_wrgen/_7578_", "u_wrgen/_7579_", "u_wrgen/_7580_", "u_wrgen/_7581_",
-          "u_stage/place5063", "u_stage/place5064", "u_wrgen/rebuffer6466", "u_wrgen/rebuffer6473"]
-reason = "the poisoned-data flags u_wrgen/poisoned, one flop for each element context, are the only new registers and join existing clock leaves as new sinks, and the other entries are the base gates that drove the staging write enable, the poison abort and the end status, which the ECO sweeps once its own logic drives those pins, with the four buffers that the base flow's repair put on those gates' nets (named by the base run lane-r13), which drive only swept gates and go with them"
+          "u_wrgen/_5683_", "u_wrgen/_5685_", "u_wrgen/_5686_", "u_wrgen/_5688_", "u_wrgen/_5689_",
+          "u_wrgen/_7568_",
+          "u_stage/place5107", "u_stage/place5108"]
+reason = "the poisoned-data flags u_wrgen/poisoned, one flop for each element context, are the only new registers and join existing clock leaves as new sinks, and the other entries are the base gates that drove the staging write enable, the poison abort and the end status, which the ECO sweeps once its own logic drives those pins, with the two buffers that the base flow's repair put on those gates' nets (named by the base runs lane-r14 and lane-r15), which drive only swept gates and go with them"
 
 # At most 1.5% of the base lane's instances added or moved.
 [[goal]]

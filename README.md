@@ -19,26 +19,25 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 ## Status
 
-Control (`sgc_ctrl`) is signed off (run ctrl-r17); the lane, the top and the
-ECO revision are not. The RTL of every unit, the testbench, the reference model, the
-model-checked ordering rules, the constraints, synthesis and the floorplans are
-in place. The RTL is frozen at commit 5079ccc. Its changes since the freeze at
-5563d99 come from the review of the first full pass (`doc/design_review.rst`,
-section 2, and `runs/closure_pass.rst`, section 1): control's completion and
-abort ports carry no constant bits, the switch stages the write bus of the
-lane farthest from each fabric port and copies the write owner by byte group,
-and the switch's lane-facing handshakes wait for the lanes' own reset
-register. Bench, coverage and mutants pass at every level on that RTL, and CI
-now runs coverage too.
+Control (`sgc_ctrl`) and the ECO revision's lane are signed off on the
+current RTL (runs ctrl-r18 and eco-r15). The base lane misses output hold by
+0.17 ps (lane-r15), and the top is not rebuilt or signed off. The RTL is frozen at commit
+49c8e0f. Its mends since the freeze at 5079ccc (`runs/mend_pass.rst`,
+section 1): a destination line's first beat waits until the source lines
+that its two beats read are staged, so no write starts in the drain window
+after `rst_n`; the ordering port takes a request only while fewer than six
+accepted requests lack a grant, so no accepted request waits out of sight
+of control's element check; and control holds six requests, so requests
+held by copies no longer delay those that pass. Each mend has a test in the
+bench that fails on the earlier RTL. Bench, coverage and mutants pass at
+every level and in the ECO revision on the final bench (bench-r3,
+`runs/mutants.rst`). The mends were laid out by new runs from synthesis, so
+no ECO script or metal change of the earlier layouts is left to run.
 
-The flow gained a repair stage after routing on the extracted layout (one
-corner a round, at the top; the partitions repair with margins before
-routing, and after it by threshold-voltage swaps and a repair of the slew
-nets alone), a designed balance of the top's clock (every top register
-leaf, clock gate, the divided branch and every partition clock pin delayed to
-one arrival, specification section 7.1.1), SLVT clock buffers, a
-threshold-voltage plan (specification section 9.8) and a functional-mode
-exception that leaves setup on scan connections to the shift mode.
+Both partitions were rebuilt from synthesis in an empty build folder with
+the flow of the last pass (`runs/vt_pass.rst`), whose threshold-voltage
+swaps now skip the port pin that ends a path at an output (e619ba3); the
+lane then took the new closure stage (4348196).
 
 Two revisions are delivered (specification, section 1.2). The ECO revision,
 which copies poisoned lines and completes with the poisoned-data status, is
@@ -50,50 +49,60 @@ the lane's mutants. `make handoff` is to write the hand-off views of every
 level of both revisions (`doc/integration.rst`, section 9); it has not run,
 since the top has no final database on the frozen RTL.
 
-What ran in the last pass (`runs/vt_pass.rst`); the pass before it is in
-`runs/hold_budget_pass.rst`:
+What ran in this pass (`runs/mend_pass.rst`); the pass before it is in
+`runs/vt_pass.rst`:
 
-- Control is signed off: run ctrl-r17 gives SIGNOFF PASS (28 checks pass,
-  `runs/signoff_ctrl_r17.txt`): setup +5.6 ps at SS, hold +9.5 ps at FF in
-  both modes, no slew miss, clock slew 35.7 ps at TT, port skew 18.7 ps.
+- Control is signed off: run ctrl-r18 gives SIGNOFF PASS (28 checks pass,
+  `runs/signoff_ctrl_r18.txt`): setup +4.4 ps at SS, hold +6.7 ps at FF
+  in both modes, no slew miss, clock slew 52.1 ps at TT, port skew 38.3 ps.
   The level checks pass on it.
-- The lane, run lane-r13, is OPEN on two items: setup -2.8 ps at SS on 3
-  endpoints (the input `wr1_ready` into `u_wrbuf1/wr_addr[18]`, a path
-  of SLVT cells) and one scan connection at 321.5 ps against the 320 ps
-  slew limit. 26 checks pass, clocks among them (clock slew 28.4 ps at TT,
-  from 143.9 ps in lane-r8), hold is met, and the level checks pass.
-- The lane's detailed route now ends clean in 9 passes (39.6 min), without
-  the tree builder's non-default rule, on whose nets lane-r11's route had
-  stalled for hours.
-- The partitions' repair stage, on the routed and extracted layout: cells
-  on the last setup and slew misses move to a faster threshold voltage of
-  the same layout, so no wire changes (`flow/scripts/route_vt.tcl`); then
-  the nets that still miss slew are repaired alone and only they are routed
-  again (`flow/scripts/route_fix.tcl`), and the swaps run once more.
-  Control's extracted setup went from -46.2 ps to +5.8 ps, the lane's from
-  -7.2 to -1.5 ps.
-- Hold is split at the partitions' reset input and in shift too (control's
-  shift miss of -1.8 ps is gone).
-- Not run in this pass: the top on the routed partition views (started on
-  lane-r12's and ctrl-r16's views and stopped in its repair at global
-  route to give the partitions the cores), flat timing, the hand-off views
-  and the release.
-- The ECO lane, eco-r13 on lane-r13: 0.106% of the base lane's cells
-  changed (limit 1.5%); frozen clock tree, macros, pins and outline kept.
-  Its first sign-off run failed on frozen placement: the four removed
-  cells it listed are base buffers that drive only the swept gates, and
-  are now listed as expected changes. The run made again is SIGNOFF OPEN
-  with 27 checks passing; open are slack (-2.1 ps) and electrical (one
-  slew pin), the base lane's own misses on paths that the ECO does not
-  touch.
+- The lane, run lane-r15, is OPEN only on output hold at FF: -0.17 ps on
+  three outputs (`ctl_src_entry[0]` the worst), in both modes. Setup is
+  met (+3.9 ps at SS), as are register hold, slew and every other check
+  (`runs/signoff_lane_r15.txt`), and the level checks pass. lane-r14, the
+  same layout before the new closure stage, missed setup by 15.0 ps from
+  `rst_n` into the two response buffers' ready registers, which sit on
+  early leaves of the register tree, hold by 2.8 ps on a scan connection,
+  output hold by 1.0 ps and slew on one scan connection
+  (`runs/signoff_lane_r14.txt`).
+- A closure stage after the repair stage (`flow/scripts/route_close.tcl`,
+  `make close-NAME`) mends each last miss with one cell and routes only the
+  nets that it splits: a buffer ahead of a missing register's clock pin
+  where its launch side has room, a delay cell ahead of a hold miss, and a
+  buffer halfway along a slew net. On lane-r14 it added 7 cells; on
+  control it adds none. It takes only endpoints under zero in the flow's
+  extraction, which read lane-r15's three outputs at +0.08 ps and more.
+- Every pending row is keyed to the items that fail, so a new failure
+  under the same check gives SIGNOFF FAIL. The lane's rows were shown
+  against lane-r14 and lane-r15; the top's are keyed to what top-r4's rows
+  name and have not yet met a top sign-off run.
+- The ECO lane is signed off: run eco-r15, the ECO stage on lane-r15, gives
+  SIGNOFF PASS (29 checks pass, `runs/signoff_eco_r15.txt`). It changes
+  0.094% of the base lane's cells (42 added, 14 removed, 1 resized, none
+  moved; limit 1.5%) and keeps the frozen clock tree, macros, pins, outline
+  and placement. Setup +3.9 ps at SS, hold +0.4 ps at FF: after the ECO's
+  own route and repair its outputs read +0.4 ps where the base lane's read
+  -0.17 ps. The frozen list names the base gates as this synthesis gives
+  them and the two base buffers that drive only swept gates.
+- The top, run top-r6 on the views of ctrl-r18 and lane-r14, placed and
+  built its tree, and global route ended without overflow. It was stopped
+  in the hold repair at global route (-170.1 ps on 2,057 endpoints at the
+  start, -114.1 ps when stopped; setup -157.9 ps on 9 endpoints after its
+  repair), the misses of the earlier top trials, to give the cores to the
+  lane's closure and the ECO. The top has no routed layout on this RTL, and
+  its latest sign-off figures are top-r4's, on the RTL of an earlier
+  freeze.
+- Not run in this pass: flat timing across the levels (and with it the
+  check of the 450 ps budget of the lanes' fabric-side inputs), the
+  hand-off views and the release.
 
 Open items stand in `signoff/pending` with their figures.
 
-![sgc_top routed, run top-r4](runs/img/sgc_top_final.png)
+![sgc_top routed, run top-r4 (RTL of an earlier freeze)](runs/img/sgc_top_final.png)
 
-![sgc_ctrl routed, run ctrl-r17](runs/img/sgc_ctrl_r17.png)
+![sgc_ctrl routed, run ctrl-r18](runs/img/sgc_ctrl_r18.png)
 
-![sgc_lane routed, run lane-r13](runs/img/sgc_lane_r13.png)
+![sgc_lane routed, run lane-r15](runs/img/sgc_lane_r15.png)
 
 ## Targets and measured results
 
@@ -102,38 +111,38 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Line rate, reads | at least 980 lines per 1,000 cycles | 991 | `signoff --only bench`, workload run, 5079ccc |
-| Line rate, writes | at least 980 lines per 1,000 cycles | 998 | `signoff --only bench`, workload run, 5079ccc |
-| Ordering decision | at most 6 cycles after the request | 5 cycles at most, 32 grants | bench ordering run, 9902eb6 |
+| Line rate, reads | at least 980 lines per 1,000 cycles | 991 | `signoff --only bench`, workload run, bench-r3, 47a5079 |
+| Line rate, writes | at least 980 lines per 1,000 cycles | 997 | `signoff --only bench`, workload run, bench-r3, 47a5079 |
+| Ordering decision | at most 6 cycles after the request | 5 cycles at most, over 50 grants without contention, with requests held by copies beside them | bench ordering run, bench-r3, 47a5079 |
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +5.6 ps (SS), hold +9.5 ps (FF, both modes), SIGNOFF PASS; lane: setup -2.8 ps (SS, 3 endpoints, -4.5 ps in all), hold met (+6.7 ps at FF); top: setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r17, 27b1914; lane-r13, 27b1914; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +3.9 ps (SS), register hold met, output hold -0.17 ps (FF, 3 outputs, both modes); top (earlier RTL): setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r18, e619ba3; lane-r15, 4348196; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
-| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 18.7 ps at SS (mean 293.7 ps), clock slew 35.7 ps at TT, clocks check passes (ctrl-r11, leaves on signal layers: 221.1 ps) | ctrl-r17, 27b1914 |
-| Power, control | (workload activity) | 37.2 mW at TT | ctrl-r17, 27b1914 |
-| Power, lane | (workload activity) | 54.5 mW at TT | lane-r13, 27b1914 |
-| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 268.3 ps at SS, port skew 27.7 ps at SS, clock slew 28.4 ps at TT, clocks check passes (lane-r8: 143.9 ps on 23 pins) | lane-r13, 27b1914 |
+| Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
+| Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
+| Power, lane | (workload activity) | 54.7 mW at TT | lane-r15, 4348196 |
+| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r15, 4348196 |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
 | Flat timing | no negative slack across the hierarchy | func SS: setup -567.4 ps into `u_lane3`, hold -190.9 ps out of `u_ctrl`; func FF: setup -87.2 ps, hold -129.6 ps; shift: hold -221.9 ps (SS), -130.7 ps (FF) | top-r4, 63eb3ec |
 | Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r2, 072e4f7; control again in ctrl-r4, the lane in lane-r3, the top in top-r4 |
-| Lane cells | planned 22,000, ceiling 44,000 | 39,123 synthesized, 38,851 placed | first synthesis, lane-p3, 5584fa1 |
-| Control cells | planned 21,000, ceiling 42,000 | 38,250 synthesized at 8 entries, 46,603 placed and routed | ctrl-r17, 27b1914 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r15 |
+| Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,720 placed and routed | lane-r15, 4348196 |
+| Control cells | planned 21,000, ceiling 42,000 | 37,798 logic cells (buffers and ties aside) of 41,369 synthesized, 48,892 placed and routed | ctrl-r18, e619ba3 |
 | Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
-| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 51.1% (56.0% routed) | level checks on the final databases of lane-r3 (e31adeb) and ctrl-r6 (ababdfd) |
+| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 53.1% (57.9% routed) | level checks on the final databases of lane-r15 (4348196) and ctrl-r18 (e619ba3) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 5.82%, control 5.11% and top 2.51% routed | lane-r13 and ctrl-r17 (27b1914), level checks; top-r4 |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.29% (ctrl-r17, 27b1914), lane 0.31% (lane-r13, 27b1914); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
-| Scan chains | at most 1,500 flops a chain | lane 8 of 1,121 to 1,360, control 8 of at most 901, top 4 of at most 1,104 | lane-r3 stitching, e31adeb; final checks of ctrl-r4 (6e0e6d9) and top-r4 (63eb3ec) |
-| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | final checks of lane-r3, ctrl-r4 and top-r4 |
-| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | final checks of lane-r3, ctrl-r4 and top-r4 |
-| Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 18, top 28 and 20 | bench-r2, 072e4f7 (runs/mutants.rst) |
-| ECO changes on the routed lane | added and moved cells at most 1.5% of the base lane's | 0.106% (46 added, 19 removed, 1 resized, 0 moved) | eco-r13 on lane-r13, 3772600 |
-| Mutants, ECO revision | 26 of 30 and 14 of 20 | lane 27 and 18 | `signoff --only mutants` on the ECO tree, db8d435 |
+| SLVT cells | at most 35% per level | lane 5.21%, control 5.33% and top 2.51% routed | lane-r15 (4348196) and ctrl-r18 (e619ba3), level checks; top-r4 |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.30% (ctrl-r18, e619ba3), lane 0.29% (lane-r15, 4348196); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| Scan chains | at most 1,500 flops a chain | lane 8 chains of at most 1,348, control 8 of at most 926, top 4 of at most 1,104 | level checks of lane-r15 (4348196) and ctrl-r18 (e619ba3); final checks of top-r4 (63eb3ec) |
+| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | level checks of lane-r15 (4348196) and ctrl-r18 (e619ba3); final checks of top-r4 |
+| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | level checks of lane-r15 (4348196) and ctrl-r18 (e619ba3); final checks of top-r4 |
+| Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 17, top 27 and 20 | bench-r3, 47a5079 (runs/mutants.rst) |
+| ECO changes on the routed lane | added and moved cells at most 1.5% of the base lane's | 0.094% (42 added, 14 removed, 1 resized, 0 moved), SIGNOFF PASS | eco-r15 on lane-r15, 4348196 |
+| Mutants, ECO revision | 26 of 30 and 14 of 20 | lane 26 and 18 | `signoff --only mutants` on the ECO tree, bench-r3, 47a5079 |
 | Clock tree, top, balanced (flow's figure) | one arrival for every register of the engine | 64 taps at 693.7 to 712.1 ps at SS against a target of 699.6 ps, on placement parasitics | top-r5, ababdfd, on the partitions' tree views |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 691.7 to 710.7 ps at SS against a target of 697.7 ps, 933 delay buffers, on placement parasitics | top-t4, 5124991, on the partitions' tree views of ctrl-r11 and lane-r10 |
 | Clock tree, top, shared delay (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 691.9 to 710.4 ps at SS against 697.7 ps with 471 delay buffers; top taps 460.3 to 497.1 ps at FF against the partitions' 471.5 to 484.8 ps; on placement parasitics | top-t5, clone of 404dad9 with fd93e47's balance, on the views of top-t4 |
