@@ -108,6 +108,8 @@ Open items stand in `signoff/pending` with their figures.
 
 Each figure names the run that made it and the commit it ran on. Timing is at
 SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
+The top's figures come from runs on the RTL of earlier freezes, since the
+top has not been rebuilt on 49c8e0f.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -117,7 +119,7 @@ SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +3.9 ps (SS), register hold met, output hold -0.17 ps (FF, 3 outputs, both modes); top (earlier RTL): setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r18, e619ba3; lane-r15, 4348196; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +3.9 ps (SS), register hold met, output hold -0.17 ps (FF, 3 outputs, both modes); ECO lane: setup +3.9 ps (SS), hold +0.4 ps (FF), SIGNOFF PASS; top (earlier RTL): setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r18, e619ba3; lane-r15 and eco-r15, 4348196; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
 | Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
