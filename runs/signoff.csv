@@ -17,18 +17,18 @@ sgc_ctrl,wire_length_um,422761
 sgc_lane,bench_cycles,11595
 sgc_lane,bench_rd_lines_per_kcycle,991
 sgc_lane,bench_wr_lines_per_kcycle,997
-sgc_lane,cell_area_um2,6864.69
+sgc_lane,cell_area_um2,6865.85
 sgc_lane,core_area_um2,14541.5
 sgc_lane,die_area_um2,15073.2
 sgc_lane,excepted_endpoints,0
 sgc_lane,exceptions,2
-sgc_lane,hold_slack_ns,-0.000169
+sgc_lane,hold_slack_ns,0.000989
 sgc_lane,period_ns,0.941
-sgc_lane,power_mw,54.692
-sgc_lane,setup_slack_ns,0.003925
+sgc_lane,power_mw,54.6922
+sgc_lane,setup_slack_ns,0.004295
 sgc_lane,synth_cells,39227
 sgc_lane,timed_endpoints,42054
-sgc_lane,wire_length_um,512126
+sgc_lane,wire_length_um,512136
 sgc_lane_eco,bench_cycles,11595
 sgc_lane_eco,bench_rd_lines_per_kcycle,991
 sgc_lane_eco,bench_wr_lines_per_kcycle,997

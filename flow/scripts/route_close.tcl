@@ -150,9 +150,20 @@ foreach data_pin $ends {
 # -----------------------------------------------------------------------------
 # Hold: delay ahead of the pin
 # -----------------------------------------------------------------------------
-set ends [lmap path_end [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
-  get_full_name [lindex [[$path_end path] pins] 0]
-}]
+# Outputs are taken below a margin of 2 ps as well as below zero: on
+# lane-r15 the sign-off read three outputs at -0.17 ps that this session's
+# extraction read at +0.08 ps. A port's delay cell splits only the net into
+# its port buffer. Register pins keep the zero threshold, since a cell ahead
+# of a register pin splits a net whose other loads lose their extraction.
+set output_margin 2.0
+set ends {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $output_margin] {
+  set end_name [get_full_name [lindex [[$path_end path] pins] 0]]
+  if {[sta::time_sta_ui [$path_end slack]] < 0 || [string first / $end_name] < 0} {
+    lappend ends $end_name
+  }
+}
+utl::info FLW 970 "[llength $ends] hold endpoints to mend: [join $ends {, }]"
 foreach end_name $ends {
   if {[string first / $end_name] < 0} {
     # ahead of the port buffer, which stays at the port
