@@ -77,6 +77,14 @@ repair_after_route = $(if $(filter sgc_top,$(1)),yes)
 # of hold at its pins, since hold inside a block reads 4 to 6 ps worse in flat
 # timing and the swap itself speeds the cell's earliest paths too.
 vt_after_route = $(if $(filter sgc_top,$(1)),,yes)
+
+# The top's global route and its repair run with the slow corner alone. In a
+# session with both corners the divided clock takes the slow latency at the
+# fast corner too: run top-r6's repair at global route read -170.1 ps of hold
+# on 2,057 endpoints, where sessions of one corner on its tree database read
+# -25.7 ps on 6 (FF) and setup -43.1 ps (SS). Hold at the fast corner is
+# repaired after routing, in the round of that corner.
+route_corners = $(if $(filter sgc_top,$(1)),CORNERS=slow SGC_ONE_CORNER=1)
 vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # The slew that the swaps leave (on nets driven by registers or SLVT cells)
 # is then repaired on the nets that carry it alone, with every
@@ -126,7 +134,7 @@ route-$(1): cts-$(1)
 	$(stage) $(call stamp,$(1),route) \
 	  $(call inputs,$(call stamp,$(1),cts) $(call config,$(1)) flow/scripts/fastroute.tcl flow/scripts/grt_hold.tcl flow/scripts/leaf_layers.tcl \
 	    $(call hooks,$(1))) -- \
-	  $(call orfs,$(1)) do-route
+	  $(call orfs,$(1)) do-route $(call route_corners,$(1))
 
 repair-$(1): route-$(1)
 	$(stage) $(call stamp,$(1),repair) \
@@ -247,6 +255,7 @@ signoff-eco: eco-final-sgc_top abstract-eco-sgc_top
 	status=0; \
 	signoff run signoff/sgc_lane_eco.toml || status=1; \
 	LEVEL_CHECKS_DIR=build/checks/sgc_lane_eco SGC_RESULTS_LANE=build/sgc_lane/results/asap7/sgc_lane/eco \
+	  SGC_START_ODB=build/sgc_lane/results/asap7/sgc_lane/base/2_floorplan.odb \
 	  scripts/level_checks.sh sgc_lane || status=1; \
 	signoff run signoff/sgc_top_eco.toml || status=1; \
 	LEVEL_CHECKS_DIR=build/checks/sgc_top_eco SGC_RESULTS_LANE=build/sgc_lane/results/asap7/sgc_lane/eco \

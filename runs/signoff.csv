@@ -32,19 +32,19 @@ sgc_lane,wire_length_um,512136
 sgc_lane_eco,bench_cycles,11595
 sgc_lane_eco,bench_rd_lines_per_kcycle,991
 sgc_lane_eco,bench_wr_lines_per_kcycle,997
-sgc_lane_eco,cell_area_um2,6867.6
+sgc_lane_eco,cell_area_um2,6868.92
 sgc_lane_eco,core_area_um2,14541.5
 sgc_lane_eco,die_area_um2,15073.2
-sgc_lane_eco,eco_changed_pct,0.0939177
+sgc_lane_eco,eco_changed_pct,0.0983548
 sgc_lane_eco,excepted_endpoints,0
 sgc_lane_eco,exceptions,2
-sgc_lane_eco,hold_slack_ns,0.000405
+sgc_lane_eco,hold_slack_ns,0.000994
 sgc_lane_eco,period_ns,0.941
-sgc_lane_eco,power_mw,54.6963
-sgc_lane_eco,setup_slack_ns,0.003866
+sgc_lane_eco,power_mw,54.6968
+sgc_lane_eco,setup_slack_ns,0.004345
 sgc_lane_eco,synth_cells,39364
 sgc_lane_eco,timed_endpoints,42062
-sgc_lane_eco,wire_length_um,512445
+sgc_lane_eco,wire_length_um,512457
 sgc_top,bench_cycles,11627
 sgc_top,bench_rd_lines_per_kcycle,990
 sgc_top,bench_wr_lines_per_kcycle,997

@@ -23,6 +23,10 @@ timing across the hierarchy and the static IR drop added over the levels.
   SGC_RESULTS_LANE, SGC_RESULTS_CTRL, SGC_RESULTS_TOP
                           final databases of a level (default
                           build/LEVEL/results/asap7/LEVEL/base)
+  SGC_START_ODB           floorplan database for the starting utilization
+                          (default 2_floorplan.odb beside the final
+                          database; the ECO lane has none of its own and
+                          takes the base lane's)
   SGC_SIGNOFF_LANE, SGC_SIGNOFF_CTRL, SGC_SIGNOFF_TOP
                           sign-off run folders whose report.json and
                           ir/VDD.voltage.csv, ir/VSS.voltage.csv the IR sum
@@ -130,8 +134,12 @@ fi
 # -----------------------------------------------------------------------------
 # Floorplan and scan targets
 # -----------------------------------------------------------------------------
+floorplan_options=()
+if [[ -n ${SGC_START_ODB:-} ]]; then
+  floorplan_options=(--start-odb "$(absolute "$SGC_START_ODB")")
+fi
 check floorplan pass "^CHECK_FLOORPLAN $level final PASS" \
-  python3 scripts/check_floorplan.py "$level" --final --odb "$final_odb"
+  python3 scripts/check_floorplan.py "$level" --final --odb "$final_odb" "${floorplan_options[@]}"
 
 # -----------------------------------------------------------------------------
 # Scan shift through every chain

@@ -7,8 +7,8 @@ design  = "designs/sgc_lane_eco.json"
 
 [vars]
 # Instances of the base lane, the placed_cells figure of its sign-off run
-# (run lane-r15; -D base_cells=N to override).
-base_cells = "44720"
+# (run lane-r16; -D base_cells=N to override).
+base_cells = "44736"
 
 [files]
 synth = "build/sgc_lane/results/asap7/sgc_lane/eco/1_2_yosys.v"
