@@ -73,6 +73,8 @@ top-r6     e619ba3  global routing        -157.9    -277         -170.1  0      
 eco-r14    e619ba3  GDS, sign-off         -15.1     -27.8        -2.8    0         0      --
 lane-r15   4348196  GDS, sign-off         +3.9      0            -0.17   0         0      --
 eco-r15    4348196  GDS, SIGNOFF PASS     +3.9      0            +0.4    0         0      --
+lane-r16   0788a3f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
+eco-r16    f877456  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -153,6 +155,11 @@ and lane-r14; its slack is the flow's during the repair at global route in
 the two-corner session (setup after the setup repair, hold before the hold
 repair), and it was stopped there.
 
+lane-r16 is lane-r14's routed layout with the closure stage of 0788a3f,
+which also takes outputs under 2 ps of hold; eco-r16 is the ECO stage on
+its final database, judged by ``signoff/sgc_lane_eco.toml`` as committed in
+f877456. Their slack is the sign-off run's (SS setup, FF hold, both modes).
+
 Records:
 
 - ``lane_placement.rst``: lane-p0 to lane-p3.
@@ -200,6 +207,8 @@ Records:
 - ``mend_pass.rst``: the RTL mends of 49c8e0f, ctrl-r18 signed off,
   lane-r14, the closure stage and lane-r15, the ECO runs eco-r14 and
   eco-r15, top-r6, and the pending rows keyed to items.
+- ``last_miss_pass.rst``: the closure stage's output margin, lane-r16 and
+  eco-r16 signed off, ctrl-r19 and the top on them.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -19,9 +19,9 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 ## Status
 
-Control (`sgc_ctrl`) and the ECO revision's lane are signed off on the
-current RTL (runs ctrl-r18 and eco-r15). The base lane misses output hold by
-0.17 ps (lane-r15), and the top is not rebuilt or signed off. The RTL is frozen at commit
+Both partitions and the ECO revision's lane are signed off on the current
+RTL (runs ctrl-r18, lane-r16 and eco-r16). The top is not yet signed off on
+it. The RTL is frozen at commit
 49c8e0f. Its mends since the freeze at 5079ccc (`runs/mend_pass.rst`,
 section 1): a destination line's first beat waits until the source lines
 that its two beats read are staged, so no write starts in the drain window
@@ -49,52 +49,40 @@ the lane's mutants. `make handoff` is to write the hand-off views of every
 level of both revisions (`doc/integration.rst`, section 9); it has not run,
 since the top has no final database on the frozen RTL.
 
-What ran in this pass (`runs/mend_pass.rst`); the pass before it is in
-`runs/vt_pass.rst`:
+What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
+`runs/mend_pass.rst`:
 
-- Control is signed off: run ctrl-r18 gives SIGNOFF PASS (28 checks pass,
-  `runs/signoff_ctrl_r18.txt`): setup +4.4 ps at SS, hold +6.7 ps at FF
-  in both modes, no slew miss, clock slew 52.1 ps at TT, port skew 38.3 ps.
-  The level checks pass on it.
-- The lane, run lane-r15, is OPEN only on output hold at FF: -0.17 ps on
-  three outputs (`ctl_src_entry[0]` the worst), in both modes. Setup is
-  met (+3.9 ps at SS), as are register hold, slew and every other check
-  (`runs/signoff_lane_r15.txt`), and the level checks pass. lane-r14, the
-  same layout before the new closure stage, missed setup by 15.0 ps from
-  `rst_n` into the two response buffers' ready registers, which sit on
-  early leaves of the register tree, hold by 2.8 ps on a scan connection,
-  output hold by 1.0 ps and slew on one scan connection
-  (`runs/signoff_lane_r14.txt`).
-- A closure stage after the repair stage (`flow/scripts/route_close.tcl`,
+- The lane is signed off: run lane-r16 gives SIGNOFF PASS (28 checks pass,
+  `runs/signoff_lane_r16.txt`): setup +4.3 ps at SS, hold +0.99 ps at FF
+  in both modes, no slew miss. The level checks pass on it.
+- The closure stage after the repair stage (`flow/scripts/route_close.tcl`,
   `make close-NAME`) mends each last miss with one cell and routes only the
   nets that it splits: a buffer ahead of a missing register's clock pin
   where its launch side has room, a delay cell ahead of a hold miss, and a
-  buffer halfway along a slew net. On lane-r14 it added 7 cells; on
-  control it adds none. It takes only endpoints under zero in the flow's
-  extraction, which read lane-r15's three outputs at +0.08 ps and more.
+  buffer halfway along a slew net. It takes register endpoints under zero
+  in the flow's extraction and outputs under 2 ps, since sign-off read
+  three of lane-r15's outputs 0.25 ps worse than that extraction. On the
+  lane it adds 23 cells; on control none.
+- The ECO lane is signed off: run eco-r16, the ECO stage on lane-r16, gives
+  SIGNOFF PASS (29 checks pass, `runs/signoff_eco_r16.txt`). It changes
+  0.098% of the base lane's cells (44 added, 14 removed, 1 resized, none
+  moved; limit 1.5%) and keeps the frozen clock tree, macros, pins, outline
+  and placement. Setup +4.3 ps at SS, hold +0.99 ps at FF. Its level checks
+  pass, with the base lane's floorplan as the start of its utilization.
+- Control, ctrl-r18, is signed off (SIGNOFF PASS, 28 checks,
+  `runs/signoff_ctrl_r18.txt`): setup +4.4 ps at SS, hold +6.7 ps at FF.
+  Its closure stage ran again with the new script and added no cell.
 - Every pending row is keyed to the items that fail, so a new failure
   under the same check gives SIGNOFF FAIL. The lane's rows were shown
-  against lane-r14 and lane-r15; the top's are keyed to what top-r4's rows
-  name and have not yet met a top sign-off run.
-- The ECO lane is signed off: run eco-r15, the ECO stage on lane-r15, gives
-  SIGNOFF PASS (29 checks pass, `runs/signoff_eco_r15.txt`). It changes
-  0.094% of the base lane's cells (42 added, 14 removed, 1 resized, none
-  moved; limit 1.5%) and keeps the frozen clock tree, macros, pins, outline
-  and placement. Setup +3.9 ps at SS, hold +0.4 ps at FF: after the ECO's
-  own route and repair its outputs read +0.4 ps where the base lane's read
-  -0.17 ps. The frozen list names the base gates as this synthesis gives
-  them and the two base buffers that drive only swept gates.
-- The top, run top-r6 on the views of ctrl-r18 and lane-r14, placed and
-  built its tree, and global route ended without overflow. It was stopped
-  in the hold repair at global route (-170.1 ps on 2,057 endpoints at the
-  start, -114.1 ps when stopped; setup -157.9 ps on 9 endpoints after its
-  repair), the misses of the earlier top trials, to give the cores to the
-  lane's closure and the ECO. The top has no routed layout on this RTL, and
-  its latest sign-off figures are top-r4's, on the RTL of an earlier
-  freeze.
-- Not run in this pass: flat timing across the levels (and with it the
-  check of the 450 ps budget of the lanes' fabric-side inputs), the
-  hand-off views and the release.
+  against lane-r14 and lane-r15, and its last two rows were removed on
+  lane-r16, under which nothing failed any more; the top's are keyed to what top-r4's
+  rows name and have not yet met a top sign-off run.
+- The top's global route and its repair now run with the slow corner
+  alone, and hold at the fast corner is repaired after routing in that
+  corner's round: in top-r6's two-corner session the divided clock took the
+  slow latency at the fast corner, and its repair read -170.1 ps of hold
+  on 2,057 endpoints, where sessions of one corner on the same tree
+  database read -25.7 ps on 6 at FF.
 
 Open items stand in `signoff/pending` with their figures.
 
@@ -102,7 +90,7 @@ Open items stand in `signoff/pending` with their figures.
 
 ![sgc_ctrl routed, run ctrl-r18](runs/img/sgc_ctrl_r18.png)
 
-![sgc_lane routed, run lane-r15](runs/img/sgc_lane_r15.png)
+![sgc_lane routed, run lane-r16](runs/img/sgc_lane_r16.png)
 
 ## Targets and measured results
 
@@ -119,31 +107,31 @@ top has not been rebuilt on 49c8e0f.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +3.9 ps (SS), register hold met, output hold -0.17 ps (FF, 3 outputs, both modes); ECO lane: setup +3.9 ps (SS), hold +0.4 ps (FF), SIGNOFF PASS; top (earlier RTL): setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r18, e619ba3; lane-r15 and eco-r15, 4348196; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top (earlier RTL): setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r16, f877456; top-r4, 63eb3ec |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
 | Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
-| Power, lane | (workload activity) | 54.7 mW at TT | lane-r15, 4348196 |
-| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r15, 4348196 |
+| Power, lane | (workload activity) | 54.7 mW at TT | lane-r16, 0788a3f |
+| Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r16, 0788a3f |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
 | Flat timing | no negative slack across the hierarchy | func SS: setup -567.4 ps into `u_lane3`, hold -190.9 ps out of `u_ctrl`; func FF: setup -87.2 ps, hold -129.6 ps; shift: hold -221.9 ps (SS), -130.7 ps (FF) | top-r4, 63eb3ec |
 | Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
-| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r15 |
-| Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,720 placed and routed | lane-r15, 4348196 |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
+| Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
 | Control cells | planned 21,000, ceiling 42,000 | 37,798 logic cells (buffers and ties aside) of 41,369 synthesized, 48,892 placed and routed | ctrl-r18, e619ba3 |
 | Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
-| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 53.1% (57.9% routed) | level checks on the final databases of lane-r15 (4348196) and ctrl-r18 (e619ba3) |
+| Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 53.1% (57.9% routed) | level checks on the final databases of lane-r16 (0788a3f) and ctrl-r18 (e619ba3) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 5.21%, control 5.33% and top 2.51% routed | lane-r15 (4348196) and ctrl-r18 (e619ba3), level checks; top-r4 |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.30% (ctrl-r18, e619ba3), lane 0.29% (lane-r15, 4348196); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
-| Scan chains | at most 1,500 flops a chain | lane 8 chains of at most 1,348, control 8 of at most 926, top 4 of at most 1,104 | level checks of lane-r15 (4348196) and ctrl-r18 (e619ba3); final checks of top-r4 (63eb3ec) |
-| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | level checks of lane-r15 (4348196) and ctrl-r18 (e619ba3); final checks of top-r4 |
-| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | level checks of lane-r15 (4348196) and ctrl-r18 (e619ba3); final checks of top-r4 |
+| SLVT cells | at most 35% per level | lane 5.21%, control 5.33% and top 2.51% routed | lane-r16 (0788a3f) and ctrl-r18 (e619ba3), level checks; top-r4 |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.30% (ctrl-r18, e619ba3), lane 0.29% (lane-r16, 0788a3f); top alone 1.94% (VDD) and 1.65% (VSS); summed at each partition, worst 2.35% (u_lane1 VDD), control 1.07% | ctrl-r4, 6e0e6d9; lane-r3, e31adeb; top-r4, 63eb3ec |
+| Scan chains | at most 1,500 flops a chain | lane 8 chains of at most 1,348, control 8 of at most 926, top 4 of at most 1,104 | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); final checks of top-r4 (63eb3ec) |
+| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); final checks of top-r4 |
+| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); final checks of top-r4 |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 17, top 27 and 20 | bench-r3, 47a5079 (runs/mutants.rst) |
-| ECO changes on the routed lane | added and moved cells at most 1.5% of the base lane's | 0.094% (42 added, 14 removed, 1 resized, 0 moved), SIGNOFF PASS | eco-r15 on lane-r15, 4348196 |
+| ECO changes on the routed lane | added and moved cells at most 1.5% of the base lane's | 0.098% (44 added, 14 removed, 1 resized, 0 moved), SIGNOFF PASS | eco-r16 on lane-r16, f877456 |
 | Mutants, ECO revision | 26 of 30 and 14 of 20 | lane 26 and 18 | `signoff --only mutants` on the ECO tree, bench-r3, 47a5079 |
 | Clock tree, top, balanced (flow's figure) | one arrival for every register of the engine | 64 taps at 693.7 to 712.1 ps at SS against a target of 699.6 ps, on placement parasitics | top-r5, ababdfd, on the partitions' tree views |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 691.7 to 710.7 ps at SS against a target of 697.7 ps, 933 delay buffers, on placement parasitics | top-t4, 5124991, on the partitions' tree views of ctrl-r11 and lane-r10 |
