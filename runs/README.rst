@@ -75,6 +75,7 @@ lane-r15   4348196  GDS, sign-off         +3.9      0            -0.17   0      
 eco-r15    4348196  GDS, SIGNOFF PASS     +3.9      0            +0.4    0         0      --
 lane-r16   0788a3f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 eco-r16    f877456  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
+ctrl-r19   0788a3f  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -159,6 +160,8 @@ lane-r16 is lane-r14's routed layout with the closure stage of 0788a3f,
 which also takes outputs under 2 ps of hold; eco-r16 is the ECO stage on
 its final database, judged by ``signoff/sgc_lane_eco.toml`` as committed in
 f877456. Their slack is the sign-off run's (SS setup, FF hold, both modes).
+ctrl-r19 is ctrl-r18's layout, whose closure stage ran again with the
+script of 0788a3f and added no cell; its slack is the sign-off run's.
 
 Records:
 

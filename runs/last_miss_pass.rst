@@ -79,3 +79,6 @@ Control's closure stage ran again, since its script changed. It read setup
 +5.3 ps and hold +6.8 ps in its extraction, found no hold endpoint to mend
 and added no cell, so the stage copied the repair stage's layout, and the
 final stage and the timing views were written again from it (ctrl-r19).
+Its sign-off run (``runs/signoff_ctrl_r19.txt``, 4 threads) gives SIGNOFF
+PASS with 28 checks and the same recorded figures as ctrl-r18 (setup
++4.4 ps at SS, hold +6.7 ps at FF), and the level checks pass.
