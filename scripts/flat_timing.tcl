@@ -317,6 +317,7 @@ if {$propagated} {
     foreach group [lsort [dict keys $grouped]] {
       set times [dict get $grouped $group]
       set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set mean_arrival($clock,$group) $mean
       puts $arrival_file [format "%-10s %-16s %7d %8.1f %8.1f %8.1f" $clock $group [llength $times] \
         [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
       incr arrival_groups
@@ -374,6 +375,55 @@ if {$setup_worst eq "" || $hold_worst eq ""} {
   lappend rows [list "whole design" ok $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
 }
 
+# -----------------------------------------------------------------------------
+# Fabric-side inputs of the lanes against their budget
+# -----------------------------------------------------------------------------
+# The lane's functional constraints give the top 450 ps of the cycle, counted
+# from the lane's mean clock arrival, to bring read responses and
+# acknowledgements to the lane's pins. Here the latest arrival at the first
+# cells inside each lane is measured against that; the wire inside the lane
+# is counted to the top, so the figure errs late.
+set fabric_budget 450.0
+set budget_rows {}
+if {$propagated && $mode eq "func"} {
+  foreach lane $lanes {
+    if {![info exists mean_arrival(clk_core,$lane)]} {
+      lappend problems "no clock arrival of $lane for the fabric-side budget"
+      continue
+    }
+    set worst ""
+    set worst_pin ""
+    set count 0
+    foreach port [get_pins -quiet [list $lane/rsp0_* $lane/rsp1_* $lane/ack0_* $lane/ack1_*]] {
+      if {[get_property $port direction] ne "input"} continue
+      set iterator [$port connected_pin_iterator]
+      while {[$iterator has_next]} {
+        set pin [$iterator next]
+        if {![$pin is_leaf] || ![$pin is_load] || [string first $lane/ [get_full_name $pin]] != 0} continue
+        foreach vertex [$pin vertices] {
+          if {$vertex eq "NULL"} continue
+          set path [sta::vertex_worst_arrival_path $vertex max]
+          if {$path eq "NULL"} continue
+          set arrival [sta::time_sta_ui [$path arrival]]
+          incr count
+          if {$worst eq "" || $arrival > $worst} {
+            set worst $arrival
+            set worst_pin [get_full_name $pin]
+          }
+        }
+      }
+      $iterator finish
+    }
+    if {$count == 0} {
+      lappend problems "no arrival at the fabric-side inputs of $lane"
+      continue
+    }
+    set used [expr {$worst - $mean_arrival(clk_core,$lane)}]
+    lappend budget_rows [list $lane $count $worst_pin $worst $mean_arrival(clk_core,$lane) $used]
+    if {$used > $fabric_budget} { incr missed }
+  }
+}
+
 # A section that the written report lacks counts as one without paths.
 set handle [open $report_file]
 set written [read $handle]
@@ -405,6 +455,15 @@ foreach row $rows {
                    $title $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
 }
 puts $summary ""
+if {[llength $budget_rows]} {
+  puts $summary "fabric-side inputs of the lanes (rsp0_*, rsp1_*, ack0_*, ack1_*), budget [format %.0f $fabric_budget] ps"
+  puts $summary [format "%-8s %6s %10s %10s %8s  %s" lane pins arrival "mean clk" used "latest at"]
+  foreach row $budget_rows {
+    lassign $row lane count pin arrival mean used
+    puts $summary [format "%-8s %6d %10.1f %10.1f %8.1f  %s" $lane $count $arrival $mean $used $pin]
+  }
+  puts $summary ""
+}
 if {[llength $empty]} {
   puts $summary "without paths, as expected: [join $empty {, }]"
 }
