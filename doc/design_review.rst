@@ -429,8 +429,10 @@ The table lists each finding with its severity, its fix and its run.
        49c8e0f, ctrl-r18 passes (+6.7 ps at FF), and lane-r15, with the
        closure stage's delay cells (``flow/scripts/route_close.tcl``),
        meets register hold and misses output hold by 0.17 ps at FF on
-       three outputs (``runs/mend_pass.rst``); open at the lane's outputs
-       and at the top, which has no routed run on these views
+       three outputs (``runs/mend_pass.rst``); with the closure stage taking
+       outputs under 2 ps, lane-r16 meets hold (+0.99 ps at FF) and gives
+       SIGNOFF PASS (``runs/last_miss_pass.rst``); closed at the
+       partitions, open at the top
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
