@@ -385,6 +385,7 @@ if {$setup_worst eq "" || $hold_worst eq ""} {
 # is counted to the top, so the figure errs late.
 set fabric_budget 450.0
 set budget_rows {}
+set budget_absent {}
 if {$propagated && $mode eq "func"} {
   foreach lane $lanes {
     if {![info exists mean_arrival(clk_core,$lane)]} {
@@ -394,8 +395,10 @@ if {$propagated && $mode eq "func"} {
     set worst ""
     set worst_pin ""
     set count 0
+    set ports 0
     foreach port [get_pins -quiet [list $lane/rsp0_* $lane/rsp1_* $lane/ack0_* $lane/ack1_*]] {
       if {[get_property $port direction] ne "input"} continue
+      incr ports
       set iterator [$port connected_pin_iterator]
       while {[$iterator has_next]} {
         set pin [$iterator next]
@@ -413,6 +416,11 @@ if {$propagated && $mode eq "func"} {
         }
       }
       $iterator finish
+    }
+    # the small netlists of the script's own tests have no such pins
+    if {$ports == 0} {
+      lappend budget_absent $lane
+      continue
     }
     if {$count == 0} {
       lappend problems "no arrival at the fabric-side inputs of $lane"
@@ -462,6 +470,10 @@ if {[llength $budget_rows]} {
     lassign $row lane count pin arrival mean used
     puts $summary [format "%-8s %6d %10.1f %10.1f %8.1f  %s" $lane $count $arrival $mean $used $pin]
   }
+  puts $summary ""
+}
+if {[llength $budget_absent]} {
+  puts $summary "fabric-side budget not measured, no rsp0_*, rsp1_*, ack0_* or ack1_* input: [join $budget_absent {, }]"
   puts $summary ""
 }
 if {[llength $empty]} {
