@@ -416,6 +416,6 @@ eco-final-sgc_top: eco-final-sgc_lane $(call eco_after,final-sgc_top)
 	$(stage) $(call eco_stamp,sgc_top,final) \
 	  $(call inputs,$(call eco_stamp,sgc_lane,final) $(call stamp,sgc_top,final) $(call config,sgc_top) \
 	    $(call results,sgc_top)/6_final.def $(eco_top_gds) $(eco_top_lefs)) -- \
-	  sh -c 'mkdir -p $(call eco_results,sgc_top) && \
+	  sh -c 'mkdir -p $(call eco_results,sgc_top) build/sgc_top/logs/asap7/sgc_top/eco && \
 	    cp $(call results,sgc_top)/6_final.def $(call eco_results,sgc_top)/6_final.def && \
-	    $(call eco_orfs,sgc_top,config.mk) do-gds ADDITIONAL_GDS="$(eco_top_gds)" ADDITIONAL_LEFS="$(eco_top_lefs)"'
+	    $(call eco_orfs,sgc_top,config.mk) do-gds ADDITIONAL_GDS="$(eco_top_gds)" SGC_LANE_LEF=$(CURDIR)/build/sgc_lane/abstract_eco/sgc_lane.lef'

@@ -28,8 +28,12 @@ export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 # The partitions are black boxes here. Their views are written from their
 # own databases by 'make abstract-sgc_lane' and 'make abstract-sgc_ctrl'.
 export SYNTH_BLACKBOXES  = sgc_lane sgc_ctrl
+# The ECO top names the ECO lane's LEF in SGC_LANE_LEF. ADDITIONAL_LEFS must
+# not be given on the command line, since the platform appends the other
+# threshold voltages' cell LEFs to it.
 BLOCKS_DIR               = $(PROJECT_ROOT)/build
-export ADDITIONAL_LEFS   = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane.lef \
+SGC_LANE_LEF            ?= $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane.lef
+export ADDITIONAL_LEFS   = $(SGC_LANE_LEF) \
                            $(BLOCKS_DIR)/sgc_ctrl/abstract/sgc_ctrl.lef
 BLOCK_SLOW_LIBS          = $(BLOCKS_DIR)/sgc_lane/abstract/sgc_lane_slow.lib \
                            $(BLOCKS_DIR)/sgc_ctrl/abstract/sgc_ctrl_slow.lib
