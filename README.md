@@ -20,8 +20,10 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 ## Status
 
 Both partitions and the ECO revision's lane are signed off on the current
-RTL (runs ctrl-r18, lane-r16 and eco-r16). The top is not yet signed off on
-it. The RTL is frozen at commit
+RTL (runs ctrl-r18, lane-r16 and eco-r16). The top is not signed off: its
+run on this RTL (top-r7) misses setup by 124.8 ps, hold by 90.4 ps at FF,
+slew on 652 pins at SS and port skew at every corner, and it was judged
+without the DRC, function and power checks. The RTL is frozen at commit
 49c8e0f. Its mends since the freeze at 5079ccc (`runs/mend_pass.rst`,
 section 1): a destination line's first beat waits until the source lines
 that its two beats read are staged, so no write starts in the drain window
@@ -46,8 +48,8 @@ sources; its testbench, sign-off configurations (`signoff/sgc_lane_eco.toml`,
 `signoff/sgc_top_eco.toml`) and the ECO stage on the routed lane
 (`flow/scripts/eco.tcl`) are in place, and CI runs its bench, coverage and
 the lane's mutants. `make handoff` is to write the hand-off views of every
-level of both revisions (`doc/integration.rst`, section 9); it has not run,
-since the top has no final database on the frozen RTL.
+level of both revisions (`doc/integration.rst`, section 9); it has not run
+in this pass.
 
 What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
 `runs/mend_pass.rst`:
@@ -75,18 +77,40 @@ What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
 - Every pending row is keyed to the items that fail, so a new failure
   under the same check gives SIGNOFF FAIL. The lane's rows were shown
   against lane-r14 and lane-r15, and its last two rows were removed on
-  lane-r16, under which nothing failed any more; the top's are keyed to what top-r4's
-  rows name and have not yet met a top sign-off run.
-- The top's global route and its repair now run with the slow corner
-  alone, and hold at the fast corner is repaired after routing in that
-  corner's round: in top-r6's two-corner session the divided clock took the
-  slow latency at the fast corner, and its repair read -170.1 ps of hold
-  on 2,057 endpoints, where sessions of one corner on the same tree
-  database read -25.7 ps on 6 at FF.
+  lane-r16, under which nothing failed any more. The top's rows were
+  judged by top-r7's sign-off run: three rows under which nothing failed
+  were removed, and the new misses (hold at TT and in shift, slew in
+  shift, port skew at TT and FF) have rows of their own.
+- The top, run top-r7, was built from synthesis on the views of lane-r16
+  and ctrl-r19. Its global route and the repair there now run with the
+  slow corner alone, since in a two-corner session the divided clock takes
+  the slow latency at the fast corner (top-r6 read -170.1 ps of hold on
+  2,057 endpoints there). Detailed routing ended clean. The repair round
+  at SS then added 783 slew buffers and routed every net again, which
+  ended clean but read 652 slew pins and setup -124.8 ps once extracted.
+  The round at FF, which repairs hold there, was stopped for time, and the
+  final database and GDS were made by hand from the SS round's route.
+- top-r7's sign-off, without DRC, power and the function checks
+  (`runs/signoff_top_r7.txt`): setup -124.8 ps at SS from `core_reset_n`
+  to the lanes' write readies (109 endpoints), output setup -31.6 ps,
+  hold -28.2 ps at SS and -90.4 ps at FF into the switch's gated first
+  write stage (1,261 endpoints at FF), 652 slew pins at SS and port skew
+  71.1 ps. Placement, structure, crossings, grid, macros, routing, SDC,
+  exceptions and the other timing items pass. The worst setup path's
+  launch register is clocked at 799.6 ps, where the taps were balanced to
+  676.5 ps on placement estimates. The ECO top (the same top with the ECO
+  lane's GDS and views) reads the same figures.
+- Flat timing on the final databases (func at SS) reads setup -568.6 ps
+  into `u_lane0`, far below the top's sign-off on the same paths: a
+  read-response net broadcast to the four lanes reads 1,032.8 ps from the
+  top's slew buffer to the hold cell behind `u_lane0`'s pin. Against the
+  450 ps budget of the lanes' fabric-side inputs it reads 724.0 to
+  838.8 ps. The cause of the gap between flat timing and sign-off was not
+  traced.
 
 Open items stand in `signoff/pending` with their figures.
 
-![sgc_top routed, run top-r4 (RTL of an earlier freeze)](runs/img/sgc_top_final.png)
+![sgc_top routed, run top-r7 (not signed off)](runs/img/sgc_top_r7.png)
 
 ![sgc_ctrl routed, run ctrl-r18](runs/img/sgc_ctrl_r18.png)
 
@@ -96,8 +120,9 @@ Open items stand in `signoff/pending` with their figures.
 
 Each figure names the run that made it and the commit it ran on. Timing is at
 SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
-The top's figures come from runs on the RTL of earlier freezes, since the
-top has not been rebuilt on 49c8e0f.
+The top's figures come from run top-r7 on the RTL of 49c8e0f, judged by
+sign-off without DRC, power and the function checks, except where a row
+names an earlier run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -107,21 +132,21 @@ top has not been rebuilt on 49c8e0f.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top (earlier RTL): setup -324.4 ps (SS), hold -179.2 ps (SS), -124.5 ps (FF) | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r16, f877456; top-r4, 63eb3ec |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -124.8 ps (SS), hold -28.2 ps (SS), -90.4 ps (FF), not signed off | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r16, f877456; top-r7, f877456 |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
 | Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
 | Power, lane | (workload activity) | 54.7 mW at TT | lane-r16, 0788a3f |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r16, 0788a3f |
-| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 839 ps at SS, port skew 110.3 ps (584 of 2,602 port registers over), clock slew 253.1 ps at TT on 76 pins | top-r4, 63eb3ec |
+| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 773.6 ps at SS, port skew 71.1 ps (55 of 2,560 port registers over), clock slew 48.1 ps at TT | top-r7, f877456 |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
-| Flat timing | no negative slack across the hierarchy | func SS: setup -567.4 ps into `u_lane3`, hold -190.9 ps out of `u_ctrl`; func FF: setup -87.2 ps, hold -129.6 ps; shift: hold -221.9 ps (SS), -130.7 ps (FF) | top-r4, 63eb3ec |
-| Routing and DRC, top | no violation | detailed routing clean after its last pass, routing and LVS pass; DRC passes (0 markers judged) | top-r4, 63eb3ec |
+| Flat timing | no negative slack across the hierarchy | func SS: setup -568.6 ps into `u_lane0`, hold -76.1 ps out of `u_lane0`; func FF: setup -115.7 ps, hold -108.2 ps; shift: hold -24.4 ps (SS), -100.3 ps (FF); the lanes' fabric-side inputs take 724.0 to 838.8 ps of their 450 ps budget (gap to sign-off not traced) | top-r7, f877456 |
+| Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC not run on this RTL (top-r4 on an earlier RTL passed, 0 markers judged) | top-r7, f877456 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
 | Control cells | planned 21,000, ceiling 42,000 | 37,798 logic cells (buffers and ties aside) of 41,369 synthesized, 48,892 placed and routed | ctrl-r18, e619ba3 |
-| Top cells | planned 11,000, ceiling 22,000 | 17,890 synthesized, 28,400 placed and routed | top-r4, 63eb3ec |
+| Top cells | planned 11,000, ceiling 22,000 | 19,823 logic cells of 21,417 synthesized, 30,362 placed and routed | top-r7, f877456 |
 | Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 53.1% (57.9% routed) | level checks on the final databases of lane-r16 (0788a3f) and ctrl-r18 (e619ba3) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
