@@ -47,9 +47,11 @@ held as patches in `eco/` that `make eco-tree` applies to a copy of the
 sources; its testbench, sign-off configurations (`signoff/sgc_lane_eco.toml`,
 `signoff/sgc_top_eco.toml`) and the ECO stage on the routed lane
 (`flow/scripts/eco.tcl`) are in place, and CI runs its bench, coverage and
-the lane's mutants. `make handoff` is to write the hand-off views of every
-level of both revisions (`doc/integration.rst`, section 9); it has not run
-in this pass.
+the lane's mutants. `make handoff` writes the hand-off views of every
+level of both revisions (`doc/integration.rst`, section 9). In this pass
+its steps were run by hand on lane-r16, eco-r16, ctrl-r19 and top-r7
+(`runs/last_miss_pass.rst`, section 7), so the top's views are of a top
+that is not signed off.
 
 What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
 `runs/mend_pass.rst`:
