@@ -215,8 +215,14 @@ lanes far worse than the top's sign-off, which
 reads -124.8 ps at worst. On the worst path, a read-response bit sent
 from ``u_switch/u_port0/u_rsp_reg`` to all four lanes, the net from the
 top's slew buffer to the hold cell behind ``u_lane0``'s pin reads
-1,032.8 ps. Whether that is the routed net or the way the levels' SPEF
-files join in the flat session was not traced. So the fabric-side budget
+1,032.8 ps. What was read, without a proof of the cause: the net is
+``rsp0_data[51]`` to the four lanes, driven by one BUFx4 slew buffer of
+the repair round (216.3 ps of slew at its output on 126 fF), with 15.1 kOhm
+of segments in the top's extraction, the largest 2.7 kOhm. In the lane,
+the pin feeds a hold delay cell (HB4xp67) ahead of its register. The
+lane's timing view gives that pin a scalar setup time (-76.5 ps at SS),
+so the top's sign-off does not see how the slew at the pin slows the
+lane's first cell, and flat timing does. So the fabric-side budget
 is not shown to hold: flat timing reads 724.0 to 838.8 ps against 450 ps,
 and its cause is open. On the tree databases (estimated parasitics) the
 same measure read 401.4 to 480.5 ps.
@@ -244,6 +250,8 @@ which is not signed off.
 - The slow repair round's full reroute turned 12 estimated slew pins into
   652; the top should repair slew with the margin that the partitions
   use, or route only the changed nets.
-- The gap between flat timing and the top's sign-off was not traced, and
-  the 450 ps budget of the fabric-side inputs is not shown to hold.
+- The gap between flat timing and the top's sign-off is not proven; the
+  lane's scalar setup times and the weakly driven broadcast nets are the
+  reading of section 6. The 450 ps budget of the fabric-side inputs is not
+  shown to hold.
 - ``make handoff`` itself did not run (its steps ran by hand, section 7).

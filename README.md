@@ -107,8 +107,10 @@ What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
   read-response net broadcast to the four lanes reads 1,032.8 ps from the
   top's slew buffer to the hold cell behind `u_lane0`'s pin. Against the
   450 ps budget of the lanes' fabric-side inputs it reads 724.0 to
-  838.8 ps. The cause of the gap between flat timing and sign-off was not
-  traced.
+  838.8 ps. The gap to sign-off is not proven. The lane's timing view
+  gives that pin a scalar setup time, so the top's sign-off does not see
+  how the slow edge on the broadcast net (one BUFx4 for 126 fF to four
+  lanes) slows the lane's first cell.
 
 Open items stand in `signoff/pending` with their figures.
 
