@@ -432,7 +432,9 @@ The table lists each finding with its severity, its fix and its run.
        three outputs (``runs/mend_pass.rst``); with the closure stage taking
        outputs under 2 ps, lane-r16 meets hold (+0.99 ps at FF) and gives
        SIGNOFF PASS (``runs/last_miss_pass.rst``); closed at the
-       partitions, open at the top
+       partitions, open at the top, where top-r7 misses hold by 90.4 ps
+       at FF into the switch's gated first write stage after a repair
+       round at SS alone (``runs/last_miss_pass.rst``)
    * - R4-06
      - Slew and clock slew misses on nets made after placement (scan
        stitching, routed detours).
@@ -472,7 +474,9 @@ The table lists each finding with its severity, its fix and its run.
        on the RTL of 49c8e0f, ctrl-r18 has no slew miss, and lane-r15 has
        none once the closure stage put a buffer halfway along lane-r14's one
        slew net, at 342.3 ps (``runs/mend_pass.rst``); closed at the
-       partitions, open at the top
+       partitions, open at the top: top-r7's repair round at SS read 12
+       slew pins on its estimates and 652 at SS once every net was routed
+       again (``runs/last_miss_pass.rst``)
    * - R4-07
      - No Vt plan: SLVT was 1.1 to 2.5% of cells against an allowance of
        35% while control and the lane missed setup.
