@@ -75,14 +75,18 @@ What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
   pass, with the base lane's floorplan as the start of its utilization.
 - Control, ctrl-r18, is signed off (SIGNOFF PASS, 28 checks,
   `runs/signoff_ctrl_r18.txt`): setup +4.4 ps at SS, hold +6.7 ps at FF.
-  Its closure stage ran again with the new script and added no cell.
+  Its closure stage ran again with the new script and added no cell, and
+  the final database written again from it (ctrl-r19) gives the same
+  SIGNOFF PASS and figures (`runs/signoff_ctrl_r19.txt`).
 - Every pending row is keyed to the items that fail, so a new failure
   under the same check gives SIGNOFF FAIL. The lane's rows were shown
   against lane-r14 and lane-r15, and its last two rows were removed on
   lane-r16, under which nothing failed any more. The top's rows were
-  judged by top-r7's sign-off run: three rows under which nothing failed
-  were removed, and the new misses (hold at TT and in shift, slew in
-  shift, port skew at TT and FF) have rows of their own.
+  judged by top-r7's sign-off run: four rows under which nothing failed
+  (output hold, clock slew at TT, unconstrained endpoints, levels) were
+  removed, and the new misses (hold at TT and in shift, slew in shift,
+  port skew at TT and FF) have rows of their own, as do the ECO top's.
+  Judged again, every failing item of either top is open under its row.
 - The top, run top-r7, was built from synthesis on the views of lane-r16
   and ctrl-r19. Its global route and the repair there now run with the
   slow corner alone, since in a two-corner session the divided clock takes
