@@ -76,7 +76,7 @@ eco-r15    4348196  GDS, SIGNOFF PASS     +3.9      0            +0.4    0      
 lane-r16   0788a3f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 eco-r16    f877456  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 ctrl-r19   0788a3f  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
-top-r7     f877456  GDS, sign-off         -124.8    -2,659       -90.4   0         --     --
+top-r7     f877456  GDS, sign-off         -124.8    -2,659       -90.4   0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -165,8 +165,8 @@ ctrl-r19 is ctrl-r18's layout, whose closure stage ran again with the
 script of 0788a3f and added no cell; its slack is the sign-off run's.
 top-r7 was built from synthesis on the views of lane-r16 and ctrl-r19 with
 the flow of f877456; its final stage ran by hand on the route of its slow
-repair round, and its slack is the sign-off run's (SS setup, FF hold),
-judged without DRC.
+repair round, and its slack is the sign-off run's (SS setup, FF hold);
+its DRC count is that of the sign-off command's DRC run of its own.
 
 Records:
 
