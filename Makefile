@@ -55,10 +55,18 @@ gds_sgc_top  = $(foreach block,$(PARTITIONS),$(CURDIR)/$(call results,$(block))/
 # -----------------------------------------------------------------------------
 # Flow stages of one level
 # -----------------------------------------------------------------------------
-# Repair on the extracted routed layout. The top repairs one corner a round,
-# slow first (its divided clock needs one corner loaded); a partition has one
-# clock and repairs both corners in one round, so that it routes once.
-repair_rounds = $(if $(filter sgc_top,$(1)),slow fast,slow+fast)
+# Repair on the extracted routed layout, both corners in one round, so that
+# the layout is routed once. The top's round first balances its clock taps
+# on the extraction (flow/sgc_top/route/route_balance.tcl) and routes only the
+# nets that the round changed. Its sessions with both corners loaded give
+# the divided clock the slow latency at the fast corner; the constraints
+# then leave hold from clk_core to clk_axil and from axil_rst_n to
+# sign-off, and the registers behind the divider are no taps there. Run
+# top-r7 repaired in two one-corner rounds, each routing every signal net
+# again; the slow round alone took 2 h 10 min. The top's round is its own
+# script (flow/sgc_top/route/route_repair.tcl).
+repair_rounds = slow+fast
+repair_script = $(CURDIR)/flow/$(if $(filter sgc_top,$(1)),sgc_top/route,scripts)/route_repair.tcl
 
 # The partitions skip that stage and finish the detailed route as it stands.
 # On control (runs ctrl-r9 and ctrl-r10) its route of every signal net after
@@ -139,12 +147,13 @@ route-$(1): cts-$(1)
 repair-$(1): route-$(1)
 	$(stage) $(call stamp,$(1),repair) \
 	  $(call inputs,$(call stamp,$(1),route) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_extract.tcl \
-	    flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/route_vt.tcl flow/scripts/route_fix.tcl) -- \
+	    flow/scripts/route_repair.tcl flow/scripts/route_eco.tcl flow/scripts/route_vt.tcl flow/scripts/route_fix.tcl \
+	    $(if $(filter sgc_top,$(1)),$(call hooks,$(1)) $(wildcard flow/$(1)/route/*.tcl))) -- \
 	  sh -c 'input=5_3_fillcell.odb; for round in $(if $(call repair_after_route,$(1)),$(call repair_rounds,$(1))); do \
 	    corners=$$$$(echo $$$$round | tr + " "); one=$$$$(test "$$$$corners" = "$$$$round" && echo SGC_ONE_CORNER=1); \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$$$$round \
 	      CORNERS="$$$$corners" SGC_REPAIR_INPUT=$$$$input || exit 1; \
-	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair_$$$$round \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(call repair_script,$(1)) RUN_LOG_NAME_STEM=5_4_repair_$$$$round \
 	      CORNERS="$$$$corners" $$$$one SGC_REPAIR_INPUT=$$$$input SGC_REPAIR_OUTPUT=5_4_repair_$$$$round.odb || exit 1; \
 	    pins=$(call results,$(1))/5_4_route_$$$$round.pins; rm -f $$$$pins; attempt=1; \
 	    until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \

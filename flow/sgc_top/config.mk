@@ -7,8 +7,8 @@ export DESIGN_NICKNAME   = sgc_top
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
-# 10 threads, pinned so that a run repeats exactly.
-export NUM_CORES         = 10
+# 12 threads, pinned so that a run repeats exactly; the top runs alone.
+export NUM_CORES         = 12
 
 # -----------------------------------------------------------------------------
 # Sources, constraints and hardened blocks

@@ -20,5 +20,19 @@ foreach clock [all_clocks] {
     utl::error FLW 937 "generated clock [get_property $clock full_name] present while the taps are balanced"
   }
 }
+# The taps are measured on placement estimates, with clock wires at 1.25
+# times M5's values. With M5's own values (19.3 ohm/um, 0.17 fF/um) the 61
+# taps of run top-r7 read 671 to 696 ps on its final placement and 691 to
+# 828 ps on sign-off's extraction at SS (mean 66 ps later, standard
+# deviation 36 ps); at 1.25 times they read 8 ps early on the mean (standard
+# deviation 32 ps), and at 1.5 times 91 ps late. The rest of the difference
+# is net by net (long trunk nets routed with detours) and is balanced again
+# on the routed layout (flow/sgc_top/route/route_balance.tcl).
+foreach scene [sta::scenes] {
+  set res [expr {1.25 * [est::wire_clk_resistance $scene]}]
+  set cap [expr {1.25 * [est::wire_clk_capacitance $scene]}]
+  est::set_h_wire_clk_rc_cmd $scene $res $cap
+  est::set_v_wire_clk_rc_cmd $scene $res $cap
+}
 source $::env(SGC_ROOT_DIR)/flow/sgc_top/clock_balance.tcl
 source $::env(SGC_ROOT_DIR)/flow/scripts/post_cts.tcl
