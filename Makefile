@@ -101,10 +101,13 @@ vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # (flow/scripts/route_fix.tcl, then route_eco.tcl as in the repair rounds, up
 # to five sessions); the swaps then run once more on that route's extraction.
 
-# The partitions' last setup, hold and slew misses are then mended one cell
-# each, and only the nets that the cells split are routed again
+# The last setup, hold and slew misses are then mended one cell each, and
+# only the nets that the cells split are routed again
 # (flow/scripts/route_close.tcl); where nothing misses, the stage keeps the
-# layout.
+# layout. The partitions take it after the threshold-voltage swaps, the top
+# after its repair round, on that round's route and extraction.
+close_input = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
+close_spef  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
 
 define level_rules
 .PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) close-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
@@ -188,10 +191,10 @@ close-$(1): repair-$(1)
 	$(stage) $(call stamp,$(1),close) \
 	  $(call inputs,$(call stamp,$(1),repair) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_close.tcl \
 	    flow/scripts/route_eco.tcl) -- \
-	  sh -c 'input=5_7_vt.odb; rm -f $(call results,$(1))/5_8_close.odb; \
+	  sh -c 'input=$(call close_input,$(1)); rm -f $(call results,$(1))/5_8_close.odb; \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_close.tcl RUN_LOG_NAME_STEM=5_8_close \
 	      CORNERS="slow fast" SGC_CLOSE_INPUT=$$$$input SGC_CLOSE_OUTPUT=5_8_close.odb \
-	      SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/5_6_route.after.spef || exit 1; \
+	      SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; \
 	    if test -f $(call results,$(1))/5_8_close.odb; then \
 	      pins=$(call results,$(1))/5_8_route.pins; rm -f $$$$pins; attempt=1; \
 	      until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \
@@ -202,9 +205,9 @@ close-$(1): repair-$(1)
 	      input=5_8_route.odb; fi; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
-final-$(1): $(if $(call vt_after_route,$(1)),close,repair)-$(1)
+final-$(1): close-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),$(if $(call vt_after_route,$(1)),close,repair)) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call inputs,$(call stamp,$(1),close) $(call config,$(1)) $(gds_$(1))) -- \
 	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.
