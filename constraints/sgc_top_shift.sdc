@@ -29,6 +29,16 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' timing views carry no slew limit on their pins, so the
+# limit of the cell libraries (320 ps) is set for every pin of the design,
+# the partitions' pins among them. Without it, run top-r7 left the lanes'
+# fabric-side inputs at 516 ps of slew on the mean at SS and up to 1,493 ps
+# (rsp0_data[51] of u_lane0, one buffer driving the four lanes), which
+# neither the flow's repair nor a slew check saw; on top-r7's final
+# placement this line put 791 partition pins over the limit, and the
+# resizer's design repair cleared them with 904 buffers on 460 nets.
+set_max_transition 320 [current_design]
+
 # -----------------------------------------------------------------------------
 # Port budgets
 # -----------------------------------------------------------------------------
