@@ -104,8 +104,9 @@ vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # The last setup, hold and slew misses are then mended one cell each, and
 # only the nets that the cells split are routed again
 # (flow/scripts/route_close.tcl); where nothing misses, the stage keeps the
-# layout. The partitions take it after the threshold-voltage swaps, the top
-# after its repair round, on that round's route and extraction.
+# layout. The partitions take it after the threshold-voltage swaps. The
+# top's final stage follows its repair stage; 'make close-sgc_top' runs the
+# stage on the repair round's route and extraction, and has not run yet.
 close_input = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
 close_spef  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
 
@@ -205,9 +206,9 @@ close-$(1): repair-$(1)
 	      input=5_8_route.odb; fi; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
-final-$(1): close-$(1)
+final-$(1): $(if $(call vt_after_route,$(1)),close,repair)-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),close) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call inputs,$(call stamp,$(1),$(if $(call vt_after_route,$(1)),close,repair)) $(call config,$(1)) $(gds_$(1))) -- \
 	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.

@@ -93,27 +93,30 @@ proc sgc_shared_above {tap} {
   return [lreverse $shared]
 }
 
-# a delay buffer taken out: its loads move to its input net
+# a delay buffer taken out by the resizer, which joins its two nets and
+# keeps the estimator's state consistent; 1 when it is gone. The nets whose
+# pins changed are routed again with the repair's (their wires are
+# destroyed there). A first form that moved the loads by hand left nets
+# that the estimator held invalid, and the next insert_buffer stopped with
+# EST-0104 (top-r8's first repair session).
 proc sgc_unbuffer {inst} {
-  set in_net [[$inst findITerm A] getNet]
-  set out_net [[$inst findITerm Y] getNet]
-  set in_name [$in_net getName]
-  set out_name [$out_net getName]
-  set loads [lmap iterm [sgc_loads $out_net] {$iterm getName}]
-  if {[llength $loads] == 0} {
-    utl::error FLW 985 "delay buffer [$inst getName] drives nothing"
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  set nets [list [[[$inst findITerm A] getNet] getName] [[[$inst findITerm Y] getNet] getName]]
+  # remove_buffers with an empty or unmatched argument removes every buffer
+  if {[llength [get_cells -quiet $name]] != 1} {
+    utl::error FLW 985 "delay buffer $name not found by name"
   }
-  delete_instance [get_cells [$inst getName]]
-  foreach load $loads {
-    disconnect_pin $out_name [get_pins $load]
-    connect_pin $in_name [get_pins $load]
+  remove_buffers $name
+  if {[$block findInst $name] ne "NULL"} {
+    return 0
   }
-  delete_net [get_nets $out_name]
-  set db_net [[ord::get_db_block] findNet $in_name]
-  if {[$db_net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$db_net getWire]
+  foreach net_name $nets {
+    if {[$block findNet $net_name] ne "NULL"} {
+      est::estimate_parasitic_net [get_nets $net_name]
+    }
   }
-  est::estimate_parasitic_net [get_nets $in_name]
+  return 1
 }
 
 # one delay buffer more for a tap: before the last buffer of its own chain,
@@ -201,10 +204,10 @@ for {set round 1} {$round <= 3} {incr round} {
       set least [expr {min($least, $rest)}]
     }
     if {$least < $rebalance_step + $rebalance_tolerance || ![sgc_removable $inst 0]} continue
+    if {![sgc_unbuffer $inst]} continue
     foreach name $names {
       dict set planned $name [expr {([dict exists $planned $name] ? [dict get $planned $name] : 0.0) + $rebalance_step}]
     }
-    sgc_unbuffer $inst
     incr removed_shared
     incr changes
   }
@@ -223,7 +226,7 @@ for {set round 1} {$round <= 3} {incr round} {
       foreach inst [concat [lrange $chain 1 end] [lrange $chain 0 0]] {
         if {$taken >= $count} break
         if {![sgc_removable $inst [expr {$inst eq [lindex $chain 0]}]]} continue
-        sgc_unbuffer $inst
+        if {![sgc_unbuffer $inst]} continue
         incr taken
       }
       incr removed_own $taken

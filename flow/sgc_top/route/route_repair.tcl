@@ -420,7 +420,14 @@ set grt_args {}
 append_env_var grt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var grt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$grt_args
-global_route -congestion_report_file $prefix.congestion.rpt -congestion_iterations 30 -verbose
+# The changed nets are routed between the wires of all the others, which the
+# global router counts as used: in top-r8's first round its 2,898 nets
+# ended with an overflow of 371 (at most 2 in a cell, 2.8% of the tracks in
+# use), and the session stopped with GRT-0116. The guides are kept with that
+# overflow; the detailed router, which sees the real wires, resolves it or
+# the route fails on its markers.
+global_route -congestion_report_file $prefix.congestion.rpt -congestion_iterations 30 -verbose \
+  -allow_congestion
 
 # The detailed route runs in sessions of its own (flow/scripts/route_eco.tcl),
 # so that a route stopped by DRT-1231 starts again from a database read from

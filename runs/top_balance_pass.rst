@@ -1,0 +1,110 @@
+=====================================================
+The top's clock taps, its repair round and pin slews
+=====================================================
+
+The partitions stand as signed off (lane-r16, eco-r16, ctrl-r19); nothing
+in them was built again in this pass. The top was read on run top-r7's
+final database and sign-off extraction, its flow was changed where the
+reading showed a cause, and it was built again from synthesis (top-r8).
+
+1 What was read on top-r7
+=========================
+
+All figures in this section are from probes on top-r7's final database
+(``6_final.odb``) with sign-off's SS extraction, one corner loaded.
+
+Clock taps. The balance after the tree sets every top register leaf,
+clock gate and partition clock pin to one arrival on placement estimates
+(676.5 ps in top-r7). On the final placement those estimates still read
+the 61 taps at 671.3 to 696.3 ps; the extraction reads them at 691.2 to
+828.4 ps, 66.3 ps later on the mean (standard deviation 35.5 ps, and a
+correlation of 0.14 between the two readings). The difference sits on the
+long tree nets: the net from ``sgc_share_913935`` to 14 leaf buffers read
+101.5 fF extracted against 69.5 fF estimated, and the next leaf buffer's
+stage took 113.2 ps against 61.3 ps; the trunk ``clkbuf_1_1_0_clk`` took
+104.2 ps against 55.0 ps; a wire buffer on the way to ``u_ctrl``, 121.3 ps
+against 46.7 ps. Those nets run on M4 and M5, and the extraction gives them
+about 44 ohm/um and 0.32 fF/um on the mean, where the estimate takes M5's
+19.3 ohm/um and 0.17 fF/um.
+
+Scaling the estimate's clock wire values moved the mean, not the spread:
+
+==========================  ================  ===============  ===========
+clock wire values           mean difference   std. deviation   correlation
+==========================  ================  ===============  ===========
+M5's (the flow's)           +66.3 ps          35.5 ps          0.14
+1.25 times M5's             -8.0 ps           32.2 ps          0.48
+1.5 times M5's              -90.8 ps          48.7 ps          0.45
+the extraction's means      -290.3 ps         123.0 ps         --
+==========================  ================  ===============  ===========
+
+(difference: extracted less estimated arrival, over the 61 taps)
+
+So the spread is net by net, and only a balance on the routed layout can
+remove it. The latest taps were the clock gates of the switch's write
+stages (780 to 828 ps) and of the west port registers (785 to 794 ps),
+and ``u_ctrl``'s pin (809.8 ps); the lanes' pins read 691 to 700 ps.
+top-r7's worst setup path launched from ``core_reset_n``'s register at
+810 ps, its hold misses were the lanes' write outputs into
+``u_switch/u_wr1_stage0`` (gate at 826.5 ps), and its port skew came from
+the same spread.
+
+Slew at the partitions' pins. The timing views of the partitions carry no
+slew limit on their pins, so neither the flow's repair nor the slew check
+looks at the slew there. On top-r7 the lanes' 2,168 fabric-side input pins
+read 516 ps of slew on the mean at SS and up to 1,492.8 ps
+(``u_lane0/rsp0_data[51]``, one BUFx4 driving the four lanes over 126 fF),
+against the libraries' 320 ps. This is the cause that flat timing showed:
+it reads the lane's first cell behind such a pin (a hold delay cell) with
+the slow edge, where the lane's view gives a scalar setup time.
+
+2 Changes to the top's flow
+===========================
+
+- The balance after the tree estimates clock wires at 1.25 times M5's
+  values (``flow/sgc_top/post_cts.tcl``), the factor whose mean error was
+  smallest above.
+- The repair stage of the top runs one round with both corners loaded, as
+  the partitions' rounds did, in a script of its own
+  (``flow/sgc_top/route/route_repair.tcl``; the shared script is an input of
+  the partitions' stages and stays unchanged). The round first balances the
+  taps again on the extraction (``flow/sgc_top/route/route_balance.tcl``),
+  then repairs as before, and routes only the nets that it changed; top-r7's
+  full route after its slow round took 15.6 minutes of global and 83
+  minutes of detailed routing and turned 12 slew pins into 652.
+- The balance on the routed layout takes as its target the median arrival
+  of the taps that have no delay buffers of their own (the clock gates and
+  a few leaves), since those can only be made later. Later taps lose
+  buffers from the delay chains that the first balance shared between taps,
+  where every tap below is late, then from their own chains; earlier taps
+  get buffers beside their own chain's last buffer, or before their loads.
+  A buffer is taken out only where the nets that change join two delay
+  buffers side by side, or (the last of a tap's own chain) lead to the tap's
+  loads. A first form that took out whole chains put registers onto the
+  shared nets above them, and the estimates of those nets made the taps on
+  them up to 58 ps later. On top-r7's final database the trial took setup
+  from -133.9 to -112.8 ps and hold at FF from -90.4 to -67.6 ps, with
+  taps at 755.3 to 828.4 ps against a target of 765.6 ps (0 shared and 5
+  own buffers taken out, 77 put in); the rest of setup there was on data
+  paths that top-r7's slow round had lengthened, and on the AXI4-Lite
+  outputs, which a session with both corners reads late.
+- The estimator is set up on the placement before the extraction is read:
+  ``est::estimate_parasitic_net`` on a changed net stopped the session with
+  SIGSEGV (in ``computeAverageCutResistance``) when no estimate had run
+  before it.
+- The closure stage (``flow/scripts/route_close.tcl``) now also follows the
+  top's repair stage, on the round's route and extraction.
+- The top's constraints set the libraries' 320 ps slew limit on every pin
+  of the design (``set_max_transition 320 [current_design]``), so that the
+  partitions' pins have one. On top-r7's final placement the line put 791
+  partition pins over the limit on estimates, and the resizer's design
+  repair cleared them with 904 buffers on 460 nets. Sign-off reads the
+  line too: ``signoff run signoff/sgc_top.toml --only lock,sdc,electrical``
+  on top-r7's final database with the new constraints failed slew on
+  2,413 pins at SS (1,794 at TT, 1,732 at FF, in both modes), the worst
+  ``u_lane0/rsp0_data[51]`` at 1.493 ns, where top-r7's own sign-off had
+  read 652.
+- The top runs with 12 threads.
+
+The partitions' stamps were checked against these changes: copies of their
+stamps in a scratch build folder all read up to date.
