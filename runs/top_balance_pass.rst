@@ -108,3 +108,60 @@ the slow edge, where the lane's view gives a scalar setup time.
 
 The partitions' stamps were checked against these changes: copies of their
 stamps in a scratch build folder all read up to date.
+
+3 The top, top-r8
+=================
+
+top-r8 is the top built from synthesis on the views of lane-r16 and
+ctrl-r19 (12 threads, nice 4): synthesis to detailed route with the flow
+of commit 3e6415b, the repair stage with that of 3fc5e0d (the two differ
+only in the repair stage's scripts and the Makefile). A first start at
+f20846e, without the slew line, was stopped in its global-route stage
+and built again once the line was in.
+
+=============================================  ==========  ==========  =========
+Step (flow's figures; SS unless named)         Setup (ps)  Hold (ps)   Slew pins
+=============================================  ==========  ==========  =========
+tree stage, after its repair (both corners)    -108.0      -9.0        --
+global route, after its repair (SS alone)      -40.2       -14.6       --
+detailed route, extracted (both corners)       -94.5       -66.9       201
+after the balance on the routed layout         -115.1      -62.3       201
+after the round's repair (estimates)           -68.8       +10.0       7
+=============================================  ==========  ==========  =========
+
+- Placement: the design repair, with the new slew limit on the
+  partitions' pins, put in 4,221, 1,240 and 355 buffers in its three
+  passes (1,654, 659 and 187 slew misses); the design was 84,741 um2
+  (67%) after detailed placement.
+- Tree stage: the balance after the tree (clock wires at 1.25 times M5's
+  values) set 64 taps to 764.0 ps (the latest partition end, ``u_ctrl``)
+  with 226 shared and 194 own delay buffers, 758.3 to 781.9 ps on its
+  estimates. The stage's repair, with both corners loaded, put in 2,008
+  hold buffers (1,462 in top-r7). Its worst setup, -108.0 ps into
+  ``axil_reset_core_n``, is an input on clk_axil, whose latency a session
+  with both corners reads wrong.
+- Global route: 2,730 buffers for 1,838 slew misses on the routes'
+  estimates; no overflow. Detailed route ended clean in 65 minutes
+  (peak 23.3 GB).
+- Routed, the taps read 671.5 to 873.1 ps at SS. The 30 taps without
+  delay buffers of their own gave the target 770.5 ps; the partitions read
+  715.1 to 746.7 ps. The balance took out 14 shared and 12 own buffers
+  and put in 94, and left the taps at 762.2 to 873.1 ps: the clock gates of
+  the switch's second fabric port (844 to 851 ps) and of
+  ``u_wr0_stage3`` (870 to 873 ps) have no buffers of their own above
+  their gate to take out.
+- The round's repair then put in 42 hold buffers and 7 slew buffers, 8
+  clock buffers before registers that missed setup, and changed 1,543
+  cells (709 of them threshold-voltage swaps in place); 2,897 nets had
+  changed pins and the wires of 1,486 were destroyed. Its worst setup on
+  its estimates, -68.8 ps, is from ``core_reset_n``'s register (clocked at
+  815.5 ps, on a chain of one buffer that the balance cannot take out) to
+  the output ``ord_req_ready``.
+- The round's global route of the changed nets between the others' wires
+  ended with an overflow of 371 and stopped the first session
+  (GRT-0116); the guides are now kept with their overflow. In its first
+  session the balance also stopped, with EST-0104, as recorded in
+  section 2.
+- The detailed route of the changed nets read every net's guides and ran
+  as long as a full route: its first pass found 29,610 markers (27,577 in
+  the route before repair).

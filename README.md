@@ -20,11 +20,13 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 ## Status
 
 Both partitions and the ECO revision's lane are signed off on the current
-RTL (runs ctrl-r18, lane-r16 and eco-r16). The top is not signed off: its
-run on this RTL (top-r7) misses setup by 124.8 ps, hold by 90.4 ps at FF,
-slew on 652 pins at SS and port skew at every corner. It was judged
-without the function, power and IR checks; DRC passes (265 of 1,323
-windows). The RTL is frozen at commit
+RTL (runs ctrl-r18, lane-r16 and eco-r16). The top is not signed off. Its
+last judged run, top-r7, misses setup by 124.8 ps, hold by 90.4 ps at FF,
+slew on 652 pins at SS and port skew at every corner (judged without the
+function, power and IR checks; DRC passes). Its new run top-r8, with the
+clock taps balanced again on the routed layout and a slew limit on the
+partitions' pins, had not reached sign-off when this pass ended
+(`runs/top_balance_pass.rst`, section 3). The RTL is frozen at commit
 49c8e0f. Its mends since the freeze at 5079ccc (`runs/mend_pass.rst`,
 section 1): a destination line's first beat waits until the source lines
 that its two beats read are staged, so no write starts in the drain window
@@ -54,8 +56,37 @@ its steps were run by hand on lane-r16, eco-r16, ctrl-r19 and top-r7
 (`runs/last_miss_pass.rst`, section 7), so the top's views are of a top
 that is not signed off.
 
-What ran in this pass (`runs/last_miss_pass.rst`); the pass before it is in
-`runs/mend_pass.rst`:
+What ran in this pass (`runs/top_balance_pass.rst`):
+
+- Read on top-r7's final database with sign-off's extraction: its 61 clock
+  taps, balanced to one arrival on placement estimates, arrive 66 ps later
+  on the mean and 35 ps apart (standard deviation) once routed, net by
+  net on the long tree nets; and the lanes' 2,168 fabric-side input pins
+  see 516 ps of slew on the mean and up to 1,493 ps, against the
+  libraries' 320 ps. The partitions' views carry no slew limit, so neither
+  the flow nor sign-off's slew check looked at those pins; that is the
+  slow edge behind the flat-timing misses into the lanes.
+- The top's constraints now set the 320 ps limit on every pin of the
+  design (`set_max_transition 320 [current_design]`). On top-r7's database
+  sign-off then fails slew on 2,413 pins at SS, where it had read 652.
+- The top's flow: the balance after the tree estimates clock wires at
+  1.25 times M5's values (the factor with the least mean error on top-r7);
+  the repair stage is one round with both corners loaded
+  (`flow/sgc_top/route/route_repair.tcl`) that first balances the taps
+  again on the extraction (`flow/sgc_top/route/route_balance.tcl`) and
+  then routes only the nets that it changed. The shared repair script is
+  unchanged, so the partitions' stamps stand.
+- top-r8 (synthesis on the views of lane-r16 and ctrl-r19): detailed route
+  clean, -94.5 ps of setup and -66.9 ps of hold on the flow's extraction
+  before the round. The balance took the taps from 671.5 to 873.1 ps to
+  762.2 to 873.1 ps against a target of 770.5 ps; the latest are clock
+  gates of the switch with no delay buffers above them to take out. The
+  round's repair ended at -68.8 ps of setup and +10.0 ps of hold on its
+  estimates, and its route of the changed nets ran as long as a full
+  route. The results below name the step that each comes from.
+
+The pass before it (`runs/last_miss_pass.rst`; the one before that is in
+`runs/mend_pass.rst`):
 
 - The lane is signed off: run lane-r16 gives SIGNOFF PASS (28 checks pass,
   `runs/signoff_lane_r16.txt`): setup +4.3 ps at SS, hold +0.99 ps at FF
@@ -148,9 +179,10 @@ names an earlier run.
 | Power, lane | (workload activity) | 54.7 mW at TT | lane-r16, 0788a3f |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r16, 0788a3f |
 | Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 773.6 ps at SS, port skew 71.1 ps (55 of 2,560 port registers over), clock slew 48.1 ps at TT | top-r7, f877456 |
+| Clock tree, top, balanced on the routed layout (flow's figure) | one arrival for every register of the engine | 63 taps at 671.5 to 873.1 ps at SS routed; after the balance 762.2 to 873.1 ps against a target of 770.5 ps (14 shared and 12 own delay buffers out, 94 in; changed nets estimated) | top-r8 repair round, 3fc5e0d |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
-| Flat timing | no negative slack across the hierarchy | func SS: setup -568.6 ps into `u_lane0`, hold -76.1 ps out of `u_lane0`; func FF: setup -115.7 ps, hold -108.2 ps; shift: hold -24.4 ps (SS), -100.3 ps (FF); the lanes' fabric-side inputs take 724.0 to 838.8 ps of their 450 ps budget (gap to sign-off not traced) | top-r7, f877456 |
+| Flat timing | no negative slack across the hierarchy | func SS: setup -568.6 ps into `u_lane0`, hold -76.1 ps out of `u_lane0`; func FF: setup -115.7 ps, hold -108.2 ps; shift: hold -24.4 ps (SS), -100.3 ps (FF); the lanes' fabric-side inputs take 724.0 to 838.8 ps of their 450 ps budget; cause read afterwards: up to 1,493 ps of slew at the lanes' pins, which no limit covered (`runs/top_balance_pass.rst`, section 1) | top-r7, f877456 |
 | Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r7, f877456 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
