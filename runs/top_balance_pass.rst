@@ -127,6 +127,7 @@ global route, after its repair (SS alone)      -40.2       -14.6       --
 detailed route, extracted (both corners)       -94.5       -66.9       201
 after the balance on the routed layout         -115.1      -62.3       201
 after the round's repair (estimates)           -68.8       +10.0       7
+changed nets routed, extracted (both corners)  -107.0      -6.6        91
 =============================================  ==========  ==========  =========
 
 - Placement: the design repair, with the new slew limit on the
@@ -164,4 +165,47 @@ after the round's repair (estimates)           -68.8       +10.0       7
   section 2.
 - The detailed route of the changed nets read every net's guides and ran
   as long as a full route: its first pass found 29,610 markers (27,577 in
-  the route before repair).
+  the route before repair), and it ended clean after 72 minutes, the last
+  9 markers on M2 and M3 against the supply rails in the switch's strip
+  (x 386 to 416 um, y 40 to 45 um) taking a dozen passes. No antenna
+  fault. On its extraction, with both corners loaded, the flow reads
+  setup -107.0 ps, hold -6.6 ps and 91 slew pins.
+
+One corner at a time, on the same database and extraction (probes with
+the committed constraints, ``scan_en`` free as in the flow):
+
+- SS: setup -107.0 ps into ``u_switch/u_port0/u_req_reg/out_data[25]``,
+  on the switch's fabric request, response and write port registers and
+  their clock gates' enables (TNS -8.75 ns); hold -125.6 ps into
+  ``axil_reset_core_n`` from the input ``axil_rst_n``, every other
+  endpoint +32.0 ps or more.
+- FF: setup +120.5 ps; hold -90.3 ps into ``axil_reset_core_n``, -15.7 ps
+  on the AXI4-Lite readies and valids, -0.2 ps into
+  ``u_switch/u_wr1_stage0`` (top-r7: -90.4 ps there, on 1,261 endpoints).
+
+Slew: 76 pins over the limit at SS, 37 at FF. The hold misses on
+``axil_rst_n`` and on the AXI4-Lite outputs are those that the round, with
+both corners loaded, leaves to sign-off (the constraints take hold from
+``axil_rst_n`` and from clk_core to clk_axil out of such sessions); no
+one-corner round has repaired them. The setup misses are on data paths
+into the switch's port registers, behind clock gates that the balance left
+at 800 to 873 ps.
+
+4 Not done
+==========
+
+- top-r8's final stage (``do-finish do-gds``) was running when the pass
+  ended, and top-r8 was not judged by sign-off. The pending rows and the
+  README's top figures remain top-r7's.
+- The next steps read from top-r8: a repair round with the slow corner
+  alone and one with the fast corner alone after this one (for the setup
+  into the switch's port registers and the hold on ``axil_rst_n`` and the
+  AXI4-Lite outputs), or the closure stage (``make close-sgc_top``); and
+  the clock gates of the switch, whose own trees under the gate arrive 30
+  to 100 ps after the target, need an earlier branch or stronger gates.
+- The ECO top was not built on top-r8.
+- The route of the changed nets after the round took as long as a full
+  route, since the detailed router read every net's guides.
+- The guards in the repair and closure stages were not seen to fail on a
+  bad input.
+

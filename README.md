@@ -82,8 +82,17 @@ What ran in this pass (`runs/top_balance_pass.rst`):
   762.2 to 873.1 ps against a target of 770.5 ps; the latest are clock
   gates of the switch with no delay buffers above them to take out. The
   round's repair ended at -68.8 ps of setup and +10.0 ps of hold on its
-  estimates, and its route of the changed nets ran as long as a full
-  route. The results below name the step that each comes from.
+  estimates, and its route of the changed nets ended clean after 72
+  minutes, as long as a full route. One corner at a time on that route
+  and the flow's extraction: setup -107.0 ps at SS into the switch's port
+  registers (TNS -8.75 ns); hold -125.6 ps at SS and -90.3 ps at FF into
+  `axil_reset_core_n` from the input `axil_rst_n`, -15.7 ps at FF on the
+  AXI4-Lite readies and valids, and -0.2 ps into the switch's first write
+  stage, where top-r7 read -90.4 ps on 1,261 endpoints; 76 slew pins at
+  SS. The misses on clk_axil's side are on paths that a session with both
+  corners leaves out or reads wrong. top-r8's final stage was running when the
+  pass ended; it was not judged by sign-off, and the ECO top was not
+  built on it.
 
 The pass before it (`runs/last_miss_pass.rst`; the one before that is in
 `runs/mend_pass.rst`):
