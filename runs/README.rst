@@ -77,7 +77,7 @@ lane-r16   0788a3f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0      
 eco-r16    f877456  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 ctrl-r19   0788a3f  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
 top-r7     f877456  GDS, sign-off         -124.8    -2,659       -90.4   0         0      --
-top-r8     3fc5e0d  detailed routing      -107.0    -8,748       -125.6  0         0      --
+top-r8     3fc5e0d  GDS, sign-off         -107.0    -8,748       -125.6  0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -169,10 +169,10 @@ the flow of f877456; its final stage ran by hand on the route of its slow
 repair round, and its slack is the sign-off run's (SS setup, FF hold);
 its DRC count is that of the sign-off command's DRC run of its own.
 top-r8 was built from synthesis on the same views, to detailed routing
-with the flow of 3e6415b and through its repair round with that of
-3fc5e0d; its figures are one-corner probes on the round's routed database
-and the flow's extraction (SS setup and TNS, SS hold; FF hold -90.3 ps),
-and its DRC count is the detailed router's.
+with the flow of 3e6415b and through its repair round and final stage
+with that of 3fc5e0d; its slack is the sign-off run's with the timing,
+clock and electrical checks alone (SS setup and TNS, SS hold; FF hold
+-90.3 ps), and its DRC count is the detailed router's.
 
 Records:
 

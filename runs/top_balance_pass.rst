@@ -191,12 +191,46 @@ one-corner round has repaired them. The setup misses are on data paths
 into the switch's port registers, behind clock gates that the balance left
 at 800 to 873 ps.
 
+Sign-off on top-r8's final database (``runs/signoff_top_r8.txt``;
+``--only lock,corners,parasitics,slack,clocks,electrical``, so no DRC,
+LVS, function, power or IR checks):
+
+- setup -106.95 ps at SS from ``core_reset_n`` to
+  ``u_switch/u_port0/u_req_reg/out_data[25]``, 214 of 8,311 endpoints,
+  -8.75 ns in all (top-r7: -124.8 ps); output setup passes (top-r7:
+  -31.6 ps);
+- hold -125.6, -100.9 and -90.3 ps at SS, TT and FF in func, and -60.0,
+  -54.0 and -53.5 ps in shift, all into ``axil_reset_core_n`` from the
+  input ``axil_rst_n`` (1 or 2 of 13,759 endpoints; top-r7: -90.4 ps at
+  FF on 1,261 endpoints into the switch's first write stage);
+- output hold on the AXI4-Lite readies and valids: -2.4, -10.9 and
+  -15.7 ps (func, SS to FF) and -30.2, -34.1 and -37.4 ps (shift);
+- slew: 76 pins at SS, 27 at TT and 37 at FF, now with the limit on the
+  partitions' pins (top-r7: 652 at SS without it, 2,413 with it);
+- port skew passes at SS and TT and misses at FF by 0.7 ps (47.7 ps,
+  ``core_reset_n``'s register; top-r7: 71.1 ps at SS);
+- parasitics and corners pass.
+
+Flat timing on top-r8's final databases with the flow's parasitics
+(``scripts/flat_timing.sh final func_SS``, SS in func only, 592 s): setup
+-107.1 ps into ``u_lane3`` and -19.5 to -59.5 ps into the other lanes
+(733 endpoints, -20.9 ns in all; top-r7: -568.6 ps), -65.1 ps out of
+``u_lane3``; hold -125.6 ps on the input path above. The lanes'
+fabric-side inputs take 497.4 to 826.7 ps of their 450 ps budget
+(top-r7: 724.0 to 838.8 ps). FF and shift were not run.
+
+The first run also found the pending row for output setup empty. The
+top's rows were written again for these items (``signoff/pending``) and
+judged by a second run with the same checks: SIGNOFF PARTIAL, with slack,
+clocks and electrical open and every failing item under its row. The ECO top was not built
+on top-r8; its rows still name top-r7's ECO top.
+
 4 Not done
 ==========
 
-- top-r8's final stage (``do-finish do-gds``) was running when the pass
-  ended, and top-r8 was not judged by sign-off. The pending rows and the
-  README's top figures remain top-r7's.
+- top-r8 was judged only by the timing, clock and electrical checks; DRC,
+  LVS, the function, power and IR checks and the top's level checks did
+  not run on it, and flat timing ran at SS in func only.
 - The next steps read from top-r8: a repair round with the slow corner
   alone and one with the fast corner alone after this one (for the setup
   into the switch's port registers and the hold on ``axil_rst_n`` and the

@@ -25,8 +25,11 @@ last judged run, top-r7, misses setup by 124.8 ps, hold by 90.4 ps at FF,
 slew on 652 pins at SS and port skew at every corner (judged without the
 function, power and IR checks; DRC passes). Its new run top-r8, with the
 clock taps balanced again on the routed layout and a slew limit on the
-partitions' pins, had not reached sign-off when this pass ended
-(`runs/top_balance_pass.rst`, section 3). The RTL is frozen at commit
+partitions' pins, was judged by the timing, clock and electrical checks
+only: setup -107.0 ps at SS into the switch's port registers, hold
+-125.6 ps at SS on one input path (`axil_rst_n`), output hold to -37.4 ps
+on the AXI4-Lite outputs, 76 slew pins at SS and port skew 0.7 ps over at
+FF (`runs/top_balance_pass.rst`, section 3). The RTL is frozen at commit
 49c8e0f. Its mends since the freeze at 5079ccc (`runs/mend_pass.rst`,
 section 1): a destination line's first beat waits until the source lines
 that its two beats read are staged, so no write starts in the drain window
@@ -90,9 +93,13 @@ What ran in this pass (`runs/top_balance_pass.rst`):
   AXI4-Lite readies and valids, and -0.2 ps into the switch's first write
   stage, where top-r7 read -90.4 ps on 1,261 endpoints; 76 slew pins at
   SS. The misses on clk_axil's side are on paths that a session with both
-  corners leaves out or reads wrong. top-r8's final stage was running when the
-  pass ended; it was not judged by sign-off, and the ECO top was not
-  built on it.
+  corners leaves out or reads wrong. Sign-off with the timing, clock and
+  electrical checks on its final database (`runs/signoff_top_r8.txt`)
+  reads the same setup and hold, output hold to -37.4 ps on the AXI4-Lite
+  outputs, 76 slew pins at SS, and port skew 47.7 ps at FF (0.7 ps over;
+  SS and TT pass). DRC, LVS, the function, power and IR checks and the
+  top's level checks did not run on it, and the ECO top was not built on
+  it.
 
 The pass before it (`runs/last_miss_pass.rst`; the one before that is in
 `runs/mend_pass.rst`):
@@ -159,7 +166,7 @@ The pass before it (`runs/last_miss_pass.rst`; the one before that is in
 
 Open items stand in `signoff/pending` with their figures.
 
-![sgc_top routed, run top-r7 (not signed off)](runs/img/sgc_top_r7.png)
+![sgc_top routed, run top-r8 (not signed off)](runs/img/sgc_top_r8.png)
 
 ![sgc_ctrl routed, run ctrl-r18](runs/img/sgc_ctrl_r18.png)
 
@@ -169,9 +176,10 @@ Open items stand in `signoff/pending` with their figures.
 
 Each figure names the run that made it and the commit it ran on. Timing is at
 SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
-The top's figures come from run top-r7 on the RTL of 49c8e0f, judged by
-sign-off without the function, power and IR checks, except where a row
-names an earlier run.
+The top's figures come from runs top-r7 and top-r8 on the RTL of 49c8e0f,
+each row naming its run; top-r7 was judged by sign-off without the
+function, power and IR checks, top-r8 by its timing, clock and electrical
+checks alone.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -181,17 +189,17 @@ names an earlier run.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -124.8 ps (SS), hold -28.2 ps (SS), -90.4 ps (FF), not signed off | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r16, f877456; top-r7, f877456 |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -107.0 ps (SS), hold -125.6 ps (SS) and -90.3 ps (FF) on one input path, output hold -37.4 ps (FF, shift), not signed off (timing, clock and electrical checks only) | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r16, f877456; top-r8, 3fc5e0d |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
 | Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
 | Power, lane | (workload activity) | 54.7 mW at TT | lane-r16, 0788a3f |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r16, 0788a3f |
-| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 773.6 ps at SS, port skew 71.1 ps (55 of 2,560 port registers over), clock slew 48.1 ps at TT | top-r7, f877456 |
+| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew passes at SS and TT, 47.7 ps at FF (1 of 2,560 port registers over) | top-r8, 3fc5e0d (sign-off, clocks check) |
 | Clock tree, top, balanced on the routed layout (flow's figure) | one arrival for every register of the engine | 63 taps at 671.5 to 873.1 ps at SS routed; after the balance 762.2 to 873.1 ps against a target of 770.5 ps (14 shared and 12 own delay buffers out, 94 in; changed nets estimated) | top-r8 repair round, 3fc5e0d |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 273.2 mW at TT, the partitions included | top-r4, 63eb3ec |
-| Flat timing | no negative slack across the hierarchy | func SS: setup -568.6 ps into `u_lane0`, hold -76.1 ps out of `u_lane0`; func FF: setup -115.7 ps, hold -108.2 ps; shift: hold -24.4 ps (SS), -100.3 ps (FF); the lanes' fabric-side inputs take 724.0 to 838.8 ps of their 450 ps budget; cause read afterwards: up to 1,493 ps of slew at the lanes' pins, which no limit covered (`runs/top_balance_pass.rst`, section 1) | top-r7, f877456 |
+| Flat timing | no negative slack across the hierarchy | func SS: setup -107.1 ps into `u_lane3` (-19.5 to -59.5 ps into the other lanes), hold -125.6 ps on the `axil_rst_n` input path; the lanes' fabric-side inputs take 497.4 to 826.7 ps of their 450 ps budget; FF and shift not run (top-r7: setup -568.6 ps, 724.0 to 838.8 ps of the budget, caused by up to 1,493 ps of slew at the lanes' pins) | top-r8, 3fc5e0d |
 | Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r7, f877456 |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
