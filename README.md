@@ -54,10 +54,10 @@ sources; its testbench, sign-off configurations (`signoff/sgc_lane_eco.toml`,
 `signoff/sgc_top_eco.toml`) and the ECO stage on the routed lane
 (`flow/scripts/eco.tcl`) are in place, and CI runs its bench, coverage and
 the lane's mutants. `make handoff` writes the hand-off views of every
-level of both revisions (`doc/integration.rst`, section 9). In this pass
-its steps were run by hand on lane-r16, eco-r16, ctrl-r19 and top-r7
+level of both revisions (`doc/integration.rst`, section 9). Its steps last
+ran, by hand, on lane-r16, eco-r16, ctrl-r19 and top-r7
 (`runs/last_miss_pass.rst`, section 7), so the top's views are of a top
-that is not signed off.
+that is not signed off; they were not written again from top-r8.
 
 What ran in this pass (`runs/top_balance_pass.rst`):
 
@@ -99,7 +99,7 @@ What ran in this pass (`runs/top_balance_pass.rst`):
   outputs, 76 slew pins at SS, and port skew 47.7 ps at FF (0.7 ps over;
   SS and TT pass). DRC, LVS, the function, power and IR checks and the
   top's level checks did not run on it, and the ECO top was not built on
-  it.
+  it: the ECO top's rows in `signoff/pending` still name top-r7's ECO top.
 
 The pass before it (`runs/last_miss_pass.rst`; the one before that is in
 `runs/mend_pass.rst`):
