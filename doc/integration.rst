@@ -234,6 +234,4 @@ The engine is not signed off in either revision. The open items, each with
 its latest figure and run, stand in ``signoff/pending`` of the repository,
 the runs are recorded under ``runs/``, and the README's table of targets
 gives the latest measured figure of each. The main one for an integrator is
-that the top has no layout on the RTL that these notes describe, so its
-views, the top's clock arrival and the flat timing across the levels are
-not measured on it.
+that the top is not signed off, so its hand-off views are not final.
