@@ -104,11 +104,22 @@ vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # The last setup, hold and slew misses are then mended one cell each, and
 # only the nets that the cells split are routed again
 # (flow/scripts/route_close.tcl); where nothing misses, the stage keeps the
-# layout. The partitions take it after the threshold-voltage swaps. The
-# top's final stage follows its repair stage; 'make close-sgc_top' runs the
-# stage on the repair round's route and extraction, and has not run yet.
-close_input = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
-close_spef  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
+# layout. The partitions take it after the threshold-voltage swaps. The top
+# takes its own form (flow/sgc_top/close/route_close.tcl) on the repair
+# round's route and extraction: it builds again the buffer trees on the worst
+# setup paths, repairs hold from axil_rst_n and at the AXI4-Lite outputs,
+# which the repair round does not see, and the slew that it leaves.
+close_input  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
+close_spef   = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
+close_script = flow/$(if $(filter sgc_top,$(1)),sgc_top/close,scripts)/route_close.tcl
+# the top's script runs twice: with both corners, then for the AXI4-Lite
+# hold paths with the slow corner alone, each writing 5_8_close.odb
+sgc_space    := $(subst ,, )
+close_part   = $(if $(filter sgc_top,$(1)),SGC_CLOSE_PART=main$(sgc_space))
+close_second = $(if $(filter sgc_top,$(1)),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) \
+  RUN_LOG_NAME_STEM=5_8_close_axil CORNERS=slow SGC_ONE_CORNER=1 SGC_CLOSE_PART=axil \
+  SGC_CLOSE_INPUT=5_8_close.odb SGC_CLOSE_OUTPUT=5_8_close.odb \
+  SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; )
 
 define level_rules
 .PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) close-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
@@ -190,13 +201,13 @@ repair-$(1): route-$(1)
 
 close-$(1): repair-$(1)
 	$(stage) $(call stamp,$(1),close) \
-	  $(call inputs,$(call stamp,$(1),repair) $(call config,$(1)) $(call sdc,$(1)) flow/scripts/route_close.tcl \
+	  $(call inputs,$(call stamp,$(1),repair) $(call config,$(1)) $(call sdc,$(1)) $(call close_script,$(1)) \
 	    flow/scripts/route_eco.tcl) -- \
 	  sh -c 'input=$(call close_input,$(1)); rm -f $(call results,$(1))/5_8_close.odb; \
-	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_close.tcl RUN_LOG_NAME_STEM=5_8_close \
-	      CORNERS="slow fast" SGC_CLOSE_INPUT=$$$$input SGC_CLOSE_OUTPUT=5_8_close.odb \
+	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) RUN_LOG_NAME_STEM=5_8_close \
+	      CORNERS="slow fast" $(call close_part,$(1))SGC_CLOSE_INPUT=$$$$input SGC_CLOSE_OUTPUT=5_8_close.odb \
 	      SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; \
-	    if test -f $(call results,$(1))/5_8_close.odb; then \
+	    $(call close_second,$(1))if test -f $(call results,$(1))/5_8_close.odb; then \
 	      pins=$(call results,$(1))/5_8_route.pins; rm -f $$$$pins; attempt=1; \
 	      until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \
 	        RUN_LOG_NAME_STEM=5_8_route.$$$$attempt CORNERS="slow fast" SGC_ROUTE_INPUT=5_8_close.odb \
@@ -206,9 +217,9 @@ close-$(1): repair-$(1)
 	      input=5_8_route.odb; fi; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
-final-$(1): $(if $(call vt_after_route,$(1)),close,repair)-$(1)
+final-$(1): close-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),$(if $(call vt_after_route,$(1)),close,repair)) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call inputs,$(call stamp,$(1),close) $(call config,$(1)) $(gds_$(1))) -- \
 	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.

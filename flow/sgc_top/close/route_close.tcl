@@ -1,0 +1,423 @@
+# =============================================================================
+# route_close.tcl : the top's last setup, hold and slew misses
+# =============================================================================
+
+# The top's closure stage on the repair round's routed layout and its
+# extraction. flow/scripts/route_close.tcl, the partitions' form, mends each
+# miss with one cell; at the top the misses are of other kinds. Sign-off of
+# run top-r8 (runs/signoff_top_r8.txt) read:
+#   setup -107.0 ps at SS on 214 endpoints, almost all from core_reset_n
+#     into the switch's port registers. The path from core_reset_n to the
+#     switch runs through eleven buffers that the repair strung out from
+#     x = 278 um to x = 450 um and back to x = 395 um (460 ps); the same
+#     strings lie on the paths from the lanes' outputs and from
+#     fab1_wr_ready. The resizer's setup repair of the repair round stayed
+#     at -105 ps for 340 passes without touching them.
+#   hold -125.6 ps at SS from the input axil_rst_n into axil_reset_core_n,
+#     and -2.4 to -37.4 ps at the AXI4-Lite readies and valids, which the
+#     repair round did not see: its sessions load both corners, give the
+#     divided clock the slow latency at the fast corner, and so leave hold
+#     from axil_rst_n to sign-off (constraints/sgc_top_func.sdc).
+#   76 slew pins at SS, on long nets that the repair round built on
+#     estimates.
+#   port skew at FF: core_reset_n 47.7 ps before the mean of the port
+#     registers, against 47.05 ps; a buffer ahead of its clock pin would
+#     cost its setup paths 20 ps at SS, which a trial of this session read
+#     (-107.0 to -127.5 ps), so it is left to the route.
+#
+# The stage runs this script twice. The first session (SGC_CLOSE_PART =
+# main), with both corners loaded:
+#   1. takes out every buffer of the trees that carry strings of three or
+#      more buffers on the worst setup paths, and has the resizer build
+#      them again (repair_design, then repair_timing for setup); in a trial
+#      of these steps with the slow corner alone on top-r8's database its
+#      estimates went from -107.0 ps (TNS -8.75 ns) to -27.0 ps (TNS -0.05
+#      ns), and in a trial with both corners to -25.3 ps;
+#   2. repairs hold with the resizer;
+#   3. repairs slew with a margin of 20%, and with buffers beside the pins
+#      that stay over 85% of the limit.
+# The second (SGC_CLOSE_PART = axil), with the slow corner alone and hold
+# from axil_rst_n timed by the constraints, puts delay cells ahead of the
+# endpoints of hold paths from axil_rst_n and of the AXI4-Lite outputs. With
+# both corners loaded the divided clock's latency is wrong at both: a trial
+# read -334.0 ps into axil_reset_core_n and -144.1 ps at axil_arready, with
+# 28 to 33 ps of setup at SS, where sign-off read -125.6 ps, -2.4 ps and
+# 169 ps of setup at SS.
+# Each session legalizes the cells that it changed with the rest locked,
+# destroys the wires of the nets that it changed and global-routes them
+# again; flow/scripts/route_eco.tcl routes them in detail in a session of
+# its own. A session that changes nothing writes nothing.
+source $::env(SCRIPTS_DIR)/util.tcl
+set_thread_count $::env(NUM_CORES)
+
+set corners $::env(CORNERS)
+set input $::env(RESULTS_DIR)/$::env(SGC_CLOSE_INPUT)
+set output $::env(RESULTS_DIR)/$::env(SGC_CLOSE_OUTPUT)
+set spef $::env(SGC_CLOSE_SPEF)
+set prefix $::env(REPORTS_DIR)/5_8_close
+
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(LAYER_PARASITICS_FILE)
+remove_fillers
+
+# -----------------------------------------------------------------------------
+# Extraction and constraints, as in flow/sgc_top/route/route_repair.tcl
+# -----------------------------------------------------------------------------
+if {![file readable $spef]} {
+  utl::error FLW 990 "no parasitics of the routed layout at $spef"
+}
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+est::set_parasitics_src placement
+foreach scene [sta::scenes] {
+  set res [expr {1.5 * [est::wire_signal_resistance $scene]}]
+  set cap [expr {1.5 * [est::wire_signal_capacitance $scene]}]
+  est::set_h_wire_signal_rc_cmd $scene $res $cap
+  est::set_v_wire_signal_rc_cmd $scene $res $cap
+}
+proc sgc_estimate_buffers {pattern} {
+  set cells [get_cells -quiet $pattern]
+  if {[llength $cells] == 0} return
+  foreach net [get_nets -of_objects [get_pins -of_objects $cells]] {
+    est::estimate_parasitic_net $net
+  }
+}
+
+set ::clock_tree_built 1
+source $::env(SGC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+proc sgc_close_report {title} {
+  utl::info FLW 991 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew, %d capacitance misses" $title \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+sgc_close_report "extracted at [join $corners +], before the closure"
+
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# the state of every cell, to find what changed (as in route_repair.tcl)
+proc sgc_vt_base {master} {
+  regsub {_ASAP7_75t_(L|R|SL|SRAM)$} $master {} base
+  return $base
+}
+proc sgc_pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $nets
+}
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+    [$inst getOrient] [sgc_pin_nets $inst]]
+}
+
+set part $::env(SGC_CLOSE_PART)
+if {$part eq "main"} {
+# -----------------------------------------------------------------------------
+# 1. Buffer trees on the worst setup paths, built again
+# -----------------------------------------------------------------------------
+proc sgc_is_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+# a net that clocks anything belongs to the tree and is left alone
+proc sgc_is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] in {CLK GCLK clk}} { return 1 }
+  }
+  return 0
+}
+# The roots: the net ahead of each string of three or more buffers on the
+# data part of the 400 worst setup paths (past the launching register's
+# output or the input port).
+set roots {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0] {
+  set run 0
+  set first ""
+  set data 0
+  foreach pin [lreverse [[$path_end path] pins]] {
+    if {!$data} {
+      if {[$pin is_top_level_port]} {
+        if {[get_property $pin direction] eq "input" && ![sta::is_clock_src $pin]} { set data 1 }
+      } elseif {[get_property $pin direction] eq "output"} {
+        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && ![string match ICG* [$master getName]]} { set data 1 }
+      }
+      continue
+    }
+    if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+      if {[$pin is_top_level_port]} { set run 0 }
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[sgc_is_buffer $inst]} {
+      if {$run == 0} { set first $inst }
+      incr run
+      if {$run >= 3} {
+        dict set roots [[[$first findITerm A] getNet] getName] 1
+      }
+    } else {
+      set run 0
+    }
+  }
+}
+# every buffer that the root feeds through buffers alone, less the ports'
+# own buffers and anything on a clock net
+set tree_buffers {}
+dict for {root value} $roots {
+  set queue [list [$block findNet $root]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [sgc_is_clock_net $net]} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![sgc_is_buffer $inst]} continue
+      set name [$inst getName]
+      if {[regexp {^(input|output)[0-9]+$} $name] || [dict exists $tree_buffers $name]} continue
+      dict set tree_buffers $name 1
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+}
+utl::info FLW 993 "[dict size $roots] buffer trees on the worst setup paths ([join [dict keys $roots] {, }]), [dict size $tree_buffers] buffers"
+if {[dict size $tree_buffers] > 0} {
+  set names [dict keys $tree_buffers]
+  # remove_buffers with an empty or unmatched argument takes out every
+  # buffer, the clock tree's too: every name is checked first
+  foreach name $names {
+    if {[llength [get_cells -quiet $name]] != 1} {
+      utl::error FLW 994 "buffer $name not found before its removal"
+    }
+  }
+  remove_buffers {*}$names
+}
+sgc_close_report "after the trees' buffers are taken out"
+set ::env(SLEW_MARGIN) 20
+set ::env(CAP_MARGIN) 20
+repair_design_helper
+sgc_close_report "after the design repair"
+set ::env(SETUP_SLACK_MARGIN) 10
+repair_timing_helper -setup -skip_last_gasp
+sgc_close_report "after the setup repair"
+
+# -----------------------------------------------------------------------------
+# 2. Hold
+# -----------------------------------------------------------------------------
+set ::env(HOLD_SLACK_MARGIN) 10
+repair_timing_helper -hold -max_buffer_percent 30
+sgc_close_report "after the hold repair"
+
+
+# -----------------------------------------------------------------------------
+# 3. Slew
+# -----------------------------------------------------------------------------
+proc sgc_slew_buffers {cell threshold} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $threshold} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [sgc_is_clock_net $net]} continue
+    dict lappend loads [$net getName] $pin
+  }
+  set added 0
+  set count 0
+  dict for {net_name pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+      set x [expr {$x + $pin_x}]
+      set y [expr {$y + $pin_y}]
+    }
+    set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+    set name sgc_close_slew_$added
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location -buffer_name $name -net_name $name
+    incr added
+    incr count [llength $pins]
+  }
+  sgc_estimate_buffers sgc_close_slew_*
+  utl::info FLW 989 "$added slew buffers ($cell) for $count pins over $threshold ps"
+}
+repair_design_helper
+sgc_slew_buffers BUFx4_ASAP7_75t_L [expr {320.0 * 0.85}]
+repair_timing_helper -setup -skip_last_gasp
+repair_timing_helper -hold -max_buffer_percent 30
+sgc_close_report "after the last repairs"
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
+report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
+
+} elseif {$part eq "axil"} {
+# The endpoints of hold paths from axil_rst_n and the AXI4-Lite outputs take
+# delay cells ahead of the pin (ahead of the port buffer for an output) until
+# their hold slack at SS reaches a target that covers the fast corner and
+# shift mode, while their setup at SS keeps 60 ps before each cell (30 ps
+# after it, a cell being about 30 ps at SS). In top-r8's
+# sign-off the fast corner read 90.3 ps of the 125.6 ps that the slow one
+# missed into axil_reset_core_n, and the outputs read 13.3 ps worse at FF
+# than at SS in func and 27.8 ps worse at SS in shift than in func; a delay
+# cell is about 0.65 times as fast at FF as at SS. Hence 40 ps at SS into
+# registers (FF then about +10 ps) and 75 ps at the outputs (FF in shift
+# then about +10 ps).
+proc sgc_slack_slow {kind args} {
+  set path_ends [find_timing_paths -path_delay $kind -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $path_ends] == 0} { return 1e9 }
+  return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+}
+if {$corners ne "slow" || ![info exists ::env(SGC_ONE_CORNER)]} {
+  utl::error FLW 986 "the AXI4-Lite step needs the slow corner alone (SGC_ONE_CORNER), not $corners"
+}
+set axil_ends {}
+foreach path_end [find_timing_paths -path_delay min -from [get_ports axil_rst_n] \
+  -group_path_count 100 -endpoint_path_count 1 -slack_max 40.0] {
+  set end_pin [lindex [[$path_end path] pins] 0]
+  if {![$end_pin is_top_level_port]} {
+    dict set axil_ends [get_full_name $end_pin] 40.0
+  }
+}
+foreach port [get_ports axil_*] {
+  if {[get_property $port direction] ne "output"} continue
+  if {[sgc_slack_slow min -to $port] < 75.0} {
+    dict set axil_ends [get_full_name $port] 75.0
+  }
+}
+utl::info FLW 995 "[dict size $axil_ends] AXI4-Lite hold endpoints under their targets at SS: [join [dict keys $axil_ends] {, }]"
+set ::sgc_delay_count 0
+dict for {end_name target} $axil_ends {
+  if {[string first / $end_name] < 0} {
+    set bterm [$block findBTerm $end_name]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 996 "hold endpoint $end_name has no driver"
+    }
+    set load_pin [get_pins [[$driver getInst] getName]/A]
+    set end_pin [get_ports $end_name]
+    set setup_args [list -through $load_pin]
+  } else {
+    regsub -all {[][]} $end_name {\\&} pattern
+    set end_pin [get_pins $pattern]
+    set load_pin $end_pin
+    set setup_args [list -to $end_pin]
+  }
+  set hold [sgc_slack_slow min -to $end_pin]
+  set start_hold $hold
+  for {set step 0} {$step < 8 && $hold < $target} {incr step} {
+    set setup [sgc_slack_slow max {*}$setup_args]
+    if {$setup < 60.0} {
+      utl::warn FLW 997 "$end_name: hold [format %.1f $hold] ps, setup [format %.1f $setup] ps at SS leaves no room"
+      break
+    }
+    lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+    set name sgc_axil_delay_[incr ::sgc_delay_count]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $load_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    sgc_estimate_buffers ${name}*
+    set hold [sgc_slack_slow min -to $end_pin]
+  }
+  utl::info FLW 998 [format "%s: hold at SS %.1f ps before, %.1f ps after %d delay cells (target %.0f ps)" \
+    $end_name $start_hold $hold $step $target]
+}
+sgc_close_report "after the AXI4-Lite delay cells"
+} else {
+  utl::error FLW 985 "unknown part $part of the closure"
+}
+
+# -----------------------------------------------------------------------------
+# Legalization and the changed nets' global route (as in route_repair.tcl)
+# -----------------------------------------------------------------------------
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {[sgc_vt_base $master] ne [sgc_vt_base [[$inst getMaster] getName]] || $location ne [$inst getLocation]} {
+    lappend changed $inst
+  } elseif {$status eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[llength $changed] == 0} {
+  utl::info FLW 984 "no cell changed; $output is left as it was"
+  exit
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set moved [expr {![dict exists $before $name]}]
+  set pin_nets {}
+  if {!$moved} {
+    lassign [dict get $before $name] master location status orient pin_nets
+    set moved [expr {[sgc_vt_base $master] ne [sgc_vt_base [[$inst getMaster] getName]] \
+      || $location ne [$inst getLocation] || $orient ne [$inst getOrient]}]
+  }
+  set index 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set old_name [lindex $pin_nets $index]
+    incr index
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {!$moved && $old_name eq [$net getName]} continue
+    dict set touched [$net getName] $net
+    if {!$moved && $old_name ne ""} {
+      set old_net [$block findNet $old_name]
+      if {$old_net ne "NULL"} {
+        dict set touched $old_name $old_net
+      }
+    }
+  }
+}
+utl::info FLW 988 "[llength $changed] cells new, resized or moved, [dict size $touched] nets changed"
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $touched [$net getName]]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 987 "wires of $rerouted changed nets destroyed; every other net keeps its wires"
+global_connect
+if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+}
+set grt_args {}
+append_env_var grt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var grt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$grt_args
+# Five congestion iterations: in a trial of the first session, 30 took 20
+# minutes and left an overflow of 2,506 between the wires of the nets that
+# keep them, which the detailed router resolves or the route fails.
+global_route -congestion_report_file ${prefix}_$part.congestion.rpt -congestion_iterations 5 -verbose \
+  -allow_congestion
+write_db $output
