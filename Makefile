@@ -108,7 +108,10 @@ vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # takes its own form (flow/sgc_top/close/route_close.tcl) on the repair
 # round's route and extraction: it builds again the buffer trees on the worst
 # setup paths, repairs hold from axil_rst_n and at the AXI4-Lite outputs,
-# which the repair round does not see, and the slew that it leaves.
+# which the repair round does not see, and the slew that it leaves. The
+# top's final stage still follows its repair stage: 'make close-sgc_top'
+# runs the closure, whose detailed route has not yet ended clean (run
+# top-r9, runs/top_close_pass.rst).
 close_input  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
 close_spef   = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
 close_script = flow/$(if $(filter sgc_top,$(1)),sgc_top/close,scripts)/route_close.tcl
@@ -217,9 +220,9 @@ close-$(1): repair-$(1)
 	      input=5_8_route.odb; fi; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
-final-$(1): close-$(1)
+final-$(1): $(if $(call vt_after_route,$(1)),close,repair)-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),close) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call inputs,$(call stamp,$(1),$(if $(call vt_after_route,$(1)),close,repair)) $(call config,$(1)) $(gds_$(1))) -- \
 	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.

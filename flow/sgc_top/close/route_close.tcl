@@ -415,9 +415,15 @@ set grt_args {}
 append_env_var grt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var grt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$grt_args
-# Five congestion iterations: in a trial of the first session, 30 took 20
-# minutes and left an overflow of 2,506 between the wires of the nets that
-# keep them, which the detailed router resolves or the route fails.
-global_route -congestion_report_file ${prefix}_$part.congestion.rpt -congestion_iterations 5 -verbose \
+# Thirty congestion iterations, as in the repair round. A run of this stage
+# with five (run top-r9) left guides whose detailed route did not converge:
+# 15,219 markers after the first pass and 8,959 after the fifth, 17 minutes
+# a pass, all in the switch's region (x 300 to 450 um, y 20 to 60 um),
+# where the repair round's route, with thirty, had 4,414 after the first
+# pass and ended clean after 65 minutes. Thirty took 20 minutes in the
+# first session of a trial and left an overflow of 2,506 between the wires
+# of the nets that keep them, which the detailed router resolves or the
+# route fails.
+global_route -congestion_report_file ${prefix}_$part.congestion.rpt -congestion_iterations 30 -verbose \
   -allow_congestion
 write_db $output
