@@ -78,6 +78,9 @@ eco-r16    f877456  GDS, SIGNOFF PASS     +4.3      0            +0.99   0      
 ctrl-r19   0788a3f  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
 top-r7     f877456  GDS, sign-off         -124.8    -2,659       -90.4   0         0      --
 top-r8     3fc5e0d  GDS, sign-off         -107.0    -8,748       -125.6  0         0      --
+top-r9     ec3f763  detailed routing      -24.3     -70          -5.3    2,506     8,959  --
+eco-r17    cd8af1f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
+top-r10    cd8af1f  detailed routing      -24.3     -70          -5.3    2,506     9,527  --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -173,6 +176,13 @@ with the flow of 3e6415b and through its repair round and final stage
 with that of 3fc5e0d; its slack is the sign-off run's with the timing,
 clock and electrical checks alone (SS setup and TNS, SS hold; FF hold
 -90.3 ps), and its DRC count is the detailed router's.
+top-r9 and top-r10 are the top's closure stage on top-r8's repair round;
+their slack is the closure session's on its estimates (both corners, SS
+setup and TNS, worst hold), their overflow the global route's of the
+changed nets, and their DRC count the detailed router's markers when the
+route was stopped (top-r9 after its fifth pass, top-r10 after its second);
+neither made a final database. eco-r17 is the ECO stage on lane-r16 built
+again by make; its slack is the sign-off run's.
 
 Records:
 
@@ -226,6 +236,9 @@ Records:
 - ``top_balance_pass.rst``: what top-r7 showed on its clock taps and on
   the slew at the partitions' pins, the top's balance on the routed
   layout, and top-r8 through its repair round.
+- ``top_close_pass.rst``: what top-r8 showed on its setup and
+  AXI4-Lite hold misses, the top's closure stage, top-r9 and top-r10,
+  eco-r17, and the top's level checks on top-r8.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -45,18 +45,18 @@ sgc_lane_eco,setup_slack_ns,0.004345
 sgc_lane_eco,synth_cells,39364
 sgc_lane_eco,timed_endpoints,42062
 sgc_lane_eco,wire_length_um,512457
-sgc_top,bench_cycles,11627
-sgc_top,bench_rd_lines_per_kcycle,990
+sgc_top,bench_cycles,11595
+sgc_top,bench_rd_lines_per_kcycle,991
 sgc_top,bench_wr_lines_per_kcycle,997
-sgc_top,cell_area_um2,3898.93
+sgc_top,cell_area_um2,4856.34
 sgc_top,core_area_um2,125838
 sgc_top,die_area_um2,129409
-sgc_top,excepted_endpoints,0
-sgc_top,exceptions,2
-sgc_top,hold_slack_ns,-0.179168
+sgc_top,excepted_endpoints,5492
+sgc_top,exceptions,4
+sgc_top,hold_slack_ns,-0.125626
 sgc_top,period_ns,0.941
-sgc_top,power_mw,273.203
-sgc_top,setup_slack_ns,-0.324365
-sgc_top,synth_cells,17890
-sgc_top,timed_endpoints,24174
-sgc_top,wire_length_um,958318
+sgc_top,power_mw,286.334
+sgc_top,setup_slack_ns,-0.106953
+sgc_top,synth_cells,21417
+sgc_top,timed_endpoints,23886
+sgc_top,wire_length_um,1.0717e+06

@@ -139,10 +139,62 @@ in the switch's region (x 300 to 450 um, y 20 to 60 um): 8,959 in all,
 guides from thirty congestion iterations, had 4,414 after pass 1 and
 ended clean after 65 minutes. The route was stopped after 90 minutes.
 
-4 Run top-r10
-=============
+4 Run top-r10: slower than the repair round's route, stopped for time
+=====================================================================
 
-The stage again, with thirty congestion iterations in each session's
-global route (the only change).
+The stage again (cd8af1f), with thirty congestion iterations in each
+session's global route, the only change. Both sessions made the same
+changes as in top-r9 (7 trees, 90 buffers out; -24.3 ps of setup on the
+estimates; the same 9 delay cells). The global routes took 20 and 17
+minutes and left an overflow of 2,506 and 2,455. The detailed route had
+57,186 markers after pass 0 (21 minutes) and 9,527 after pass 1
+(15 minutes), where top-r9 had 49,903 and 15,219 and the repair round's
+route of top-r8 29,610 and 4,414; pass 2 stood at 8,758 at 70%. It was
+stopped 54 minutes in, since the passes left would not end with the time
+that a sign-off needs before this pass ended.
 
-(filled in below as the run ends)
+So the closure's changes do not yet route. The markers lie in the
+switch's region, where the rebuilt trees end; that their new buffers and
+nets crowd it, where the repair round's changes (more nets, 2,898, but
+of other kinds) did not, is the likely cause and was not proven. Neither run made a final database;
+the top's final stage stays on its repair stage, and top-r8 stays the top's
+latest judged layout. Next: the new trees' buffers are placed by the
+legalizer among locked cells; spreading the switch's region (placement
+padding or a lower density there) or routing the region's nets again with
+the changed ones are the next trials, judged at global route by the
+overflow in that region.
+
+5 Other runs of this pass
+=========================
+
+- The ECO lane was built again by make (eco-r17): the ECO source tree's
+  stamp had changed, since its inputs take in the constraints folder, where
+  the top's constraints had changed. Its synthesis, ECO stage (35 minutes)
+  and final stage ran on lane-r16; sign-off passes
+  (``runs/signoff_eco_r17.txt``) and its recorded figures equal eco-r16's.
+  The ECO top was built on it and top-r8 (``make eco-final-sgc_top
+  abstract-eco-sgc_top``).
+- top-r8 with every check of the command but DRC
+  (``runs/signoff_top_r8_full.txt``, ``--record``): SIGNOFF PARTIAL, 25
+  checks pass (the function checks, bench, coverage, mutants, gate-level
+  simulation, LVS, IR, power and the rest), and slack, clocks and
+  electrical are open, every failing item under its row; DRC passed in
+  the layout run of section 1. The ECO top on top-r8 and eco-r17, judged
+  the same way (``runs/signoff_top_eco_r8.txt``): 26 checks pass, and it
+  fails the base top's items; with the ECO top's rows written again for
+  them, a second run of the timing, clock and electrical checks reads
+  every failing item open under its row. DRC did not run on the ECO top;
+  its GDS is the base top's with the ECO lane's, whose DRC runs passed.
+- The top's level checks on top-r8 (``scripts/level_checks.sh sgc_top``,
+  with the IR of the layout run of section 1): floorplan, scan shift (44
+  chains, longest 1,377 flops, 1,696 s of shift), four-state reset (150
+  checks) and the IR sum (worst 15.92 mV, 2.27%, on VDD at ``u_lane1``, 13.88 mV of it in the top's grid) pass; flat
+  timing misses in all four runs (``signoff/pending``, row flat_timing).
+  At FF it reads hold misses out of the lanes and control into the top's
+  logic (-26.3 ps from ``u_lane0``'s outputs, 116 endpoints) that the
+  top's sign-off on the partitions' views reads as passing.
+- The ECO top's level checks (top-r8's netlist with eco-r17's lane):
+  floorplan, scan shift (44 chains, 1,217 s of shift) and the four-state
+  reset pass; its flat timing and IR sum had not ended when this record
+  was committed. With the top's and the ECO top's scan shift passing, the
+  scan-shift row left ``signoff/pending``.
