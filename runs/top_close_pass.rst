@@ -154,15 +154,17 @@ stopped 54 minutes in, since the passes left would not end with the time
 that a sign-off needs before this pass ended.
 
 So the closure's changes do not yet route. The markers lie in the
-switch's region, where the rebuilt trees end; that their new buffers and
-nets crowd it, where the repair round's changes (more nets, 2,898, but
-of other kinds) did not, is the likely cause and was not proven. Neither run made a final database;
+switch's region, where the rebuilt trees end. Its cells do not crowd it:
+between x 300 and 460 um and y 20 and 60 um the closure's database holds
+15,364 cells of 2,232.5 um2 in 6,400 um2, against 14,892 cells of
+2,163.7 um2 on the repair round's route. That the new nets' wires crowd
+it, where the repair round's changes (more nets, 2,898, but of other
+kinds) did not, is the likely cause and was not proven. Neither run made a final database;
 the top's final stage stays on its repair stage, and top-r8 stays the top's
 latest judged layout. Next: the new trees' buffers are placed by the
-legalizer among locked cells; spreading the switch's region (placement
-padding or a lower density there) or routing the region's nets again with
-the changed ones are the next trials, judged at global route by the
-overflow in that region.
+legalizer among locked cells; routing the region's nets again with the
+changed ones, or a lower placement density there, are the next trials,
+judged at global route by the overflow in that region.
 
 5 Other runs of this pass
 =========================
