@@ -197,6 +197,8 @@ judged at global route by the overflow in that region.
   top's sign-off on the partitions' views reads as passing.
 - The ECO top's level checks (top-r8's netlist with eco-r17's lane):
   floorplan, scan shift (44 chains, 1,217 s of shift) and the four-state
-  reset pass; its flat timing and IR sum had not ended when this record
-  was committed. With the top's and the ECO top's scan shift passing, the
-  scan-shift row left ``signoff/pending``.
+  reset and the IR sum pass; flat timing misses as on the base top (func
+  SS setup -107.0 ps and hold -125.6 ps, func FF hold -90.3 ps on 557
+  endpoints, shift hold -99.7 ps at SS and -89.5 ps at FF). With the top's
+  and the ECO top's scan shift passing, the scan-shift row left
+  ``signoff/pending``.
