@@ -107,22 +107,23 @@ vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # layout. The partitions take it after the threshold-voltage swaps. The top
 # takes its own form (flow/sgc_top/close/route_close.tcl) on the repair
 # round's route and extraction: it builds again the buffer trees on the worst
-# setup paths, repairs hold from axil_rst_n and at the AXI4-Lite outputs,
-# which the repair round does not see, and the slew that it leaves. The
-# top's final stage still follows its repair stage: 'make close-sgc_top'
-# runs the closure, whose detailed route has not yet ended clean (run
-# top-r9, runs/top_close_pass.rst).
+# setup paths, delays clk_axil to clk_core's arrival, repairs hold at the
+# AXI4-Lite outputs and from clk_core to clk_axil, which the repair round
+# does not see, and the slew that it leaves, and routes every net again.
 close_input  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
 close_spef   = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
 close_script = flow/$(if $(filter sgc_top,$(1)),sgc_top/close,scripts)/route_close.tcl
-# the top's script runs twice: with both corners, then for the AXI4-Lite
-# hold paths with the slow corner alone, each writing 5_8_close.odb
+# the top's script runs three times, each writing 5_8_close.odb: with both
+# corners, then with the slow corner alone for clk_axil and the AXI4-Lite
+# hold paths, then with the fast corner alone for hold at FF and the global
+# route of every net
 sgc_space    := $(subst ,, )
 close_part   = $(if $(filter sgc_top,$(1)),SGC_CLOSE_PART=main$(sgc_space))
-close_second = $(if $(filter sgc_top,$(1)),$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) \
-  RUN_LOG_NAME_STEM=5_8_close_axil CORNERS=slow SGC_ONE_CORNER=1 SGC_CLOSE_PART=axil \
+close_second = $(if $(filter sgc_top,$(1)),$(foreach part,axil:slow fast:fast,$(call orfs,$(1)) run \
+  RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) RUN_LOG_NAME_STEM=5_8_close_$(word 1,$(subst :, ,$(part))) \
+  CORNERS=$(word 2,$(subst :, ,$(part))) SGC_ONE_CORNER=1 SGC_CLOSE_PART=$(word 1,$(subst :, ,$(part))) \
   SGC_CLOSE_INPUT=5_8_close.odb SGC_CLOSE_OUTPUT=5_8_close.odb \
-  SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; )
+  SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; ))
 
 define level_rules
 .PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) close-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
@@ -220,9 +221,9 @@ close-$(1): repair-$(1)
 	      input=5_8_route.odb; fi; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 
-final-$(1): $(if $(call vt_after_route,$(1)),close,repair)-$(1)
+final-$(1): close-$(1)
 	$(stage) $(call stamp,$(1),final) \
-	  $(call inputs,$(call stamp,$(1),$(if $(call vt_after_route,$(1)),close,repair)) $(call config,$(1)) $(gds_$(1))) -- \
+	  $(call inputs,$(call stamp,$(1),close) $(call config,$(1)) $(gds_$(1))) -- \
 	  $(call orfs,$(1)) do-finish do-gds $(if $(gds_$(1)),ADDITIONAL_GDS="$(gds_$(1))")
 
 # Timing views are written one corner a session.

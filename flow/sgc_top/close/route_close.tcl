@@ -25,8 +25,9 @@
 #     cost its setup paths 20 ps at SS, which a trial of this session read
 #     (-107.0 to -127.5 ps), so it is left to the route.
 #
-# The stage runs this script twice. The first session (SGC_CLOSE_PART =
-# main), with both corners loaded:
+# The stage runs this script three times, each session reading the last
+# one's database. The first (SGC_CLOSE_PART = main), with both corners
+# loaded:
 #   1. takes out every buffer of the trees that carry strings of three or
 #      more buffers on the worst setup paths, and has the resizer build
 #      them again (repair_design, then repair_timing for setup); in a trial
@@ -37,16 +38,39 @@
 #   3. repairs slew with a margin of 20%, and with buffers beside the pins
 #      that stay over 85% of the limit.
 # The second (SGC_CLOSE_PART = axil), with the slow corner alone and hold
-# from axil_rst_n timed by the constraints, puts delay cells ahead of the
-# endpoints of hold paths from axil_rst_n and of the AXI4-Lite outputs. With
-# both corners loaded the divided clock's latency is wrong at both: a trial
-# read -334.0 ps into axil_reset_core_n and -144.1 ps at axil_arready, with
-# 28 to 33 ps of setup at SS, where sign-off read -125.6 ps, -2.4 ps and
-# 169 ps of setup at SS.
-# Each session legalizes the cells that it changed with the rest locked,
-# destroys the wires of the nets that it changed and global-routes them
-# again; flow/scripts/route_eco.tcl routes them in detail in a session of
-# its own. A session that changes nothing writes nothing.
+# from axil_rst_n timed by the constraints:
+#   4. delays clk_axil as a whole by buffers ahead of the divider's clock
+#      gate, so that its registers, which the balance after the tree left
+#      137.5 ps before clk_core's at SS (mean 676.2 against 813.7 ps on
+#      top-r8), arrive with them. The input axil_rst_n counts from a
+#      clk_axil register and is caught by axil_reset_core_n on clk_core, so
+#      that gap was the hold miss into axil_reset_core_n (-125.6, -100.9
+#      and -90.3 ps at SS, TT and FF). Delay cells in the data path cannot
+#      mend it: they shrink about half as much as the clock tree from SS to
+#      FF, so that no delay met hold at FF and setup at SS (runs top-r9 and
+#      top-r10). Clock buffers shrink as the tree does;
+#   5. puts delay cells ahead of the AXI4-Lite outputs' port buffers, and of
+#      other hold endpoints from axil_rst_n, up to a hold target at SS;
+#   6. lists the setup slack at SS of the endpoints that the third session
+#      may delay.
+# The third (SGC_CLOSE_PART = fast), with the fast corner alone, where the
+# divided clock's latency is right at FF:
+#   7. puts delay cells ahead of the hold endpoints from clk_core to
+#      clk_axil and of the AXI4-Lite outputs that miss a hold target at FF,
+#      within the setup that the second session listed for them;
+#   8. gives core_reset_n's register a slower clock buffer (port skew at FF);
+#   9. destroys the wires of every signal net and routes all of them
+#      globally again. The closure's changes routed between the kept wires
+#      of the other nets did not converge in detailed routing (runs top-r9
+#      and top-r10: about 9,000 markers after two to five passes, all in the
+#      switch's region, with a global overflow of about 2,500 among the
+#      1,800 rerouted nets); the route of every net from the global route
+#      after placement ended clean (top-r8's route stage).
+# Each session legalizes the cells that it changed with the rest locked and
+# lists them in 5_8_close.cells, whose nets the later sessions estimate,
+# since the extraction of the repair round's route no longer fits them;
+# flow/scripts/route_eco.tcl routes the result in detail in a session of its
+# own.
 source $::env(SCRIPTS_DIR)/util.tcl
 set_thread_count $::env(NUM_CORES)
 
@@ -55,6 +79,9 @@ set input $::env(RESULTS_DIR)/$::env(SGC_CLOSE_INPUT)
 set output $::env(RESULTS_DIR)/$::env(SGC_CLOSE_OUTPUT)
 set spef $::env(SGC_CLOSE_SPEF)
 set prefix $::env(REPORTS_DIR)/5_8_close
+set part $::env(SGC_CLOSE_PART)
+set net_list $::env(RESULTS_DIR)/5_8_close.nets
+set setup_list $::env(RESULTS_DIR)/5_8_close.setup
 
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $input
@@ -87,6 +114,28 @@ proc sgc_estimate_buffers {pattern} {
   foreach net [get_nets -of_objects [get_pins -of_objects $cells]] {
     est::estimate_parasitic_net $net
   }
+}
+# the nets that the earlier sessions changed, which the extraction no longer
+# fits, each listed by one of its pins
+if {$part eq "main"} {
+  file delete $net_list $setup_list
+} elseif {![file readable $net_list]} {
+  utl::error FLW 983 "no list of the nets that the stage's earlier sessions changed at $net_list"
+} else {
+  set file [open $net_list]
+  set earlier [split [string trim [read $file]] \n]
+  close $file
+  set estimated 0
+  foreach name $earlier {
+    # the database's own name, brackets escaped, which get_pins takes as it is
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      utl::error FLW 982 "pin $name of a net that an earlier session changed not found"
+    }
+    est::estimate_parasitic_net [get_nets -of_objects $pin]
+    incr estimated
+  }
+  utl::info FLW 981 "$estimated nets that the earlier sessions changed estimated"
 }
 
 set ::clock_tree_built 1
@@ -125,7 +174,22 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [sgc_pin_nets $inst]]
 }
 
-set part $::env(SGC_CLOSE_PART)
+proc sgc_delay_site {end_name} {
+  # the pin ahead of which a delay cell goes, and the setup paths through it
+  set block [ord::get_db_block]
+  if {[string first / $end_name] < 0} {
+    set bterm [$block findBTerm $end_name]
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::error FLW 996 "hold endpoint $end_name has no driver"
+    }
+    set load_pin [get_pins [[$driver getInst] getName]/A]
+    return [list $load_pin [get_ports $end_name] [list -through $load_pin]]
+  }
+  regsub -all {[][]} $end_name {\\&} pattern
+  set end_pin [get_pins $pattern]
+  return [list $end_pin $end_pin [list -to $end_pin]]
+}
 if {$part eq "main"} {
 # -----------------------------------------------------------------------------
 # 1. Buffer trees on the worst setup paths, built again
@@ -286,6 +350,42 @@ proc sgc_slack_slow {kind args} {
 if {$corners ne "slow" || ![info exists ::env(SGC_ONE_CORNER)]} {
   utl::error FLW 986 "the AXI4-Lite step needs the slow corner alone (SGC_ONE_CORNER), not $corners"
 }
+# 4. clk_axil delayed as a whole. Probes on top-r8's final layout with
+# sign-off's extraction, one corner a session, each buffer a BUFx12 of the
+# tree's kind ahead of the divider's clock gate (hold and setup into
+# axil_reset_core_n from axil_rst_n; hold from clk_core to clk_axil):
+#   buffers  hold SS   setup SS   hold TT   hold FF   clk_core to clk_axil hold FF
+#   0        -125.6     193.9     -100.9    -90.3     101.4
+#   6         -16.1      71.4        --     -17.8      20.5
+#   7           --         --        --      -5.7       7.0
+#   8          20.5      30.5      13.6       6.4      -6.5
+# Eight put clk_axil's mean at 830.9 ps at SS (clk_core 813.7 ps) and
+# 589.8 ps at FF (578.1 ps). The hold from clk_core to clk_axil that they
+# take is given back at FF by the third session's delay cells, on paths
+# with 359 ps of setup at SS.
+set axil_clock_buffers 8
+set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *clkdiv*" *]
+if {[llength $divider_gate] != 1} {
+  utl::error FLW 980 "expected one clock gate in the clock divider, found [llength $divider_gate]"
+}
+set gate_clock [get_pins [get_full_name $divider_gate]/CLK]
+proc sgc_axil_reset_slacks {title} {
+  set end [get_pins -of_objects [get_cells axil_reset_core_n*] -filter "direction == input"]
+  set hold [sgc_slack_slow min -from [get_ports axil_rst_n] -through $end]
+  set setup [sgc_slack_slow max -from [get_ports axil_rst_n] -through $end]
+  utl::info FLW 979 [format "%s: from axil_rst_n into axil_reset_core_n hold %.1f ps, setup %.1f ps at SS; clk_axil mean %.1f ps, clk_core %.1f ps" \
+    $title $hold $setup [mean_clock_arrival clk_axil] [mean_clock_arrival clk_core]]
+}
+sgc_axil_reset_slacks "before clk_axil's delay"
+lassign [[sta::sta_to_db_pin $gate_clock] getAvgXY] found x y
+for {set index 0} {$index < $axil_clock_buffers} {incr index} {
+  set name sgc_axil_clock_$index
+  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $gate_clock \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+}
+sgc_estimate_buffers sgc_axil_clock_*
+sgc_axil_reset_slacks "after $axil_clock_buffers buffers ahead of the divider's clock gate"
+
 set axil_ends {}
 foreach path_end [find_timing_paths -path_delay min -from [get_ports axil_rst_n] \
   -group_path_count 100 -endpoint_path_count 1 -slack_max 40.0] {
@@ -337,12 +437,132 @@ dict for {end_name target} $axil_ends {
     $end_name $start_hold $hold $step $target]
 }
 sgc_close_report "after the AXI4-Lite delay cells"
+sgc_axil_reset_slacks "after the delay cells"
+
+# 6. The setup slack at SS of each endpoint that the third session may delay:
+# the registers that clk_core reaches on clk_axil within 150 ps of hold at
+# SS, and the AXI4-Lite outputs, through their port buffers' inputs.
+set listed {}
+foreach path_end [find_timing_paths -path_delay min -from [get_clocks clk_core] -to [get_clocks clk_axil] \
+  -group_path_count 5000 -endpoint_path_count 1 -slack_max 150.0] {
+  set end_pin [lindex [[$path_end path] pins] 0]
+  if {![$end_pin is_top_level_port]} {
+    dict set listed [get_full_name $end_pin] 1
+  }
+}
+foreach port [get_ports axil_*] {
+  if {[get_property $port direction] eq "output"} {
+    dict set listed [get_full_name $port] 1
+  }
+}
+set file [open $setup_list w]
+foreach end_name [lsort [dict keys $listed]] {
+  lassign [sgc_delay_site $end_name] load_pin end_pin setup_args
+  puts $file [format "%s %.1f" $end_name [sgc_slack_slow max {*}$setup_args]]
+}
+close $file
+utl::info FLW 978 "setup at SS of [dict size $listed] endpoints listed in $setup_list"
+
+} elseif {$part eq "fast"} {
+# -----------------------------------------------------------------------------
+# 7. Hold at FF from clk_core to clk_axil and at the AXI4-Lite outputs
+# -----------------------------------------------------------------------------
+# An HB1xp67 gave 12.7 ps of hold at FF for 28.8 ps of setup at SS (probe on
+# top-r8); each cell is counted at 2.5 times its gain at FF against the
+# setup that the second session listed, which keeps 60 ps.
+if {$corners ne "fast" || ![info exists ::env(SGC_ONE_CORNER)]} {
+  utl::error FLW 977 "the hold step at FF needs the fast corner alone (SGC_ONE_CORNER), not $corners"
+}
+if {![file readable $setup_list]} {
+  utl::error FLW 976 "no setup list of the second session at $setup_list"
+}
+set room {}
+set file [open $setup_list]
+foreach line [split [string trim [read $file]] \n] {
+  if {![regexp {^(.+) (-?[0-9.e+]+)$} $line -> end_name setup]} {
+    utl::error FLW 969 "unreadable line in $setup_list: $line"
+  }
+  dict set room $end_name $setup
+}
+close $file
+proc sgc_hold_fast {args} {
+  set path_ends [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $path_ends] == 0} { return 1e9 }
+  return [sta::time_sta_ui [[lindex $path_ends 0] slack]]
+}
+set fast_target 15.0
+set fast_ends {}
+foreach path_end [find_timing_paths -path_delay min -from [get_clocks clk_core] -to [get_clocks clk_axil] \
+  -group_path_count 5000 -endpoint_path_count 1 -slack_max $fast_target] {
+  set end_pin [lindex [[$path_end path] pins] 0]
+  if {![$end_pin is_top_level_port]} {
+    dict set fast_ends [get_full_name $end_pin] 1
+  }
+}
+foreach port [get_ports axil_*] {
+  if {[get_property $port direction] eq "output" && [sgc_hold_fast -to $port] < $fast_target} {
+    dict set fast_ends [get_full_name $port] 1
+  }
+}
+utl::info FLW 975 "[dict size $fast_ends] hold endpoints under $fast_target ps at FF"
+set ::sgc_fast_count 0
+set unmended 0
+dict for {end_name value} $fast_ends {
+  if {![dict exists $room $end_name]} {
+    utl::warn FLW 974 "$end_name: no setup listed at SS; left"
+    incr unmended
+    continue
+  }
+  set setup [dict get $room $end_name]
+  lassign [sgc_delay_site $end_name] load_pin end_pin setup_args
+  set hold [sgc_hold_fast -to $end_pin]
+  set start_hold $hold
+  for {set step 0} {$step < 6 && $hold < $fast_target} {incr step} {
+    if {$setup < 60.0} {
+      utl::warn FLW 973 [format "%s: hold %.1f ps at FF, about %.1f ps of setup left at SS" $end_name $hold $setup]
+      break
+    }
+    lassign [[sta::sta_to_db_pin $load_pin] getAvgXY] found x y
+    set name sgc_fast_delay_[incr ::sgc_fast_count]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $load_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+    sgc_estimate_buffers ${name}*
+    set before_step $hold
+    set hold [sgc_hold_fast -to $end_pin]
+    set setup [expr {$setup - 2.5 * max(0.0, $hold - $before_step)}]
+  }
+  if {$hold < $fast_target} {
+    incr unmended
+  }
+  utl::info FLW 972 [format "%s: hold at FF %.1f ps before, %.1f ps after %d delay cells" $end_name $start_hold $hold $step]
+}
+utl::info FLW 971 "$::sgc_fast_count delay cells at FF, $unmended endpoints left under $fast_target ps"
+
+# -----------------------------------------------------------------------------
+# 8. Port skew of core_reset_n's register at FF
+# -----------------------------------------------------------------------------
+# Its clock comes through a chain of balance buffers, which shrinks more
+# than the tree from SS to FF: on top-r8 the register stood 47.7 ps before
+# the mean of the port registers at FF, against 47.05 ps. LVT buffers in
+# place of the last two SLVT ones of its chain moved it 1.5 ps later at FF,
+# and 5.6 ps at SS (probe on top-r8 with eight buffers on clk_axil).
+set reset_clock [[sta::sta_to_db_pin [get_pins {core_reset_n$_DFF_P_/CLK}]] getNet]
+for {set index 0} {$index < 2} {incr index} {
+  set driver [$reset_clock getFirstOutput]
+  if {$driver eq "NULL"} break
+  set inst [$driver getInst]
+  if {[[$inst getMaster] getName] ne $::env(CTS_BUF_LIST)} break
+  $inst swapMaster [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  utl::info FLW 970 "[$inst getName] on core_reset_n's clock made BUFx12_ASAP7_75t_L"
+  set reset_clock [[$inst findITerm A] getNet]
+}
+sgc_close_report "after the hold cells at FF"
 } else {
   utl::error FLW 985 "unknown part $part of the closure"
 }
 
 # -----------------------------------------------------------------------------
-# Legalization and the changed nets' global route (as in route_repair.tcl)
+# Legalization, the changed nets' list, and the global route of every net
 # -----------------------------------------------------------------------------
 set changed {}
 set locked {}
@@ -360,11 +580,9 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if {[llength $changed] == 0} {
-  utl::info FLW 984 "no cell changed; $output is left as it was"
-  exit
+if {[llength $changed] > 0} {
+  detailed_placement
 }
-detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -397,16 +615,29 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 988 "[llength $changed] cells new, resized or moved, [dict size $touched] nets changed"
+set file [open $net_list a]
+dict for {name net} $touched {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    puts $file "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+close $file
+if {$part ne "fast"} {
+  write_db $output
+  exit
+}
+
+# 9. Every signal net is routed again, from a global route with all of them.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  if {![dict exists $touched [$net getName]]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-utl::info FLW 987 "wires of $rerouted changed nets destroyed; every other net keeps its wires"
+utl::info FLW 987 "wires of all $rerouted routed signal nets destroyed"
 global_connect
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)
@@ -415,15 +646,7 @@ set grt_args {}
 append_env_var grt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var grt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 pin_access {*}$grt_args
-# Thirty congestion iterations, as in the repair round. A run of this stage
-# with five (run top-r9) left guides whose detailed route did not converge:
-# 15,219 markers after the first pass and 8,959 after the fifth, 17 minutes
-# a pass, all in the switch's region (x 300 to 450 um, y 20 to 60 um),
-# where the repair round's route, with thirty, had 4,414 after the first
-# pass and ended clean after 65 minutes. Thirty took 20 minutes in the
-# first session of a trial and left an overflow of 2,506 between the wires
-# of the nets that keep them, which the detailed router resolves or the
-# route fails.
-global_route -congestion_report_file ${prefix}_$part.congestion.rpt -congestion_iterations 30 -verbose \
+# Thirty congestion iterations, as in the route stage and the repair round.
+global_route -congestion_report_file $prefix.congestion.rpt -congestion_iterations 30 -verbose \
   -allow_congestion
 write_db $output
