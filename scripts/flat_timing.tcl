@@ -225,6 +225,11 @@ set sdc_dir $::env(SGC_ROOT)/constraints
 if {[info exists ::env(SGC_FLAT_SDC_DIR)]} { set sdc_dir $::env(SGC_FLAT_SDC_DIR) }
 need $sdc_dir/sgc_top_$mode.sdc "constraints"
 read_sdc $sdc_dir/sgc_top_$mode.sdc
+# shift mode's exception at the scan flops' D inputs, as sign-off reads it
+if {$mode eq "shift"} {
+  need $::env(SGC_ROOT)/signoff/sgc_top_shift_scan.sdc "constraints"
+  read_sdc $::env(SGC_ROOT)/signoff/sgc_top_shift_scan.sdc
+}
 if {$propagated} { set_propagated_clock [all_clocks] }
 
 # The memories have only a typical view, so they carry twice the derate, as in

@@ -1,0 +1,29 @@
+# =============================================================================
+# sgc_top_shift_scan.sdc : shift mode's exception at the scan flops' D inputs
+# =============================================================================
+
+# Read after constraints/sgc_top_shift.sdc by sign-off's shift mode
+# (signoff/sgc_top.toml, signoff/sgc_top_eco.toml) and by the flat timing of
+# shift mode (scripts/flat_timing.tcl). The flow times no mode of its own for
+# shift, since it leaves scan_en free, and does not read this file.
+#
+# In shift, scan_en is held at 1, and with it the SE pin of every scan flop:
+# the flop takes SI, and its D input is not captured. axil_reset_core_n takes
+# the input axil_rst_n at D on clk_core. Its hold in func is set by clk_axil's
+# arrival against clk_core's, since the input counts from a clk_axil
+# register; in shift the input counts from clk_core's mean with a minimum of
+# 0, and any delay that met that hold at FF would cost the functional setup
+# more than the path has (run top-r8 read -60.0 ps at SS in shift, with
+# 193.9 ps of functional setup at SS). The timer's own constant at SE is
+# checked first, and the exception is not made unless it is 1.
+set reset_flop [get_cells {axil_reset_core_n*}]
+if {[llength $reset_flop] != 1} {
+  error "expected one register axil_reset_core_n, found [llength $reset_flop]"
+}
+set reset_flop_name [get_full_name $reset_flop]
+set reset_flop_se [sta::pin_sim_logic_value [get_pins $reset_flop_name/SE]]
+if {$reset_flop_se ne "1"} {
+  error "SE of $reset_flop_name is $reset_flop_se in shift, not 1"
+}
+# SE is 1 in shift: D of axil_reset_core_n is not captured, so its hold from axil_rst_n is false
+set_false_path -hold -from [get_ports axil_rst_n] -to [get_pins $reset_flop_name/D]
