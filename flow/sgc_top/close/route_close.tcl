@@ -138,23 +138,6 @@ if {$part eq "main"} {
   utl::info FLW 981 "$estimated nets that the earlier sessions changed estimated"
 }
 
-set ::clock_tree_built 1
-source $::env(SGC_FLOW_SDC)
-set_propagated_clock [all_clocks]
-proc sgc_close_report {title} {
-  utl::info FLW 991 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew, %d capacitance misses" $title \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
-    [sta::max_capacitance_violation_count]]
-}
-sgc_close_report "extracted at [join $corners +], before the closure"
-
-if {[info exists ::env(FASTROUTE_TCL)]} {
-  source $::env(FASTROUTE_TCL)
-} else {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-}
-
 # the state of every cell, to find what changed (as in route_repair.tcl)
 proc sgc_vt_base {master} {
   regsub {_ASAP7_75t_(L|R|SL|SRAM)$} $master {} base
@@ -174,6 +157,48 @@ foreach inst [$block getInsts] {
     [$inst getOrient] [sgc_pin_nets $inst]]
 }
 
+# 4. (second session) clk_axil's delay buffers, ahead of the constraints
+if {$part eq "axil"} {
+  set axil_clock_buffers 8
+  set divider_gate {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [string match *clkdiv* [$inst getName]]} {
+      lappend divider_gate $inst
+    }
+  }
+  if {[llength $divider_gate] != 1} {
+    utl::error FLW 980 "expected one clock gate in the clock divider, found [llength $divider_gate]"
+  }
+  set gate_clock [get_pins [[lindex $divider_gate 0] getName]/CLK]
+  lassign [[sta::sta_to_db_pin $gate_clock] getAvgXY] found x y
+  for {set index 0} {$index < $axil_clock_buffers} {incr index} {
+    set name sgc_axil_clock_$index
+    insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $gate_clock \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
+  }
+  sgc_estimate_buffers sgc_axil_clock_*
+  utl::info FLW 968 "$axil_clock_buffers buffers ahead of [[lindex $divider_gate 0] getName]/CLK"
+}
+
+set ::clock_tree_built 1
+source $::env(SGC_FLOW_SDC)
+set_propagated_clock [all_clocks]
+proc sgc_close_report {title} {
+  utl::info FLW 991 [format "%s: setup %.1f ps (TNS %.1f ps), hold %.1f ps, %d slew, %d capacitance misses" $title \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+sgc_close_report "extracted at [join $corners +], before the closure"
+report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
+
+if {[info exists ::env(FASTROUTE_TCL)]} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+
 proc sgc_delay_site {end_name} {
   # the pin ahead of which a delay cell goes, and the setup paths through it
   set block [ord::get_db_block]
@@ -182,6 +207,10 @@ proc sgc_delay_site {end_name} {
     set driver [[$bterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       utl::error FLW 996 "hold endpoint $end_name has no driver"
+    }
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      # no port buffer to put a cell ahead of
+      return {}
     }
     set load_pin [get_pins [[$driver getInst] getName]/A]
     return [list $load_pin [get_ports $end_name] [list -through $load_pin]]
@@ -326,6 +355,50 @@ sgc_slew_buffers BUFx4_ASAP7_75t_L [expr {320.0 * 0.85}]
 repair_timing_helper -setup -skip_last_gasp
 repair_timing_helper -hold -max_buffer_percent 30
 sgc_close_report "after the last repairs"
+
+# Legalization among the locked cells moved the new buffers up to 55 um in
+# a trial of this session (run top-r11's first attempt), and the next
+# session then read -134.6 ps of setup at SS where this one had ended at
+# -24.3 ps. Twice, the changed cells are legalized, their nets estimated
+# again, and setup and hold repaired once more.
+for {set round 1} {$round <= 2} {incr round} {
+  set relocked {}
+  set moved_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location status
+      if {[sgc_vt_base $master] eq [sgc_vt_base [[$inst getMaster] getName]] && $location eq [$inst getLocation]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+          $inst setPlacementStatus LOCKED
+          lappend relocked $inst
+        }
+        continue
+      }
+    }
+    lappend moved_cells $inst
+  }
+  detailed_placement
+  foreach inst $relocked {
+    $inst setPlacementStatus PLACED
+  }
+  set nets {}
+  foreach inst $moved_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $iterm
+      }
+    }
+  }
+  dict for {name iterm} $nets {
+    est::estimate_parasitic_net [get_nets -of_objects [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+  }
+  sgc_close_report "legalized, round $round ([llength $moved_cells] cells, [dict size $nets] nets estimated again)"
+  repair_timing_helper -setup -skip_last_gasp
+  repair_timing_helper -hold -max_buffer_percent 30
+  sgc_close_report "repaired again, round $round"
+}
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
 report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} -digits 1 -format full_clock_expanded
@@ -350,7 +423,10 @@ proc sgc_slack_slow {kind args} {
 if {$corners ne "slow" || ![info exists ::env(SGC_ONE_CORNER)]} {
   utl::error FLW 986 "the AXI4-Lite step needs the slow corner alone (SGC_ONE_CORNER), not $corners"
 }
-# 4. clk_axil delayed as a whole. Probes on top-r8's final layout with
+# 4. clk_axil delayed as a whole (the buffers go in ahead of the constraints,
+# above, since the timer keeps the divided clock's latency from before an
+# edit of its tree: a session that put them in after the constraints read
+# the same slacks before and after). Probes on top-r8's final layout with
 # sign-off's extraction, one corner a session, each buffer a BUFx12 of the
 # tree's kind ahead of the divider's clock gate (hold and setup into
 # axil_reset_core_n from axil_rst_n; hold from clk_core to clk_axil):
@@ -363,12 +439,6 @@ if {$corners ne "slow" || ![info exists ::env(SGC_ONE_CORNER)]} {
 # 589.8 ps at FF (578.1 ps). The hold from clk_core to clk_axil that they
 # take is given back at FF by the third session's delay cells, on paths
 # with 359 ps of setup at SS.
-set axil_clock_buffers 8
-set divider_gate [get_cells -hierarchical -filter "ref_name =~ ICG* && full_name =~ *clkdiv*" *]
-if {[llength $divider_gate] != 1} {
-  utl::error FLW 980 "expected one clock gate in the clock divider, found [llength $divider_gate]"
-}
-set gate_clock [get_pins [get_full_name $divider_gate]/CLK]
 proc sgc_axil_reset_slacks {title} {
   set end [get_pins -of_objects [get_cells axil_reset_core_n*] -filter "direction == input"]
   set hold [sgc_slack_slow min -from [get_ports axil_rst_n] -through $end]
@@ -376,15 +446,7 @@ proc sgc_axil_reset_slacks {title} {
   utl::info FLW 979 [format "%s: from axil_rst_n into axil_reset_core_n hold %.1f ps, setup %.1f ps at SS; clk_axil mean %.1f ps, clk_core %.1f ps" \
     $title $hold $setup [mean_clock_arrival clk_axil] [mean_clock_arrival clk_core]]
 }
-sgc_axil_reset_slacks "before clk_axil's delay"
-lassign [[sta::sta_to_db_pin $gate_clock] getAvgXY] found x y
-for {set index 0} {$index < $axil_clock_buffers} {incr index} {
-  set name sgc_axil_clock_$index
-  insert_buffer -buffer_cell $::env(CTS_BUF_LIST) -load_pins $gate_clock \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name $name
-}
-sgc_estimate_buffers sgc_axil_clock_*
-sgc_axil_reset_slacks "after $axil_clock_buffers buffers ahead of the divider's clock gate"
+sgc_axil_reset_slacks "after clk_axil's delay"
 
 set axil_ends {}
 foreach path_end [find_timing_paths -path_delay min -from [get_ports axil_rst_n] \
@@ -457,7 +519,9 @@ foreach port [get_ports axil_*] {
 }
 set file [open $setup_list w]
 foreach end_name [lsort [dict keys $listed]] {
-  lassign [sgc_delay_site $end_name] load_pin end_pin setup_args
+  set site [sgc_delay_site $end_name]
+  if {[llength $site] == 0} continue
+  lassign $site load_pin end_pin setup_args
   puts $file [format "%s %.1f" $end_name [sgc_slack_slow max {*}$setup_args]]
 }
 close $file
