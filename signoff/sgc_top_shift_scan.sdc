@@ -15,15 +15,25 @@
 # 0, and any delay that met that hold at FF would cost the functional setup
 # more than the path has (run top-r8 read -60.0 ps at SS in shift, with
 # 193.9 ps of functional setup at SS). The timer's own constant at SE is
-# checked first, and the exception is not made unless it is 1.
+# checked first: the exception is made only where it is 1, and a constant 0
+# stops the constraints.
 set reset_flop [get_cells {axil_reset_core_n*}]
 if {[llength $reset_flop] != 1} {
   error "expected one register axil_reset_core_n, found [llength $reset_flop]"
 }
 set reset_flop_name [get_full_name $reset_flop]
-set reset_flop_se [sta::pin_sim_logic_value [get_pins $reset_flop_name/SE]]
-if {$reset_flop_se ne "1"} {
-  error "SE of $reset_flop_name is $reset_flop_se in shift, not 1"
+# A netlist without scan (synthesis) has no SE there, and gets no exception.
+set reset_flop_se {}
+foreach pin [get_pins -of_objects $reset_flop] {
+  if {[get_property $pin lib_pin_name] eq "SE"} {
+    lappend reset_flop_se $pin
+  }
 }
-# SE is 1 in shift: D of axil_reset_core_n is not captured, so its hold from axil_rst_n is false
-set_false_path -hold -from [get_ports axil_rst_n] -to [get_pins $reset_flop_name/D]
+if {[llength $reset_flop_se] == 1} {
+  set reset_flop_value [sta::pin_sim_logic_value [lindex $reset_flop_se 0]]
+  if {$reset_flop_value ne "1"} {
+    error "SE of $reset_flop_name is $reset_flop_value in shift, not 1"
+  }
+  # SE is 1 in shift: D of axil_reset_core_n is not captured, so its hold from axil_rst_n is false
+  set_false_path -hold -from [get_ports axil_rst_n] -to [get_pins $reset_flop_name/D]
+}
