@@ -28,9 +28,11 @@
 # The stage runs this script three times, each session reading the last
 # one's database. The first (SGC_CLOSE_PART = main), with both corners
 # loaded:
-#   1. takes out every buffer of the trees that carry strings of three or
-#      more buffers on the worst setup paths, and has the resizer build
-#      them again (repair_design, then repair_timing for setup); in a trial
+#   1. takes out every buffer of the registered reset's tree where it
+#      carries strings of three or more buffers on the worst setup paths,
+#      and has the resizer build it again (repair_design, then
+#      repair_timing for setup); with the seven trees that those paths
+#      named, in a trial
 #      of these steps with the slow corner alone on top-r8's database its
 #      estimates went from -107.0 ps (TNS -8.75 ns) to -27.0 ps (TNS -0.05
 #      ns), and in a trial with both corners to -25.3 ps;
@@ -266,6 +268,21 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpo
     } else {
       set run 0
     }
+  }
+}
+# Only the tree of the registered reset is built again. With all seven trees
+# that the worst paths named (core_reset_n, rsp0_data[204], rsp0_data[37],
+# net8206, net8185 and two of the switch's), the first attempt of run top-r11
+# added 724 buffers on 648 nets and changed 1,021 cells in this session, and
+# the global route of every net had not ended after 70 minutes: after thirty
+# congestion iterations it took the non-default rule off one of the switch's
+# clock nets and began thirty more, twice. On top-r8, 188 of the 222
+# endpoints under 0 ps at SS were launched by registers, most by
+# core_reset_n.
+set rebuilt_roots {core_reset_n}
+foreach root [dict keys $roots] {
+  if {$root ni $rebuilt_roots} {
+    dict unset roots $root
   }
 }
 # every buffer that the root feeds through buffers alone, less the ports'
