@@ -27,13 +27,12 @@
 #
 # The stage runs this script three times, each session reading the last
 # one's database. The first (SGC_CLOSE_PART = main), with both corners
-# loaded:
-#   1. takes out every buffer of the registered reset's tree where it
-#      carries strings of three or more buffers on the worst setup paths,
-#      and has the resizer build it again (repair_design, then
-#      repair_timing for setup); with the seven trees that those paths
-#      named, in a trial
-#      of these steps with the slow corner alone on top-r8's database its
+# loaded and the trees listed in rebuilt_roots (none at present):
+#   1. takes out every buffer of the listed trees where they carry
+#      strings of three or more buffers on the worst setup paths, and has
+#      the resizer build them again (repair_design, then repair_timing for
+#      setup); with the seven trees that those paths named, in a trial of
+#      these steps with the slow corner alone on top-r8's database its
 #      estimates went from -107.0 ps (TNS -8.75 ns) to -27.0 ps (TNS -0.05
 #      ns), and in a trial with both corners to -25.3 ps;
 #   2. repairs hold with the resizer;
@@ -61,15 +60,14 @@
 #      clk_axil and of the AXI4-Lite outputs that miss a hold target at FF,
 #      within the setup that the second session listed for them;
 #   8. gives core_reset_n's register a slower clock buffer (port skew at FF);
-#   9. destroys the wires of every signal net and routes all of them
-#      globally again. The closure's changes routed between the kept wires
-#      of the other nets did not converge in detailed routing (runs top-r9
-#      and top-r10: about 9,000 markers after two to five passes, all in the
-#      switch's region, with a global overflow of about 2,500 among the
-#      1,800 rerouted nets); the route of every net from the global route
-#      after placement ended clean (top-r8's route stage).
-# Each session legalizes the cells that it changed with the rest locked and
-# lists them in 5_8_close.cells, whose nets the later sessions estimate,
+#   9. routes globally the nets that the three sessions changed, between
+#      the wires of the others. The route of every net from a global route
+#      of all of them, meant for the first session's rebuilt trees, did not
+#      end in the attempts of run top-r11 (runs/top_clock_pass.rst), and
+#      the first session now builds no tree again (rebuilt_roots, below).
+# Each session legalizes the cells that it changed with the rest locked,
+# destroys the wires of the nets that it changed and lists them in
+# 5_8_close.nets, which the later sessions estimate,
 # since the extraction of the repair round's route no longer fits them;
 # flow/scripts/route_eco.tcl routes the result in detail in a session of its
 # own.
@@ -221,7 +219,20 @@ proc sgc_delay_site {end_name} {
   set end_pin [get_pins $pattern]
   return [list $end_pin $end_pin [list -to $end_pin]]
 }
-if {$part eq "main"} {
+# The first session builds again the buffer trees named here. With all
+# seven trees that the worst setup paths named on top-r8 (core_reset_n,
+# rsp0_data[204], rsp0_data[37], net8206, net8185 and two of the switch's),
+# it changed 1,021 cells; with core_reset_n's alone, 924 (the design repair
+# put 724 and then about 600 buffers on the nets that the removed buffers
+# had split). In both attempts of run top-r11 the global route of every net
+# had not ended after 45 and 70 minutes: after thirty congestion iterations
+# it took the non-default rule off one of the switch's clock nets and began
+# thirty more. No tree is built again, and the first session changes
+# nothing, until the switch's region has room for such a rebuild.
+set rebuilt_roots {}
+if {$part eq "main" && [llength $rebuilt_roots] == 0} {
+  utl::info FLW 967 "no buffer tree is built again; the first session changes nothing"
+} elseif {$part eq "main"} {
 # -----------------------------------------------------------------------------
 # 1. Buffer trees on the worst setup paths, built again
 # -----------------------------------------------------------------------------
@@ -270,16 +281,6 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpo
     }
   }
 }
-# Only the tree of the registered reset is built again. With all seven trees
-# that the worst paths named (core_reset_n, rsp0_data[204], rsp0_data[37],
-# net8206, net8185 and two of the switch's), the first attempt of run top-r11
-# added 724 buffers on 648 nets and changed 1,021 cells in this session, and
-# the global route of every net had not ended after 70 minutes: after thirty
-# congestion iterations it took the non-default rule off one of the switch's
-# clock nets and began thirty more, twice. On top-r8, 188 of the 222
-# endpoints under 0 ps at SS were launched by registers, most by
-# core_reset_n.
-set rebuilt_roots {core_reset_n}
 foreach root [dict keys $roots] {
   if {$root ni $rebuilt_roots} {
     dict unset roots $root
@@ -704,21 +705,35 @@ dict for {name net} $touched {
   }
 }
 close $file
-if {$part ne "fast"} {
-  write_db $output
-  exit
-}
-
-# 9. Every signal net is routed again, from a global route with all of them.
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr rerouted
   }
 }
-utl::info FLW 987 "wires of all $rerouted routed signal nets destroyed"
+utl::info FLW 987 "wires of $rerouted changed nets destroyed"
+if {$part ne "fast"} {
+  write_db $output
+  exit
+}
+
+# 9. The global route. The route of every signal net from a global route
+# with all of them (route_every_net 1) did not end in the attempts of run
+# top-r11 above; the changed nets of the three sessions are routed between
+# the wires of the others, as in the repair round, whose 2,898 changed nets
+# routed clean on top-r8.
+set route_every_net 0
+if {$route_every_net} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+  }
+  utl::info FLW 966 "wires of every routed signal net destroyed, $rerouted in all"
+}
 global_connect
 if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
   source $::env(PRE_GLOBAL_ROUTE_TCL)

@@ -1,0 +1,117 @@
+==================================================================
+The top's divided clock, the shift exception and the closure route
+==================================================================
+
+The partitions stand as signed off (lane-r16, eco-r17, ctrl-r19); nothing
+in them was built again in this pass. Run top-r8 stays the top's latest
+judged layout until a run below says otherwise.
+
+1 The hold miss from axil_rst_n is clk_axil's place in the tree
+===============================================================
+
+Probes with one corner a session on top-r8's final database, sign-off's
+extraction of it and the flow's constraints (scan_en held by the mode, as
+sign-off holds it) read the path from the input ``axil_rst_n`` into
+``axil_reset_core_n``, a clk_core register:
+
+- The input's budget counts from a clk_axil register near clk_axil's mean
+  arrival (``u_regs/counter[9]``). clk_axil's registers arrive at a mean of
+  676.2 ps at SS and clk_core's at 813.7 ps; at FF 487.5 and 578.1 ps. The
+  balance after the tree measures clk_core's taps only, and the divider's
+  gate and the 80 ps of tree below it left clk_axil 137.5 ps early at SS.
+- ``axil_reset_core_n`` is clocked at 820.7 ps (late, SS). The hold miss,
+  -125.6 ps at SS, -100.9 ps at TT and -90.3 ps at FF, is that gap, less
+  the common path's credit (62.1 ps at SS). It shrinks from SS to FF as
+  the clock tree does (0.72 times), which is why the delay cells of runs
+  top-r9 and top-r10, which shrink about half as much, met it at no
+  corner without breaking setup at SS.
+
+Eight BUFx12 of the tree's kind ahead of the divider's clock gate move
+every clk_axil register together:
+
+=======  ========  ========  ========  ========  =====================
+buffers  hold SS   setup SS  hold TT   hold FF   clk_core to clk_axil,
+                                                 hold FF
+=======  ========  ========  ========  ========  =====================
+0        -125.6    193.9     -100.9    -90.3     101.4
+6        -16.1     71.4      --        -17.8     20.5
+7        --        --        --        -5.7      7.0
+8        +20.5     +30.5     +13.6     +6.4      -6.5
+=======  ========  ========  ========  ========  =====================
+
+(ps; hold and setup into ``axil_reset_core_n`` from ``axil_rst_n``; the
+last column is the worst hold from clk_core to clk_axil, paths with 359 ps
+of setup at SS)
+
+With eight, clk_axil's mean is 830.9 ps at SS (clk_core 813.7 ps) and
+589.8 ps at FF (578.1 ps). The AXI4-Lite ports keep their budgets, which
+count from clk_axil's own mean. The hold that clk_core to clk_axil loses is
+given back by delay cells at FF (section 3).
+
+Two LVT buffers in place of the last two SLVT ones on ``core_reset_n``'s
+clock chain move that register 1.5 ps later at FF and 5.6 ps at SS; it
+stood 47.7 ps before the port registers' mean at FF on top-r8, against the
+47.05 ps limit.
+
+2 Shift mode: the D input of a scan flop in shift
+=================================================
+
+In shift, sign-off's shift mode read hold from ``axil_rst_n`` into
+``axil_reset_core_n``'s D at -60.0 ps (SS) on top-r8, and -77.1 ps and
+-64.5 ps at SS and FF in the probes with eight clock buffers, where the
+input counts from clk_core's mean with a minimum of 0. A delay meeting it
+at FF would cost more functional setup than the path has. In shift,
+scan_en holds every scan flop's SE at 1 and the flop takes SI, so D is
+not captured: ``signoff/sgc_top_shift_scan.sdc`` makes that hold a false
+path, read after the shift constraints by both top configurations and by
+the flat timing of shift mode, and only where the timer's constant at the
+flop's SE is 1.
+
+- With it, a probe with eight clock buffers read shift hold at SS at
+  +32.2 ps (worst of the design).
+- With the functional constraints, where SE is 0, the file stops:
+  ``SE of axil_reset_core_n$_DFF_P_ is 0 in shift, not 1``.
+- CI's early sign-off of the synthesized top, whose flop has no SE yet,
+  first stopped on it with a TypeError (the lookup gave the timer an
+  empty pin); the file now looks the pin up by its library name and makes
+  no exception where there is none.
+- On top-r8's final database, sign-off's sdc, constrained and exceptions
+  checks pass with it (20, 19 and 3 items).
+
+3 The closure stage, three sessions and the route of every net
+==============================================================
+
+``flow/sgc_top/close/route_close.tcl`` now runs three sessions on the
+repair round's route and extraction, then routes every signal net again:
+
+- main (both corners): the registered reset's buffer tree built again,
+  hold and slew repaired; then, twice, the changed cells legalized, their
+  nets estimated again and setup and hold repaired once more;
+- axil (slow corner alone): the eight clock buffers, put in before the
+  constraints are read, then delay cells at the AXI4-Lite outputs and
+  other hold endpoints from ``axil_rst_n``, and a list of the setup at SS
+  of the endpoints that the next session may delay;
+- fast (fast corner alone): delay cells (HB1xp67) ahead of the hold
+  endpoints from clk_core to clk_axil and of the AXI4-Lite outputs under
+  15 ps at FF, within that setup; the two LVT buffers on
+  ``core_reset_n``'s clock; then the wires of every signal net destroyed
+  and all of them routed globally again.
+
+Attempts of run top-r11 that were stopped:
+
+- The first put the clock buffers in after the constraints were read. The
+  timer kept clk_axil's latency from before the edit and read the same
+  slacks before and after; the session then stopped on an AXI4-Lite
+  output driven by a gate rather than a port buffer (STA-0511). The
+  buffers now go in ahead of the constraints, and such an output is left
+  out of the list.
+- In the same attempt the second session read -134.6 ps of setup at SS
+  where the first had ended at -24.3 ps: legalization among the locked
+  cells had moved new buffers up to 55 um. The first session now
+  legalizes and repairs twice more.
+- The second attempt rebuilt the seven trees that the worst paths named
+  (1,021 changed cells). Its global route of every net had not ended
+  after 70 minutes: after thirty congestion iterations it took the
+  non-default rule off one of the switch's clock nets and began thirty
+  more, twice. It was stopped, and the first session now rebuilds the
+  registered reset's tree alone.
