@@ -115,3 +115,35 @@ Attempts of run top-r11 that were stopped:
   non-default rule off one of the switch's clock nets and began thirty
   more, twice. It was stopped, and the first session now rebuilds the
   registered reset's tree alone.
+- The third attempt rebuilt the registered reset's tree alone: 46
+  buffers out, then the design repair's buffers on the nets that they had
+  split, 924 changed cells in the first session. Its global route of every
+  net again took the non-default rule off a switch clock net after thirty
+  congestion iterations and began thirty more; it was stopped after 45
+  minutes. The first session now builds no tree again (``rebuilt_roots``
+  is empty), and the third session routes only the changed nets, between
+  the wires of the others.
+
+4 Run top-r11: the stage on top-r8's repair round
+=================================================
+
+``make close-sgc_top`` at commit 45b66a4, then ``make final-sgc_top
+abstract-sgc_top``:
+
+- main: nothing changed;
+- axil: the eight clock buffers; hold from ``axil_rst_n`` into
+  ``axil_reset_core_n`` +20.5 ps with 30.5 ps of setup at SS (no delay
+  cell: under 60 ps of setup); one HB4xp67 at ``axil_reset_n`` (+22.9 to
+  +113.3 ps) and at each of six AXI4-Lite outputs (from -16.7 to -5.3 ps
+  to +59.7 to +138.5 ps at SS; five of them stopped under the 75 ps target
+  with 50.8 to 55.2 ps of setup left); 15 cells, 23 nets;
+- fast: 17 endpoints under 15 ps at FF: 13 registers from clk_core to
+  clk_axil (-9.3 to +12.8 ps) took 21 HB1xp67 and ended at +15.0 to
+  +25.7 ps; four outputs (+13.7 to +14.4 ps) were left for want of setup;
+  the two LVT buffers on ``core_reset_n``'s clock;
+- route: 57 nets routed globally (152 um), then in detail in 39 minutes
+  with 12 threads, 166 markers after the first pass and none after the
+  seventh.
+
+On its estimates the stage read setup -107.0 ps at SS throughout (the
+reset paths of top-r8, untouched) and 76 slew pins at SS, as on top-r8.

@@ -199,6 +199,19 @@ if {[info exists ::env(FASTROUTE_TCL)]} {
 }
 
 
+# The AXI4-Lite outputs on clk_axil. axil_phase is timed on clk_core, as in
+# the constraints, and its hold at SS (+61.0 ps on top-r8) needs no cell:
+# run top-r11 put one ahead of its port buffer and read -31.7 ps of output
+# setup at SS there.
+proc sgc_axil_outputs {} {
+  set outputs {}
+  foreach port [get_ports axil_*] {
+    if {[get_property $port direction] eq "output" && [get_full_name $port] ne "axil_phase"} {
+      lappend outputs $port
+    }
+  }
+  return $outputs
+}
 proc sgc_delay_site {end_name} {
   # the pin ahead of which a delay cell goes, and the setup paths through it
   set block [ord::get_db_block]
@@ -474,8 +487,7 @@ foreach path_end [find_timing_paths -path_delay min -from [get_ports axil_rst_n]
     dict set axil_ends [get_full_name $end_pin] 40.0
   }
 }
-foreach port [get_ports axil_*] {
-  if {[get_property $port direction] ne "output"} continue
+foreach port [sgc_axil_outputs] {
   if {[sgc_slack_slow min -to $port] < 75.0} {
     dict set axil_ends [get_full_name $port] 75.0
   }
@@ -530,10 +542,8 @@ foreach path_end [find_timing_paths -path_delay min -from [get_clocks clk_core] 
     dict set listed [get_full_name $end_pin] 1
   }
 }
-foreach port [get_ports axil_*] {
-  if {[get_property $port direction] eq "output"} {
-    dict set listed [get_full_name $port] 1
-  }
+foreach port [sgc_axil_outputs] {
+  dict set listed [get_full_name $port] 1
 }
 set file [open $setup_list w]
 foreach end_name [lsort [dict keys $listed]] {
@@ -581,8 +591,8 @@ foreach path_end [find_timing_paths -path_delay min -from [get_clocks clk_core] 
     dict set fast_ends [get_full_name $end_pin] 1
   }
 }
-foreach port [get_ports axil_*] {
-  if {[get_property $port direction] eq "output" && [sgc_hold_fast -to $port] < $fast_target} {
+foreach port [sgc_axil_outputs] {
+  if {[sgc_hold_fast -to $port] < $fast_target} {
     dict set fast_ends [get_full_name $port] 1
   }
 }
