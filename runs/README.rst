@@ -81,6 +81,7 @@ top-r8     3fc5e0d  GDS, sign-off         -107.0    -8,748       -125.6  0      
 top-r9     ec3f763  detailed routing      -24.3     -70          -5.3    2,506     8,959  --
 eco-r17    cd8af1f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 top-r10    cd8af1f  detailed routing      -24.3     -70          -5.3    2,506     9,527  --
+top-r11    45b66a4  GDS, sign-off         -113.0    -9,712       -0.08   0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -183,6 +184,14 @@ changed nets, and their DRC count the detailed router's markers when the
 route was stopped (top-r9 after its fifth pass, top-r10 after its second);
 neither made a final database. eco-r17 is the ECO stage on lane-r16 built
 again by make; its slack is the sign-off run's.
+top-r11 is the closure stage of 45b66a4 on top-r8's repair round (clk_axil
+delayed to clk_core's arrival, delay cells for hold, no tree rebuilt, the
+changed nets routed between the others' wires) and the final stage; its
+slack is the sign-off run's with the timing, clock and electrical checks
+(SS setup and TNS, FF hold in func; in shift hold is -63.7 ps at FF), its
+overflow the global route's of the changed nets and its DRC count the
+detailed router's. Three earlier attempts of top-r11 were stopped in the
+closure stage (``top_clock_pass.rst``, section 3).
 
 Records:
 
@@ -239,6 +248,9 @@ Records:
 - ``top_close_pass.rst``: what top-r8 showed on its setup and
   AXI4-Lite hold misses, the top's closure stage, top-r9 and top-r10,
   eco-r17, and the top's level checks on top-r8.
+- ``top_clock_pass.rst``: clk_axil's place in the top's tree and the
+  hold from ``axil_rst_n``, the shift exception at a scan flop's D input,
+  the closure stage's three sessions, and top-r11 with its sign-off.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -147,3 +147,62 @@ abstract-sgc_top``:
 
 On its estimates the stage read setup -107.0 ps at SS throughout (the
 reset paths of top-r8, untouched) and 76 slew pins at SS, as on top-r8.
+
+5 Sign-off of top-r11
+=====================
+
+Timing, clocks and slew (``runs/signoff_top_r11_timing.txt``, with the
+pending rows of top-r8 as they stood):
+
+- passes now: hold in func at SS and TT, the hold into
+  ``axil_reset_core_n`` at every corner, output hold in both modes at
+  every corner, port skew at FF (and at SS and TT), and every other clock
+  item;
+- setup at SS: -113.0 ps on 218 endpoints (top-r8: -107.0 ps on 214),
+  top-r8's reset paths from ``core_reset_n``, 6 ps later from its two LVT
+  clock buffers;
+- output setup at SS: -31.7 ps at ``axil_phase``, behind the delay cell
+  that the second session put ahead of its port buffer; ``axil_phase`` is
+  timed on clk_core and needed none (+61.0 ps of hold at SS). The stage
+  now leaves it out of its AXI4-Lite outputs; that form has not run;
+- hold in func at FF: -0.08 ps on one endpoint, from ``u_lane0``'s write
+  data into the switch's first write stage;
+- hold in shift: -63.1, -64.2 and -63.7 ps at SS, TT and FF on 62 to 66
+  endpoints, from the AXI4-Lite inputs into the register file's flops and
+  clock-gate enables. In shift every register runs on clk_core and the
+  inputs count from clk_core's mean, so the eight buffers that bring
+  clk_axil to clk_core in func put the register file's flops that much
+  later in shift. The shift exception's file was widened to every D and
+  ENA input whose SE the timer holds at 1; the hold of those paths then
+  passed except at one gate, but the constrained check refused it: 59
+  AXI4-Lite ports were left with no hold check, and "a clocked port keeps
+  its hold check". It was withdrawn. Delay cells on those inputs, which
+  have about 1 ns of setup in func, need a session that times shift mode,
+  which the flow does not have;
+- slew: 76, 27 and 37 pins at SS, TT and FF, as on top-r8.
+
+The ECO top, built on top-r11 and eco-r17 by ``make eco-final-sgc_top
+abstract-eco-sgc_top`` and judged the same way
+(``runs/signoff_top_eco_r11_timing.txt``), reads the same items within
+0.05 ps; its pending rows were written again for them, and its row on port
+skew removed.
+
+6 What stays open, and the next steps
+=====================================
+
+- Setup at SS on the reset paths from ``core_reset_n`` (-113.0 ps). Each
+  rebuild of the reset's buffer tree that met setup on its estimates
+  changed 900 to 1,000 cells in the switch's region, and none routed. The
+  switch's region needs room for it (lower placement density there, or a
+  register of the reset per region of its loads) before the next rebuild.
+- Hold in shift from the AXI4-Lite inputs (-63.7 ps at FF): a session of
+  the closure stage that times shift mode at FF and puts delay cells on
+  those inputs, which have about 1 ns of setup in func; or, at the next
+  build from synthesis, shift constraints that count the AXI4-Lite inputs
+  from the register file's registers, as func does.
+- Output setup at ``axil_phase`` (-31.7 ps): the closure stage now leaves
+  that output out, and has not run since.
+- Hold at FF from ``u_lane0`` into the switch (-0.08 ps, one endpoint),
+  and the 76 slew pins of top-r8's repair round.
+- The top's level checks (flat timing among them) did not run on
+  top-r11; their figures are top-r8's.

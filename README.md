@@ -21,22 +21,44 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 Both partitions and the ECO revision's lane are signed off on the current
 RTL (runs ctrl-r18, lane-r16 and eco-r17). The top is not signed off, in
-either revision. Its latest layout, top-r8, was judged by every check of
-the command but the DRC in one run and by the layout checks, DRC
-included, in another (`runs/signoff_top_r8_full.txt`,
-`runs/signoff_top_r8_layout.txt`): everything passes except setup
-(-107.0 ps at SS into the switch's port registers), hold on one input path
-(`axil_rst_n` into `axil_reset_core_n`, -125.6 ps at SS, -90.3 ps at FF),
-output hold at the AXI4-Lite readies and valids (to -37.4 ps at FF in
-shift), slew on 76 pins at SS and port skew at FF (0.7 ps over). The ECO
-top (top-r8 with eco-r17) reads the same misses. A closure stage for the
-top (`flow/sgc_top/close/route_close.tcl`) builds the buffer trees on the
-worst setup paths again (setup -24.3 ps on its estimates) and mends the
-AXI4-Lite output holds, but the detailed route of its changes has not
-converged in two runs (top-r9, top-r10), so the top's final stage still
-follows its repair stage (`runs/top_close_pass.rst`). The input path from
-`axil_rst_n` into `axil_reset_core_n` has about 10 ps between its setup
-and hold at SS, and no delay cell meets hold at FF with setup at SS.
+either revision. Its latest layout is top-r11: top-r8's repair round taken
+through the top's closure stage of commit 45b66a4 and the final stage
+(`runs/top_clock_pass.rst`). Judged on timing, clocks and slew
+(`runs/signoff_top_r11_timing.txt`), it passes what top-r8 missed on the
+`axil_rst_n` input (hold -125.6 ps at SS and -90.3 ps at FF on top-r8),
+at the AXI4-Lite outputs (hold) and on port skew at FF. It misses:
+
+- setup at SS, -113.0 ps on 218 endpoints, on top-r8's reset paths from
+  `core_reset_n`, which the closure stage leaves as they were;
+- output setup at SS, -31.7 ps at `axil_phase`, behind a delay cell that
+  the stage put there without need; the stage now leaves that output out,
+  and has not run in that form;
+- hold in func at FF, -0.08 ps on one endpoint from `u_lane0` into the
+  switch;
+- hold in shift, -63.7 ps at FF on 66 endpoints, from the AXI4-Lite inputs
+  into the register file, a consequence of the clock fix below that no
+  flow session sees;
+- slew on 76 pins at SS, as on top-r8.
+
+The hold miss on `axil_rst_n` was clk_axil's place in the tree, not the
+data path: the balance after the tree measures clk_core's taps only, and
+left clk_axil's registers 137.5 ps before clk_core's at SS, while the input
+counts from a clk_axil register and is caught on clk_core. Eight buffers
+ahead of the divider's clock gate bring clk_axil to clk_core's arrival and
+shrink with the tree from SS to FF, which the delay cells of top-r9 and
+top-r10 could not. In shift, hold from `axil_rst_n` into
+`axil_reset_core_n`'s D input is a false path while scan_en holds that
+flop's SE at 1 (`signoff/sgc_top_shift_scan.sdc`, read by sign-off's shift
+mode and the flat timing); the same exception over the register file's D
+inputs was refused by sign-off, since it left 59 AXI4-Lite ports with no
+hold check, and was withdrawn.
+
+The closure stage's rebuild of the reset's buffer tree, which took setup to
+-24.3 ps on its estimates, did not route in any of four attempts (top-r9,
+top-r10 and two attempts of top-r11): with the changed nets routed between
+kept wires the detailed route did not converge, and the global route of
+every net did not end. The stage therefore rebuilds no tree for now, and
+top-r8's setup misses stand.
 
 The RTL is frozen at commit 49c8e0f. Its mends since the freeze at 5079ccc
 (`runs/mend_pass.rst`, section 1): a destination line's first beat waits
@@ -62,55 +84,36 @@ level of both revisions (`doc/integration.rst`, section 9); it last ran on
 lane-r16, eco-r17, ctrl-r19 and top-r8, so the top's views are of a top
 that is not signed off.
 
-What ran in this pass (`runs/top_close_pass.rst`):
+What ran in this pass (`runs/top_clock_pass.rst`):
 
-- Read on top-r8: its setup misses are not the clock's. Its taps read
-  765.7 to 876.8 ps at SS, the switch's port-register gates 773.8 to
-  781.5 ps against the port registers' mean of 813.7 ps; the worst path
-  loses 92 ps to the 5% derates on the clock below the root. The data
-  path is: the reset from `core_reset_n` runs through eleven buffers that
-  the repair rounds strung out to x = 450 um and back to the switch at
-  x = 389 um (460 ps of 918 ps), and the repair round's setup repair did
-  not touch them.
-- The top's closure stage (`make close-sgc_top`): a session with both
-  corners takes out every buffer of the trees that carry strings of three
-  or more buffers on the 400 worst setup paths and has the resizer build
-  them again, then repairs hold and slew; a session with the slow corner
-  alone puts delay cells ahead of the AXI4-Lite hold endpoints, which a
-  session with both corners reads wrong (-334 ps where sign-off reads
-  -125.6 ps). On top-r8's repair round it ended at -24.3 ps of setup (TNS
-  -70 ps) on its estimates and took the outputs' hold at SS from +1 to
-  +12 ps to +78 to +104 ps. Its detailed route did not converge: with
-  five congestion iterations in its global route (top-r9) 8,959 markers
-  after five passes; with thirty (top-r10) 9,527 after two, against 4,414
-  after one pass of the repair round's route. The markers lie in the
-  switch's region. Both runs were stopped; neither made a final database.
-- top-r8 judged in full: the layout checks (DRC, LVS, routing, grid,
-  macros, IR, power and the rest) pass, and every other check of the
-  command but the DRC ran in a second run; the failing items are those
-  above, each under its row in `signoff/pending`. The top's level checks
-  on top-r8: floorplan, scan shift (44 chains, longest 1,377 flops), the
-  four-state reset and the IR sum (worst 2.27%, on VDD at `u_lane1`) pass;
-  flat timing misses at SS and FF in both modes, and at FF it reads hold
-  misses out of the lanes into the top's logic (-26.3 ps, 116 endpoints
-  from `u_lane0`) that the top's sign-off on the partitions' views reads
-  as passing.
-- The ECO lane was built again by make (eco-r17; its stamp chain had
-  changed with the constraints folder) and passes sign-off with eco-r16's
-  figures; the ECO top was built on it and top-r8 and judged without DRC
-  (`runs/signoff_top_eco_r8.txt`): the base top's misses, under rows of
-  its own.
-- The integration notes' open items no longer say that the top has no
-  layout.
+- Probes with one corner a session on top-r8's sign-off extraction found
+  the cause of the `axil_rst_n` miss and sized the clock fix (eight
+  buffers: hold +20.5, +13.6 and +6.4 ps at SS, TT and FF, setup +30.5 ps
+  at SS).
+- The closure stage runs three sessions: both corners (the tree rebuild,
+  now with no tree listed), the slow corner alone (clk_axil's buffers,
+  put in before the constraints are read, and delay cells at the AXI4-Lite
+  outputs), and the fast corner alone (delay cells for hold at FF from
+  clk_core to clk_axil and at the outputs, two LVT buffers on
+  `core_reset_n`'s clock for port skew); the changed nets are then routed
+  between the wires of the others. In top-r11, 57 nets routed clean in 39
+  minutes.
+- top-r11 judged on timing, clocks and slew, then by every check but DRC
+  (`runs/signoff_top_r11_full.txt`: SIGNOFF PARTIAL, 26 checks pass, slack
+  and electrical open with every failing item under its row); the ECO top
+  built on it (`make eco-final-sgc_top abstract-eco-sgc_top`) and judged
+  on timing, clocks and slew, with the same misses.
 
-Earlier passes: `runs/top_balance_pass.rst` (the top's taps balanced on
-the routed layout, the slew limit on the partitions' pins, top-r8),
+Earlier passes: `runs/top_close_pass.rst` (top-r8 judged in full, the
+first form of the closure stage, top-r9, top-r10, eco-r17),
+`runs/top_balance_pass.rst` (the top's taps balanced on the routed layout,
+the slew limit on the partitions' pins, top-r8),
 `runs/last_miss_pass.rst` (lane-r16 and eco-r16 signed off, control's
 ctrl-r19, top-r7) and the records listed in `runs/README.rst`.
 
 Open items stand in `signoff/pending` with their figures.
 
-![sgc_top routed, run top-r8 (not signed off)](runs/img/sgc_top_r8.png)
+![sgc_top routed, run top-r11 (not signed off)](runs/img/sgc_top_r11.png)
 
 ![sgc_ctrl routed, run ctrl-r18](runs/img/sgc_ctrl_r18.png)
 
@@ -120,10 +123,11 @@ Open items stand in `signoff/pending` with their figures.
 
 Each figure names the run that made it and the commit it ran on. Timing is at
 SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
-The top's figures come from runs top-r7 and top-r8 on the RTL of 49c8e0f,
-each row naming its run; top-r8 was judged by every check of the command,
-in two runs (the layout checks with DRC, and all checks but DRC), and by
-the top's level checks.
+The top's figures come from runs top-r7, top-r8 and top-r11 on the RTL of
+49c8e0f, each row naming its run; top-r8 was judged by every check of the
+command, in two runs (the layout checks with DRC, and all checks but DRC),
+and by the top's level checks; top-r11 by every check of the command (see
+its rows), and not by the level checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -133,17 +137,17 @@ the top's level checks.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -107.0 ps (SS), hold -125.6 ps (SS) and -90.3 ps (FF) on one input path, output hold -37.4 ps (FF, shift), not signed off; ECO top the same | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r17, cd8af1f; top-r8, 3fc5e0d, and its ECO top |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -113.0 ps (SS, 218 endpoints), output setup -31.7 ps (SS, `axil_phase`), hold -0.08 ps (FF, func, 1 endpoint) and -63.7 ps (FF, shift, 66 endpoints from the AXI4-Lite inputs); the `axil_rst_n` input and the AXI4-Lite outputs pass; not signed off; ECO top the same (top-r8: setup -107.0 ps, hold -125.6 ps at SS on `axil_rst_n`) | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r17, cd8af1f; top-r11, 45b66a4, and its ECO top (`runs/signoff_top_r11_timing.txt`, `runs/signoff_top_eco_r11_timing.txt`) |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
 | Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
 | Power, lane | (workload activity) | 54.7 mW at TT | lane-r16, 0788a3f |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r16, 0788a3f |
-| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew passes at SS and TT, 47.7 ps at FF (1 of 2,560 port registers over) | top-r8, 3fc5e0d (sign-off, clocks check) |
+| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | clocks check passes, port skew at every corner included (top-r8: 47.7 ps at FF, 1 of 2,560 port registers over); clk_axil's mean at 830.9 ps against clk_core's 813.7 ps at SS (probe on top-r8 with the same eight buffers; 676.2 ps before them) | top-r11, 45b66a4 (sign-off, clocks check) |
 | Clock tree, top, balanced on the routed layout (flow's figure) | one arrival for every register of the engine | 63 taps at 671.5 to 873.1 ps at SS routed; after the balance 762.2 to 873.1 ps against a target of 770.5 ps (14 shared and 12 own delay buffers out, 94 in; changed nets estimated) | top-r8 repair round, 3fc5e0d |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
-| Power, top | (workload activity) | 286.3 mW at TT, the partitions included | top-r8, 3fc5e0d (sign-off, power check) |
-| Flat timing | no negative slack across the hierarchy | func SS: setup -107.1 ps into `u_lane3` (-19.5 to -59.5 ps into the other lanes), hold -125.6 ps on the `axil_rst_n` input path; the lanes' fabric-side inputs take 497.4 to 826.7 ps of their 450 ps budget; func FF: hold -90.3 ps (556 endpoints), -26.3 ps out of `u_lane0`; shift: hold -99.7 ps (SS) and -89.3 ps (FF), setup passes (top-r7: setup -568.6 ps at func SS) | top-r8, 3fc5e0d (level checks) |
+| Power, top | (workload activity) | 286.4 mW at TT, the partitions included (top-r8: 286.3 mW) | top-r11, 45b66a4 (sign-off, power check) |
+| Flat timing | no negative slack across the hierarchy | func SS: setup -107.1 ps into `u_lane3` (-19.5 to -59.5 ps into the other lanes), hold -125.6 ps on the `axil_rst_n` input path; the lanes' fabric-side inputs take 497.4 to 826.7 ps of their 450 ps budget; func FF: hold -90.3 ps (556 endpoints), -26.3 ps out of `u_lane0`; shift: hold -99.7 ps (SS) and -89.3 ps (FF), setup passes (top-r7: setup -568.6 ps at func SS) | top-r8, 3fc5e0d (level checks; not run on top-r11) |
 | Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r8, 3fc5e0d (sign-off, layout checks) |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
