@@ -750,8 +750,8 @@ Clock         Source                         func       shift     Registers
 The two clocks are synchronous and their rising edges are aligned, so no path
 between them has a synchronizer or a timing exception. A path between the
 domains is timed over one core cycle, its worst edge pair. There is no
-asynchronous clock. The clock tree balances the ``clk_axil`` leaves, which lie
-behind the gate, against the ``clk_core`` leaves.
+asynchronous clock. The ``clk_axil`` leaves, which lie behind the gate, are
+brought to the arrival of the ``clk_core`` leaves (section 7.1.1).
 
 7.1.1 Clock distribution
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -779,9 +779,14 @@ The target is the later of the latest partition and the 90th percentile of
 the top's leaf means, and leaves later than it keep their arrival. In the
 first balanced tree (run top-t1, at SS on placement parasitics) the target
 was 763.7 ps, and 224 buffers on 53 taps brought every tap to between 758.9
-and 778.5 ps. The ``clk_axil`` branch is then delayed ahead of the divider's
-clock gate until its mean arrival is within 12 ps of the ``clk_core``
-registers'.
+and 778.5 ps. That balance measures the ``clk_core`` taps only. The
+``clk_axil`` branch is delayed by the top's closure stage on the routed
+layout: eight buffers ahead of the divider's clock gate bring its mean
+arrival from 137.5 ps before the ``clk_core`` registers' to 17.2 ps after
+them at SS (830.9 against 813.7 ps) and 11.7 ps after them at FF (probes on
+run top-r8). Seven would leave the input ``axil_rst_n``, which counts from a
+``clk_axil`` register and is caught by a ``clk_core`` register, short of
+hold at FF.
 
 The skew budget between levels follows from the derates. The 5% OCV derate
 applies to the part of the clock path that two registers do not share. On a
