@@ -100,7 +100,9 @@ What ran in this pass (`runs/top_clock_pass.rst`):
   minutes.
 - top-r11 judged on timing, clocks and slew, then by every check but DRC
   (`runs/signoff_top_r11_full.txt`: SIGNOFF PARTIAL, 26 checks pass, slack
-  and electrical open with every failing item under its row); the ECO top
+  and electrical open with every failing item under its row) and by the
+  layout checks, DRC included, which all pass
+  (`runs/signoff_top_r11_layout.txt`); the ECO top
   built on it (`make eco-final-sgc_top abstract-eco-sgc_top`) and judged
   on timing, clocks and slew, with the same misses.
 
@@ -148,7 +150,7 @@ its rows), and not by the level checks.
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 286.4 mW at TT, the partitions included (top-r8: 286.3 mW) | top-r11, 45b66a4 (sign-off, power check) |
 | Flat timing | no negative slack across the hierarchy | func SS: setup -107.1 ps into `u_lane3` (-19.5 to -59.5 ps into the other lanes), hold -125.6 ps on the `axil_rst_n` input path; the lanes' fabric-side inputs take 497.4 to 826.7 ps of their 450 ps budget; func FF: hold -90.3 ps (556 endpoints), -26.3 ps out of `u_lane0`; shift: hold -99.7 ps (SS) and -89.3 ps (FF), setup passes (top-r7: setup -568.6 ps at func SS) | top-r8, 3fc5e0d (level checks; not run on top-r11) |
-| Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r8, 3fc5e0d (sign-off, layout checks) |
+| Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r11, 45b66a4 (sign-off, layout checks, `runs/signoff_top_r11_layout.txt`); top-r8 the same |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
 | Control cells | planned 21,000, ceiling 42,000 | 37,798 logic cells (buffers and ties aside) of 41,369 synthesized, 48,892 placed and routed | ctrl-r18, e619ba3 |
