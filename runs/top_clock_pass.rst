@@ -186,9 +186,9 @@ with top-r11's pending rows): SIGNOFF PARTIAL, 26 checks pass (bench,
 coverage, mutants, gate-level simulation, equivalence, LVS, IR, power
 286.4 mW and the rest), slack and electrical open with every failing item
 under its row. The layout checks with DRC
-(``runs/signoff_top_r11_layout.txt``, beside that run, the DRC 58 minutes
-on six processes) all pass: DRC, LVS, routing, grid, macros, IR, power and
-the rest.
+(``runs/signoff_top_r11_layout.txt``, beside that run; its DRC ended 58
+minutes after the run began, on six processes) all pass: DRC, LVS,
+routing, grid, macros, IR, power and the rest.
 
 The ECO top, built on top-r11 and eco-r17 by ``make eco-final-sgc_top
 abstract-eco-sgc_top`` and judged the same way
