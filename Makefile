@@ -106,22 +106,25 @@ vt_settings    = SGC_VT_SETUP_TARGET=5 SGC_VT_HOLD_GUARD=15
 # (flow/scripts/route_close.tcl); where nothing misses, the stage keeps the
 # layout. The partitions take it after the threshold-voltage swaps. The top
 # takes its own form (flow/sgc_top/close/route_close.tcl) on the repair
-# round's route and extraction: it builds again the buffer trees on the worst
-# setup paths, delays clk_axil to clk_core's arrival, repairs hold at the
-# AXI4-Lite outputs and from clk_core to clk_axil, which the repair round
-# does not see, and the slew that it leaves, and routes every net again.
+# round's route and extraction: it shortens the registered reset's trunk
+# into the switch and repairs slew and setup, delays clk_axil to clk_core's
+# arrival, repairs hold at the AXI4-Lite outputs, from clk_core to clk_axil
+# and in shift from the AXI4-Lite inputs, which the repair round does not
+# see, and routes the changed nets again.
 close_input  = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.odb,5_7_vt.odb)
 close_spef   = $(if $(filter sgc_top,$(1)),5_4_route_slow+fast.after.spef,5_6_route.after.spef)
 close_script = flow/$(if $(filter sgc_top,$(1)),sgc_top/close,scripts)/route_close.tcl
-# the top's script runs three times, each writing 5_8_close.odb: with both
+# the top's script runs four times, each writing 5_8_close.odb: with both
 # corners, then with the slow corner alone for clk_axil and the AXI4-Lite
-# hold paths, then with the fast corner alone for hold at FF and the global
-# route of every net
+# hold paths, then with the fast corner alone for hold at FF, then with the
+# fast corner alone in shift mode for the AXI4-Lite inputs and the global
+# route of the changed nets
 sgc_space    := $(subst ,, )
 close_part   = $(if $(filter sgc_top,$(1)),SGC_CLOSE_PART=main$(sgc_space))
-close_second = $(if $(filter sgc_top,$(1)),$(foreach part,axil:slow fast:fast,$(call orfs,$(1)) run \
+close_shift  = SGC_SHIFT_SDC=$(CURDIR)/constraints/sgc_top_shift.sdc SGC_SHIFT_SCAN_SDC=$(CURDIR)/signoff/sgc_top_shift_scan.sdc
+close_second = $(if $(filter sgc_top,$(1)),$(foreach part,axil:slow fast:fast shift:fast,$(call orfs,$(1)) run \
   RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) RUN_LOG_NAME_STEM=5_8_close_$(word 1,$(subst :, ,$(part))) \
-  CORNERS=$(word 2,$(subst :, ,$(part))) SGC_ONE_CORNER=1 SGC_CLOSE_PART=$(word 1,$(subst :, ,$(part))) \
+  CORNERS=$(word 2,$(subst :, ,$(part))) SGC_ONE_CORNER=1 SGC_CLOSE_PART=$(word 1,$(subst :, ,$(part))) $(close_shift) \
   SGC_CLOSE_INPUT=5_8_close.odb SGC_CLOSE_OUTPUT=5_8_close.odb \
   SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; ))
 
@@ -206,7 +209,7 @@ repair-$(1): route-$(1)
 close-$(1): repair-$(1)
 	$(stage) $(call stamp,$(1),close) \
 	  $(call inputs,$(call stamp,$(1),repair) $(call config,$(1)) $(call sdc,$(1)) $(call close_script,$(1)) \
-	    flow/scripts/route_eco.tcl) -- \
+	    flow/scripts/route_eco.tcl $(if $(filter sgc_top,$(1)),signoff/sgc_top_shift_scan.sdc)) -- \
 	  sh -c 'input=$(call close_input,$(1)); rm -f $(call results,$(1))/5_8_close.odb; \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) RUN_LOG_NAME_STEM=5_8_close \
 	      CORNERS="slow fast" $(call close_part,$(1))SGC_CLOSE_INPUT=$$$$input SGC_CLOSE_OUTPUT=5_8_close.odb \
