@@ -128,6 +128,32 @@ close_second = $(if $(filter sgc_top,$(1)),$(foreach part,axil:slow fast:fast sh
   SGC_CLOSE_INPUT=5_8_close.odb SGC_CLOSE_OUTPUT=5_8_close.odb \
   SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; ))
 
+# The detailed route of the closure's changed nets, again after a stop on a
+# pin without access (flow/scripts/route_eco.tcl).
+close_route = pins=$(call results,$(1))/5_8_route.pins; rm -f $$$$pins; attempt=1; \
+	      until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \
+	        RUN_LOG_NAME_STEM=5_8_route.$$$$attempt CORNERS="slow fast" SGC_ROUTE_INPUT=5_8_close.odb \
+	        SGC_ROUTE_OUTPUT=5_8_route.odb SGC_ROUTE_PINS=5_8_route.pins SGC_ROUTE_STEM=5_8_route; do \
+	        listed=$$$$(cat $$$$pins 2>/dev/null | wc -l); \
+	        test $$$$listed -ge $$$$attempt -a $$$$attempt -lt 6 || exit 1; attempt=$$$$((attempt + 1)); done;
+# The top's also after a route that ends with markers: up to twice, the
+# wires around the markers are destroyed (flow/sgc_top/close/route_markers.tcl)
+# and the nets routed again in a new session.
+close_route_top = pins=$(call results,$(1))/5_8_route.pins; rm -f $$$$pins; attempt=1; freed=0; \
+	      route_input=5_8_close.odb; markers=$(call results,$(1))/5_8_route.odb.markers.odb; rm -f $$$$markers; \
+	      until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \
+	        RUN_LOG_NAME_STEM=5_8_route.$$$$attempt CORNERS="slow fast" SGC_ROUTE_INPUT=$$$$route_input \
+	        SGC_ROUTE_OUTPUT=5_8_route.odb SGC_ROUTE_PINS=5_8_route.pins SGC_ROUTE_STEM=5_8_route; do \
+	        listed=$$$$(cat $$$$pins 2>/dev/null | wc -l); \
+	        if test $$$$listed -lt $$$$attempt -a -f $$$$markers -a $$$$freed -lt 2; then \
+	          $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/sgc_top/close/route_markers.tcl \
+	            RUN_LOG_NAME_STEM=5_8_markers.$$$$attempt SGC_MARKERS_INPUT=5_8_route.odb.markers.odb \
+	            SGC_MARKERS_OUTPUT=5_8_markers.odb \
+	            SGC_MARKERS_REPORT=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/5_8_route.drc.rpt || exit 1; \
+	          rm -f $$$$markers; route_input=5_8_markers.odb; freed=$$$$((freed + 1)); \
+	        else test $$$$listed -ge $$$$attempt -a $$$$attempt -lt 6 || exit 1; fi; \
+	        attempt=$$$$((attempt + 1)); done;
+
 define level_rules
 .PHONY: netlist-$(1) synth-$(1) floorplan-$(1) place-$(1) cts-$(1) route-$(1) repair-$(1) close-$(1) final-$(1) abstract-$(1) signoff-$(1) clean-$(1)
 
@@ -209,18 +235,13 @@ repair-$(1): route-$(1)
 close-$(1): repair-$(1)
 	$(stage) $(call stamp,$(1),close) \
 	  $(call inputs,$(call stamp,$(1),repair) $(call config,$(1)) $(call sdc,$(1)) $(call close_script,$(1)) \
-	    flow/scripts/route_eco.tcl $(if $(filter sgc_top,$(1)),signoff/sgc_top_shift_scan.sdc)) -- \
+	    flow/scripts/route_eco.tcl $(if $(filter sgc_top,$(1)),signoff/sgc_top_shift_scan.sdc flow/sgc_top/close/route_markers.tcl)) -- \
 	  sh -c 'input=$(call close_input,$(1)); rm -f $(call results,$(1))/5_8_close.odb; \
 	    $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(call close_script,$(1)) RUN_LOG_NAME_STEM=5_8_close \
 	      CORNERS="slow fast" $(call close_part,$(1))SGC_CLOSE_INPUT=$$$$input SGC_CLOSE_OUTPUT=5_8_close.odb \
 	      SGC_CLOSE_SPEF=$(CURDIR)/build/$(1)/reports/asap7/$(1)/base/$(call close_spef,$(1)) || exit 1; \
 	    $(call close_second,$(1))if test -f $(call results,$(1))/5_8_close.odb; then \
-	      pins=$(call results,$(1))/5_8_route.pins; rm -f $$$$pins; attempt=1; \
-	      until $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/route_eco.tcl \
-	        RUN_LOG_NAME_STEM=5_8_route.$$$$attempt CORNERS="slow fast" SGC_ROUTE_INPUT=5_8_close.odb \
-	        SGC_ROUTE_OUTPUT=5_8_route.odb SGC_ROUTE_PINS=5_8_route.pins SGC_ROUTE_STEM=5_8_route; do \
-	        listed=$$$$(cat $$$$pins 2>/dev/null | wc -l); \
-	        test $$$$listed -ge $$$$attempt -a $$$$attempt -lt 6 || exit 1; attempt=$$$$((attempt + 1)); done; \
+	      $(if $(filter sgc_top,$(1)),$(call close_route_top,$(1)),$(call close_route,$(1))) \
 	      input=5_8_route.odb; fi; \
 	    cp $(call results,$(1))/$$$$input $(call results,$(1))/5_route.odb'
 

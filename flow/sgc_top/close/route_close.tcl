@@ -110,10 +110,13 @@ remove_fillers
 # reset register. Probes on top-r11's final layout with its sign-off
 # extraction (slow corner alone, this session's repairs after them): the
 # reconnections took the reset paths from -113.0 to -38.6 ps; with the
-# repairs alone the rest stayed at -46.5 ps on the lanes' write readies,
-# with the two moves as well setup ended at 0.0 ps. Every pin named here is
-# checked to lie on the same tree at the same polarity before it moves,
-# and the session stops on any name that it does not find.
+# repairs after them setup stayed at -46.5 ps on the lanes' write readies,
+# and with the two moves as well (legalized at (349.97, 42.66) and
+# (398.36, 45.36) um) at -23.0 ps, which the second session's setup repair
+# at SS then takes on (2.6 ps on the stage's estimates in run top-r12).
+# Every pin named here is checked to lie on the same tree at the same
+# polarity before it moves, and the session stops on any name that it does
+# not find.
 set sgc_edit_nets {}
 if {$part eq "main"} {
   set reset_shortcuts {
@@ -455,9 +458,9 @@ if {$part eq "main" && [llength $rebuilt_roots] == 0} {
 # -----------------------------------------------------------------------------
 # With the reset's trunk shortened (1a), design repair at a 5% margin and
 # the resizer's setup repair took the probe on top-r11 from -104.5 ps (the
-# lanes' outputs into the switch, fab1_wr_ready) to 0.0 ps at SS with 13
+# lanes' outputs into the switch, fab1_wr_ready) to -23.0 ps at SS with 13
 # cells added, 15 resized and 9 removed; at a 20% margin the design repair
-# put in 661 buffers on 643 nets and setup stayed at -46.5 ps.
+# put in 661 buffers on 643 nets.
 # The setup repair keeps every buffer (SKIP_BUFFER_REMOVAL): in a trial of
 # this session it took out the hold cells on the paths from ord_req_valid
 # and left -12.0 ps of hold at FF there with 23 ps of setup.
