@@ -82,6 +82,7 @@ top-r9     ec3f763  detailed routing      -24.3     -70          -5.3    2,506  
 eco-r17    cd8af1f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 top-r10    cd8af1f  detailed routing      -24.3     -70          -5.3    2,506     9,527  --
 top-r11    45b66a4  GDS, sign-off         -113.0    -9,712       -0.08   0         0      --
+top-r12    4ba0848  GDS, sign-off         -116.6    -6,847       +0.24   6         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -192,6 +193,14 @@ slack is the sign-off run's with the timing, clock and electrical checks
 overflow the global route's of the changed nets and its DRC count the
 detailed router's. Three earlier attempts of top-r11 were stopped in the
 closure stage (``top_clock_pass.rst``, section 3).
+top-r12 is the closure stage of 4ba0848 on top-r8's repair round (the
+registered reset's trunk shortened, slew and setup repaired, delay cells for
+hold at FF and in shift), its route finished by hand with the marker step
+and the final stage (``top_trunk_pass.rst``, section 3); its slack is the
+sign-off run's with the timing, clock and electrical checks (SS setup and
+TNS, worst hold of every mode and corner), its overflow the global route's
+of the changed nets (six, left to the detailed router) and its DRC count
+the detailed router's.
 
 Records:
 
@@ -251,6 +260,9 @@ Records:
 - ``top_clock_pass.rst``: clk_axil's place in the top's tree and the
   hold from ``axil_rst_n``, the shift exception at a scan flop's D input,
   the closure stage's three sessions, and top-r11 with its sign-off.
+- ``top_trunk_pass.rst``: the families of top-r11's setup misses, the
+  registered reset's trunk, the closure stage's four sessions and marker
+  step, and top-r12 with its sign-off and level checks.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

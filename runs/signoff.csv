@@ -48,15 +48,15 @@ sgc_lane_eco,wire_length_um,512457
 sgc_top,bench_cycles,11595
 sgc_top,bench_rd_lines_per_kcycle,991
 sgc_top,bench_wr_lines_per_kcycle,997
-sgc_top,cell_area_um2,4860.14
+sgc_top,cell_area_um2,4883.25
 sgc_top,core_area_um2,125838
 sgc_top,die_area_um2,129409
-sgc_top,excepted_endpoints,5493
+sgc_top,excepted_endpoints,5494
 sgc_top,exceptions,5
-sgc_top,hold_slack_ns,-0.064171
+sgc_top,hold_slack_ns,0.000242
 sgc_top,period_ns,0.941
-sgc_top,power_mw,286.41
-sgc_top,setup_slack_ns,-0.113025
+sgc_top,power_mw,286.444
+sgc_top,setup_slack_ns,-0.116619
 sgc_top,synth_cells,21417
 sgc_top,timed_endpoints,23886
-sgc_top,wire_length_um,1.07174e+06
+sgc_top,wire_length_um,1.07187e+06

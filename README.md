@@ -21,44 +21,42 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 
 Both partitions and the ECO revision's lane are signed off on the current
 RTL (runs ctrl-r18, lane-r16 and eco-r17). The top is not signed off, in
-either revision. Its latest layout is top-r11: top-r8's repair round taken
-through the top's closure stage of commit 45b66a4 and the final stage
-(`runs/top_clock_pass.rst`). Judged on timing, clocks and slew
-(`runs/signoff_top_r11_timing.txt`), it passes what top-r8 missed on the
-`axil_rst_n` input (hold -125.6 ps at SS and -90.3 ps at FF on top-r8),
-at the AXI4-Lite outputs (hold) and on port skew at FF. It misses:
+either revision. Its latest layout is top-r12: top-r8's repair round taken
+through the top's closure stage of commit 4ba0848, its route finished by
+hand with the marker step that the stage now runs itself, and the final
+stage (`runs/top_trunk_pass.rst`). Judged on timing, clocks and slew
+(`runs/signoff_top_r12_timing.txt`), it passes what top-r11 missed in hold
+(func at FF, and shift at every corner) and at `axil_phase`. It misses:
 
-- setup at SS, -113.0 ps on 218 endpoints, on top-r8's reset paths from
-  `core_reset_n`, which the closure stage leaves as they were;
-- output setup at SS, -31.7 ps at `axil_phase`, behind a delay cell that
-  the stage put there without need; the stage now leaves that output out,
-  and has not run in that form;
-- hold in func at FF, -0.08 ps on one endpoint from `u_lane0` into the
-  switch;
-- hold in shift, -63.7 ps at FF on 66 endpoints, from the AXI4-Lite inputs
-  into the register file, a consequence of the clock fix below that no
-  flow session sees;
-- slew on 76 pins at SS, as on top-r8.
+- setup at SS, -116.6 ps on 123 endpoints (-6.85 ns in all; top-r11:
+  -113.0 ps on 218, -9.71 ns): five endpoints from `u_lane3/rsp0_ready`
+  into port 0's response enables, and 117 from `core_reset_n`, port 1's
+  request registers (down to -98.7 ps) and the lanes' write readies (-103.0
+  to -50.8 ps); port 0's request registers, top-r11's worst, now pass;
+- output setup at SS, -5.3 ps at `fab1_rd_rsp_ready` from `core_reset_n`;
+- port skew at FF: `core_reset_n`'s register 47.33 ps before the port
+  registers' mean, against 47.05 ps (top-r11 passed);
+- slew on 23 pins at SS, 15 at TT and 14 at FF (top-r11: 76, 27 and 37).
 
-The hold miss on `axil_rst_n` was clk_axil's place in the tree, not the
-data path: the balance after the tree measures clk_core's taps only, and
-left clk_axil's registers 137.5 ps before clk_core's at SS, while the input
-counts from a clk_axil register and is caught on clk_core. Eight buffers
-ahead of the divider's clock gate bring clk_axil to clk_core's arrival and
-shrink with the tree from SS to FF, which the delay cells of top-r9 and
-top-r10 could not. In shift, hold from `axil_rst_n` into
-`axil_reset_core_n`'s D input is a false path while scan_en holds that
-flop's SE at 1 (`signoff/sgc_top_shift_scan.sdc`, read by sign-off's shift
-mode and the flat timing); the same exception over the register file's D
-inputs was refused by sign-off, since it left 59 AXI4-Lite ports with no
-hold check, and was withdrawn.
-
-The closure stage's rebuild of the reset's buffer tree, which took setup to
--24.3 ps on its estimates, did not route in any of four attempts (top-r9,
-top-r10 and two attempts of top-r11): with the changed nets routed between
-kept wires the detailed route did not converge, and the global route of
-every net did not end. The stage therefore rebuilds no tree for now, and
-top-r8's setup misses stand.
+The worst setup on top-r11 was the registered reset's trunk: its buffers ran
+from x = 278 um down to y = 11 um, on to x = 450 um and back to x = 400 um,
+where the switch's port registers are. The closure stage now moves three of
+the trunk's loads onto a nearer net of the same tree (same polarity,
+checked), takes out the buffer left with no load, moves two trunk buffers
+onto the trunk's line, repairs slew and setup with the resizer and makes
+the drivers of long nets larger. On its estimates this met setup; routed,
+the shortened trunk's net, which now drives four loads, and the nets given
+larger drivers came out longer than estimated, and the reset's paths to
+port 1 and to the lanes' readies ended worse than on top-r11. In shift the
+flow's timer drops a scan flop's D hold check while the case analysis holds
+SE at 1, where sign-off keeps it; the stage's shift session lifts that case
+analysis after the constraints and put 179 delay cells after 62 AXI4-Lite
+input buffers, within the setup that func leaves them. Hold from
+`axil_rst_n` into `axil_reset_n`'s and `axil_reset_core_n`'s D inputs is
+a false path while scan_en holds their SE at 1
+(`signoff/sgc_top_shift_scan.sdc`, read by sign-off's shift mode, the flat
+timing and the stage's shift session); `axil_rst_n` keeps its hold checks
+at the AXI4-Lite outputs.
 
 The RTL is frozen at commit 49c8e0f. Its mends since the freeze at 5079ccc
 (`runs/mend_pass.rst`, section 1): a destination line's first beat waits
@@ -80,34 +78,37 @@ sources; its testbench, sign-off configurations (`signoff/sgc_lane_eco.toml`,
 `signoff/sgc_top_eco.toml`) and the ECO stage on the routed lane
 (`flow/scripts/eco.tcl`) are in place, and CI runs its bench, coverage and
 the lane's mutants. `make handoff` writes the hand-off views of every
-level of both revisions (`doc/integration.rst`, section 9); it last ran on
-lane-r16, eco-r17, ctrl-r19 and top-r8, so the top's views are of a top
-that is not signed off.
+level of both revisions (`doc/integration.rst`, section 9); the top's views
+of both revisions were last written from top-r12 (`scripts/handoff.sh`,
+both passing), those of the partitions from lane-r16, eco-r17 and ctrl-r19;
+the top's views are of a top that is not signed off.
 
-What ran in this pass (`runs/top_clock_pass.rst`):
+What ran in this pass (`runs/top_trunk_pass.rst`):
 
-- Probes with one corner a session on top-r8's sign-off extraction found
-  the cause of the `axil_rst_n` miss and sized the clock fix (eight
-  buffers: hold +20.5, +13.6 and +6.4 ps at SS, TT and FF, setup +30.5 ps
-  at SS).
-- The closure stage runs three sessions: both corners (the tree rebuild,
-  now with no tree listed), the slow corner alone (clk_axil's buffers,
-  put in before the constraints are read, and delay cells at the AXI4-Lite
-  outputs), and the fast corner alone (delay cells for hold at FF from
-  clk_core to clk_axil and at the outputs, two LVT buffers on
-  `core_reset_n`'s clock for port skew); the changed nets are then routed
-  between the wires of the others. In top-r11, 57 nets routed clean in 39
-  minutes.
-- top-r11 judged on timing, clocks and slew, then by every check but DRC
-  (`runs/signoff_top_r11_full.txt`: SIGNOFF PARTIAL, 26 checks pass, slack
-  and electrical open with every failing item under its row) and by the
-  layout checks, DRC included, which all pass
-  (`runs/signoff_top_r11_layout.txt`); the ECO top
-  built on it (`make eco-final-sgc_top abstract-eco-sgc_top`) and judged
-  on timing, clocks and slew, with the same misses.
+- Probes on top-r11 with its sign-off extraction sorted the setup misses
+  into families and sized the trunk edits (reset paths -113.0 to -38.6 ps
+  from the moved loads; -23.0 ps with the moves legalized and the repairs).
+- The closure stage: the trunk edits, slew and setup repair, hold cells at
+  FF in the first session; a setup repair at SS in the second; the new
+  shift session; a marker step after a route that ends with markers
+  (`flow/sgc_top/close/route_markers.tcl`).
+- top-r12: the stage's sessions, then the route by hand (the first route
+  session stopped at two markers after 26 passes, the marker step, a
+  session stopped on a pin without access, and a session that routed with
+  no marker after 23 passes); final and abstract by their rules' commands.
+- Sign-off of top-r12: timing, clocks and slew
+  (`runs/signoff_top_r12_timing.txt`); every check but DRC (`runs/signoff_top_r12_full.txt`: SIGNOFF PARTIAL, 25
+  checks pass, slack, clocks and electrical open with every failing item
+  under its row); LAYOUTRESULT; the ECO top
+  built on it and judged on timing, clocks and slew with the same misses
+  (`runs/signoff_top_eco_r12_timing.txt`); the top's level checks
+  (floorplan, scan shift and four-state reset pass; flat timing MISSED, its
+  figures in the table; the IR sum passed when run again on the
+  all-but-DRC run, its first run having found no report).
 
-Earlier passes: `runs/top_close_pass.rst` (top-r8 judged in full, the
-first form of the closure stage, top-r9, top-r10, eco-r17),
+Earlier passes: `runs/top_clock_pass.rst` (clk_axil's place in the tree,
+the shift exception, top-r11), `runs/top_close_pass.rst` (top-r8 judged in
+full, the first form of the closure stage, top-r9, top-r10, eco-r17),
 `runs/top_balance_pass.rst` (the top's taps balanced on the routed layout,
 the slew limit on the partitions' pins, top-r8),
 `runs/last_miss_pass.rst` (lane-r16 and eco-r16 signed off, control's
@@ -115,7 +116,7 @@ ctrl-r19, top-r7) and the records listed in `runs/README.rst`.
 
 Open items stand in `signoff/pending` with their figures.
 
-![sgc_top routed, run top-r11 (not signed off)](runs/img/sgc_top_r11.png)
+![sgc_top routed, run top-r12 (not signed off)](runs/img/sgc_top_r12.png)
 
 ![sgc_ctrl routed, run ctrl-r18](runs/img/sgc_ctrl_r18.png)
 
@@ -125,11 +126,11 @@ Open items stand in `signoff/pending` with their figures.
 
 Each figure names the run that made it and the commit it ran on. Timing is at
 SS (0.63 V, 100 C) in mode `func` with 5% derates and 28 ps setup uncertainty.
-The top's figures come from runs top-r7, top-r8 and top-r11 on the RTL of
-49c8e0f, each row naming its run; top-r8 was judged by every check of the
-command, in two runs (the layout checks with DRC, and all checks but DRC),
-and by the top's level checks; top-r11 by every check of the command (see
-its rows), and not by the level checks.
+The top's figures come from runs top-r7, top-r8, top-r11 and top-r12 on the
+RTL of 49c8e0f, each row naming its run; top-r8 and top-r12 were judged by
+every check of the command, in two runs each (the layout checks with DRC,
+and all checks but DRC), and by the top's level checks; top-r11 by every
+check of the command, and not by the level checks.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -139,17 +140,17 @@ its rows), and not by the level checks.
 | Lane setup slack, placed | no worse than -47 ps at placement | 0 ps | lane-p3, 5584fa1 |
 | Control setup slack, placed | no worse than -47 ps at placement | -3.5 ps, TNS -3.5 ps | ctrl-p5, 5584fa1 |
 | Top setup slack, placed | no worse than -47 ps at placement | 0 ps (`func`); -8.5 ps on `scan_en` paths with the flow's constraints | top-p1, 6dc8d81 |
-| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -113.0 ps (SS, 218 endpoints), output setup -31.7 ps (SS, `axil_phase`), hold -0.08 ps (FF, func, 1 endpoint) and -63.7 ps (FF, shift, 66 endpoints from the AXI4-Lite inputs); the `axil_rst_n` input and the AXI4-Lite outputs pass; not signed off; ECO top the same (top-r8: setup -107.0 ps, hold -125.6 ps at SS on `axil_rst_n`) | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r17, cd8af1f; top-r11, 45b66a4, and its ECO top (`runs/signoff_top_r11_timing.txt`, `runs/signoff_top_eco_r11_timing.txt`) |
+| Setup and hold at sign-off | no negative slack, SS and FF, both modes | control: setup +4.4 ps (SS), hold +6.7 ps (FF, both modes), SIGNOFF PASS; lane: setup +4.3 ps (SS), hold +0.99 ps (FF, both modes), SIGNOFF PASS; ECO lane: setup +4.3 ps (SS), hold +0.99 ps (FF), SIGNOFF PASS; top: setup -116.6 ps (SS, 123 endpoints: `u_lane3/rsp0_ready` into port 0's response enables and `core_reset_n` into port 1's request registers and the lanes' write readies), output setup -5.3 ps (SS, `fab1_rd_rsp_ready`); hold passes in both modes at every corner (+0.24 ps worst); not signed off; ECO top the same (top-r11: setup -113.0 ps on 218 endpoints, hold -0.08 ps at FF in func and -63.7 ps at FF in shift) | ctrl-r18, e619ba3; lane-r16, 0788a3f; eco-r17, cd8af1f; top-r12, 4ba0848, and its ECO top (`runs/signoff_top_r12_timing.txt`, `runs/signoff_top_eco_r12_timing.txt`) |
 | Lane setup slack, global route | (flow's figure, no target) | -10.3 ps, TNS -19.7 ps, 44 hold endpoints | lane-r3, e31adeb |
 | Clock tree, control | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew 38.3 ps at SS (mean 289.8 ps), clock slew 52.1 ps at TT, clocks check passes | ctrl-r18, e619ba3 |
 | Power, control | (workload activity) | 37.5 mW at TT | ctrl-r18, e619ba3 |
 | Power, lane | (workload activity) | 54.7 mW at TT | lane-r16, 0788a3f |
 | Clock tree, lane | skew at port registers at most 47 ps, clock slew at most 60 ps | mean latency 280.2 ps at SS, port skew 33.6 ps at SS, clock slew 35.3 ps at TT, clocks check passes | lane-r16, 0788a3f |
-| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | clocks check passes, port skew at every corner included (top-r8: 47.7 ps at FF, 1 of 2,560 port registers over); clk_axil's mean at 830.9 ps against clk_core's 813.7 ps at SS (probe on top-r8 with the same eight buffers; 676.2 ps before them) | top-r11, 45b66a4 (sign-off, clocks check) |
+| Clock tree, top | skew at port registers at most 47 ps, clock slew at most 60 ps | port skew misses at FF by 0.28 ps: `core_reset_n`'s register 47.33 ps before the mean (0.532 against 0.5793 ns), 1 of 2,560 port registers; every other clock item passes (top-r11 passed all); clk_axil's mean at 830.9 ps against clk_core's 813.7 ps at SS on the stage's estimates | top-r12, 4ba0848 (sign-off, clocks check) |
 | Clock tree, top, balanced on the routed layout (flow's figure) | one arrival for every register of the engine | 63 taps at 671.5 to 873.1 ps at SS routed; after the balance 762.2 to 873.1 ps against a target of 770.5 ps (14 shared and 12 own delay buffers out, 94 in; changed nets estimated) | top-r8 repair round, 3fc5e0d |
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
-| Power, top | (workload activity) | 286.4 mW at TT, the partitions included (top-r8: 286.3 mW) | top-r11, 45b66a4 (sign-off, power check) |
-| Flat timing | no negative slack across the hierarchy | func SS: setup -107.1 ps into `u_lane3` (-19.5 to -59.5 ps into the other lanes), hold -125.6 ps on the `axil_rst_n` input path; the lanes' fabric-side inputs take 497.4 to 826.7 ps of their 450 ps budget; func FF: hold -90.3 ps (556 endpoints), -26.3 ps out of `u_lane0`; shift: hold -99.7 ps (SS) and -89.3 ps (FF), setup passes (top-r7: setup -568.6 ps at func SS) | top-r8, 3fc5e0d (level checks; not run on top-r11) |
+| Power, top | (workload activity) | 286.4 mW at TT, the partitions included (top-r11: 286.4 mW) | top-r12, 4ba0848 (sign-off, power check) |
+| Flat timing | no negative slack across the hierarchy | func SS: setup -141.7 ps into `u_lane1` (from `core_reset_n` into its write buffer), -131.0, -96.0 and -27.2 ps into `u_lane3`, `u_lane2` and `u_lane0`, -77.3 ps out of `u_lane3` (827 endpoints, -55.7 ns in all); hold passes; the lanes' fabric-side inputs take 465.9 to 706.4 ps of their 450 ps budget; func FF: hold -25.4 ps (562 endpoints), -19.5 ps out of `u_lane0`; shift: SS passes, FF hold -35.1 ps (40 endpoints within the top) (top-r8: func SS setup -107.1 ps, fabric-side inputs 497.4 to 826.7 ps, func FF hold -90.3 ps, shift hold -99.7 and -89.3 ps) | top-r12, 4ba0848 (level checks) |
 | Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r11, 45b66a4 (sign-off, layout checks, `runs/signoff_top_r11_layout.txt`); top-r8 the same |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
@@ -158,11 +159,11 @@ its rows), and not by the level checks.
 | Starting utilization | lane 52%, control 54% | lane 50.0% (54.9% routed), control 53.1% (57.9% routed) | level checks on the final databases of lane-r16 (0788a3f) and ctrl-r18 (e619ba3) |
 | Die aspect | about 3:1 | 623.3 x 207.6 um, 3.00:1 | top-p1, 6dc8d81 |
 | Channels | at most 12 um | 9.61 to 9.77 um with the partitions on the routing grid | top-r1 floorplan, 28f9e3e |
-| SLVT cells | at most 35% per level | lane 5.21%, control 5.33% and top 6.58% routed | lane-r16 (0788a3f), ctrl-r18 (e619ba3) and top-r8 (3fc5e0d), level checks |
-| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.30% (ctrl-r18, e619ba3), lane 0.29% (lane-r16, 0788a3f); top alone 1.98% (VDD, 13.88 mV) and 1.68% (VSS, 11.78 mV); summed at each partition, worst 2.27% (u_lane1 VDD), control 1.12% | top-r8, 3fc5e0d (level checks, IR sum) |
-| Scan chains | at most 1,500 flops a chain | lane 8 chains of at most 1,348, control 8 of at most 926, top 4 of at most 1,377; scan shift passes at every level | level checks of lane-r16 (0788a3f), ctrl-r18 (e619ba3) and top-r8 (3fc5e0d) |
-| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); level checks of top-r8 (3fc5e0d) |
-| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); level checks of top-r8 (3fc5e0d) |
+| SLVT cells | at most 35% per level | lane 5.21%, control 5.33% and top 6.74% routed | lane-r16 (0788a3f), ctrl-r18 (e619ba3) and top-r12 (4ba0848), level checks |
+| Static IR drop | 3% per rail, 2.5% of it in the top's grid and 0.5% in a partition | control 0.30% (ctrl-r18, e619ba3), lane 0.29% (lane-r16, 0788a3f); top alone 1.98% (VDD, 13.88 mV) and 1.68% (VSS, 11.78 mV); summed at each partition, worst 2.27% (u_lane1 VDD), control 1.12% | top-r12, 4ba0848 (`scripts/ir_sum.py` on the all-but-DRC sign-off run; top-r8 the same) |
+| Scan chains | at most 1,500 flops a chain | lane 8 chains of at most 1,348, control 8 of at most 926, top 4 of at most 1,377; scan shift passes at every level | level checks of lane-r16 (0788a3f), ctrl-r18 (e619ba3) and top-r12 (4ba0848) |
+| Pin edges | every port on its planned edge, fabric ports under their lanes | every pin on its edge at every level, fab0 under `u_lane1` and fab1 under `u_lane2` | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); level checks of top-r12 (4ba0848) |
+| Four-state reset | no control output unknown after each reset | passes at every level, on the RTL and on the final netlists | level checks of lane-r16 (0788a3f) and ctrl-r18 (e619ba3); level checks of top-r12 (4ba0848) |
 | Mutants | 26 of 30 and 14 of 20 | lane 26 and 19, control 30 and 17, top 27 and 20 | bench-r3, 47a5079 (runs/mutants.rst) |
 | ECO changes on the routed lane | added and moved cells at most 1.5% of the base lane's | 0.098% (44 added, 14 removed, 1 resized, 0 moved), SIGNOFF PASS | eco-r16 on lane-r16, f877456 |
 | Mutants, ECO revision | 26 of 30 and 14 of 20 | lane 26 and 18 | `signoff --only mutants` on the ECO tree, bench-r3, 47a5079 |
