@@ -99,7 +99,8 @@ What ran in this pass (`runs/top_trunk_pass.rst`):
 - Sign-off of top-r12: timing, clocks and slew
   (`runs/signoff_top_r12_timing.txt`); every check but DRC (`runs/signoff_top_r12_full.txt`: SIGNOFF PARTIAL, 25
   checks pass, slack, clocks and electrical open with every failing item
-  under its row); LAYOUTRESULT; the ECO top
+  under its row); the layout checks, DRC included, all pass
+  (`runs/signoff_top_r12_layout.txt`); the ECO top
   built on it and judged on timing, clocks and slew with the same misses
   (`runs/signoff_top_eco_r12_timing.txt`); the top's level checks
   (floorplan, scan shift and four-state reset pass; flat timing MISSED, its
@@ -151,7 +152,7 @@ check of the command, and not by the level checks.
 | Clock tree, top, balanced (trial, flow's figure) | one arrival for every register of the engine | 65 taps at 668.9 to 688.2 ps at SS against a target of 674.8 ps, on placement parasitics | top-t3, d8b2ed8, on the partitions' tree views |
 | Power, top | (workload activity) | 286.4 mW at TT, the partitions included (top-r11: 286.4 mW) | top-r12, 4ba0848 (sign-off, power check) |
 | Flat timing | no negative slack across the hierarchy | func SS: setup -141.7 ps into `u_lane1` (from `core_reset_n` into its write buffer), -131.0, -96.0 and -27.2 ps into `u_lane3`, `u_lane2` and `u_lane0`, -77.3 ps out of `u_lane3` (827 endpoints, -55.7 ns in all); hold passes; the lanes' fabric-side inputs take 465.9 to 706.4 ps of their 450 ps budget; func FF: hold -25.4 ps (562 endpoints), -19.5 ps out of `u_lane0`; shift: SS passes, FF hold -35.1 ps (40 endpoints within the top) (top-r8: func SS setup -107.1 ps, fabric-side inputs 497.4 to 826.7 ps, func FF hold -90.3 ps, shift hold -99.7 and -89.3 ps) | top-r12, 4ba0848 (level checks) |
-| Routing and DRC, top | no violation | detailed routing clean, routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r11, 45b66a4 (sign-off, layout checks, `runs/signoff_top_r11_layout.txt`); top-r8 the same |
+| Routing and DRC, top | no violation | detailed routing clean (after the marker step, `runs/top_trunk_pass.rst`), routing and LVS pass; DRC passes (0 markers judged, the deck on 265 of 1,323 windows) | top-r12, 4ba0848 (sign-off, layout checks, `runs/signoff_top_r12_layout.txt`); top-r11 and top-r8 the same |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | bench-r3, 47a5079; control again in ctrl-r18, the lane in lane-r16 |
 | Lane cells | planned 22,000, ceiling 44,000 | 35,872 logic cells (buffers and ties aside) of 39,227 synthesized, 44,736 placed and routed | lane-r16, 0788a3f |
 | Control cells | planned 21,000, ceiling 42,000 | 37,798 logic cells (buffers and ties aside) of 41,369 synthesized, 48,892 placed and routed | ctrl-r18, e619ba3 |
