@@ -13,9 +13,11 @@ repair round as run top-r12.
 Each probe read top-r11's final database with sign-off's extraction of it
 (``parasitics/SS.spef`` of the run behind ``runs/signoff_top_r11_full.txt``)
 and the flow's functional constraints, the slow corner alone. The probe
-read the same worst setup as sign-off (-113.0 ps, TNS -9.74 ns).
+read the same worst setup as sign-off (-113.0 ps; TNS -9.74 ns against
+sign-off's -9.71 ns).
 
-The 218 setup misses at SS fall in families by their startpoints:
+The 218 setup misses at SS (sign-off's list) fall in families by their
+startpoints (the output ``axil_phase`` aside):
 
 =====================================================  =========  ========
 startpoint                                             endpoints  worst ps
@@ -23,9 +25,9 @@ startpoint                                             endpoints  worst ps
 ``core_reset_n`` (the registered reset)                165        -113.0
 ``u_lane3/rsp0_ready`` into port 0's response enables  4          -104.5
 ``fab1_wr_ready`` (input)                              34         -79.5
-``u_switch/u_port0/u_rsp_reg/out_data[204]``           1          -59.5
-``u_switch/u_port1/owner_copy[*]``                     5          -44.8
-others (``ord_req_valid``, ``desc_data``, ...)         9          -31.7
+``u_switch/u_port0/u_rsp_reg/out_data[*]``             2          -59.5
+``u_switch/u_port*/owner_copy[*]``                     7          -44.8
+others (``ord_req_valid``, ``desc_data``, a skid)      6          -13.1
 =====================================================  =========  ========
 
 The reset's tree: from the register at (278, 44) um the trunk runs through
@@ -37,18 +39,18 @@ the switch's port registers; ``u_switch/place13693`` (432, 41) hangs from
 the same detour. 62 of the misses pass through ``place13692`` and 97
 through ``place13693``.
 
-==============================================================  ===========
-edit (slow corner, sign-off's extraction, changed nets estimated)  setup ps
-==============================================================  ===========
-none                                                            -113.0
-the three loads moved onto ``rebuffer22326``'s net,             -104.5
+====================================================================  =========
+edit (slow corner, sign-off's extraction, changed nets estimated)     setup ps
+====================================================================  =========
+none                                                                  -113.0
+the three loads moved onto ``rebuffer22326``'s net,                   -104.5
 ``rebuffer23714`` taken out (reset paths alone: -38.6)
-and design repair (20% margin: 661 buffers) and setup repair    -46.5
-the same with design repair at 5% (10 buffers, 8 resized)       -46.5
-and ``wire18460``, ``rebuffer22326`` moved onto the trunk's     0.0
+and design repair (20% margin: 661 buffers) and setup repair          -46.5
+the same with design repair at 5% (10 buffers, 8 resized)             -46.5
+and ``wire18460``, ``rebuffer22326`` moved onto the trunk's           0.0
 line, not legalized
-the same, legalized at (349.97, 42.66) and (398.36, 45.36) um   -23.0
-==============================================================  ===========
+the same, legalized at (349.97, 42.66) and (398.36, 45.36) um         -23.0
+====================================================================  =========
 
 What stayed at -46.5 ps and then -23.0 ps were the reset's paths to the
 lanes' write readies, which leave the trunk after ``rebuffer22326``.

@@ -24,7 +24,8 @@ RTL (runs ctrl-r18, lane-r16 and eco-r17). The top is not signed off, in
 either revision. Its latest layout is top-r12: top-r8's repair round taken
 through the top's closure stage of commit 4ba0848, its route finished by
 hand with the marker step that the stage now runs itself, and the final
-stage (`runs/top_trunk_pass.rst`). Judged on timing, clocks and slew
+stage (`runs/top_trunk_pass.rst`; the stage's stamp was not written, so
+`make` from the committed files runs the closure stage again). Judged on timing, clocks and slew
 (`runs/signoff_top_r12_timing.txt`), it passes what top-r11 missed in hold
 (func at FF, and shift at every corner) and at `axil_phase`. It misses:
 
@@ -32,7 +33,8 @@ stage (`runs/top_trunk_pass.rst`). Judged on timing, clocks and slew
   -113.0 ps on 218, -9.71 ns): five endpoints from `u_lane3/rsp0_ready`
   into port 0's response enables, and 117 from `core_reset_n`, port 1's
   request registers (down to -98.7 ps) and the lanes' write readies (-103.0
-  to -50.8 ps); port 0's request registers, top-r11's worst, now pass;
+  to -50.8 ps), and the inputs `desc_data[182]` and `desc_data[103]` by
+  1.0 and 0.3 ps; port 0's request registers, top-r11's worst, now pass;
 - output setup at SS, -5.3 ps at `fab1_rd_rsp_ready` from `core_reset_n`;
 - port skew at FF: `core_reset_n`'s register 47.33 ps before the port
   registers' mean, against 47.05 ps (top-r11 passed);
