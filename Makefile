@@ -21,8 +21,11 @@ all: $(addprefix final-,$(LEVELS)) $(addprefix abstract-,$(LEVELS))
 # A stage runs again when the content of one of its inputs changed, never for
 # a date. Each stamp sits beside the stage's results and chains the stamp of
 # the stage before, so a change reaches every later stage.
+# The flow's goals of one call run one after another (-j1), whatever jobs
+# this make was given: do-gds reads the 6_final.def that do-finish writes,
+# and the flow's Makefile does not say so.
 stage    = flow/scripts/stage.py
-orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
+orfs     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk
 results  = build/$(1)/results/asap7/$(1)/base
 stamp    = $(call results,$(1))/$(2).sha256
 inputs   = $(foreach file,$(1),--input $(file))
@@ -294,10 +297,17 @@ bumps: final-sgc_top
 # The partitions are built side by side (8 and 6 threads, with detailed
 # routing peaks of about 20 GB each), and each stage's wall time is appended
 # to stage_times.txt in its results folder.
+# A level's layout that can't be built ends the run there. Every level
+# whose layout is built is judged, even when another is not signed off; the
+# target then exits with 1.
 signoff:
-	$(MAKE) -j 2 ABSTRACT_STAGE=6_final signoff-sgc_lane signoff-sgc_ctrl
-	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_top
-	$(MAKE) ABSTRACT_STAGE=6_final signoff-eco
+	$(MAKE) -j 2 ABSTRACT_STAGE=6_final final-sgc_lane final-sgc_ctrl
+	status=0; \
+	$(MAKE) -k -j 2 ABSTRACT_STAGE=6_final signoff-sgc_lane signoff-sgc_ctrl || status=1; \
+	$(MAKE) ABSTRACT_STAGE=6_final final-sgc_top || exit 1; \
+	$(MAKE) ABSTRACT_STAGE=6_final signoff-sgc_top || status=1; \
+	$(MAKE) ABSTRACT_STAGE=6_final signoff-eco || status=1; \
+	exit $$status
 
 # The ECO revision: the command's verdict on the ECO lane and the ECO top,
 # and the project's own checks on their netlists, with the ECO lanes in the
@@ -406,7 +416,7 @@ eco-tree:
 # and asks make for no base stage.
 .PHONY: eco-synth-sgc_lane eco-sgc_lane eco-final-sgc_lane eco-final-sgc_top
 
-eco_orfs     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(2) FLOW_VARIANT=eco
+eco_orfs     = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/$(2) FLOW_VARIANT=eco
 eco_results  = build/$(1)/results/asap7/$(1)/eco
 eco_stamp    = $(call eco_results,$(1))/$(2).sha256
 eco_after    = $(if $(ECO_ALONE),,$(1))
