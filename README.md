@@ -186,6 +186,12 @@ by side (8 and 6 threads), runs the whole sign-off and then
 `scripts/level_checks.sh`, the project's own checks of each final
 database (floorplan targets, scan shift and four-state reset on the final
 netlist, and at the top flat timing and the IR sum across the levels).
+It judges the partitions, then builds and judges the top and the ECO
+revision even when a level before was not signed off, and exits with 1
+when any level is not signed off; while the top is open (Status), that is
+its exit status. A layout that can't be built ends it at once. Every call
+of the flow's Makefile runs its goals one after another (`-j1`), whatever
+jobs `make` was given.
 Each stage's wall time is appended to `stage_times.txt` in its level's results
 folder. `make model` runs the Murphi models (outside CI).
 
