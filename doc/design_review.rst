@@ -513,9 +513,13 @@ The table lists each finding with its severity, its fix and its run.
      - minor
      - ``make signoff`` builds the two partitions side by side (8 and 6
        threads, peaks of about 19 GB each in ctrl-r5 and lane-r4), and every
-       stage appends its wall time to ``stage_times.txt``. No clean-checkout
-       run has been made.
-     - none yet
+       stage appends its wall time to ``stage_times.txt``. Every call of the
+       flow's Makefile runs its goals one after another, so the final
+       stage's GDS step reads the DEF that its report step wrote.
+     - lane-r17 and ctrl-r20, ``make signoff`` on a clean checkout of
+       ce58b80: both built side by side and SIGNOFF PASS
+       (``runs/clean_build_pass.rst``); the top's run of it, top-r13, did
+       not finish in that session
    * - R4-11
      - The top's picture showed the partitions as empty boxes.
      - minor

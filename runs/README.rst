@@ -83,6 +83,9 @@ eco-r17    cd8af1f  GDS, SIGNOFF PASS     +4.3      0            +0.99   0      
 top-r10    cd8af1f  detailed routing      -24.3     -70          -5.3    2,506     9,527  --
 top-r11    45b66a4  GDS, sign-off         -113.0    -9,712       -0.08   0         0      --
 top-r12    4ba0848  GDS, sign-off         -116.6    -6,847       +0.24   6         0      --
+lane-r17   ce58b80  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
+ctrl-r20   ce58b80  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
+top-r13    ce58b80  detailed routing      --        --           --      --        --     --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -202,6 +205,10 @@ TNS, worst hold of every mode and corner), its overflow the global route's
 of the changed nets (six, left to the detailed router) and its DRC count
 the detailed router's.
 
+lane-r17, ctrl-r20 and top-r13 are ``make signoff`` on a clean checkout
+of ce58b80 (``clean_build_pass.rst``); the partitions' slack is the
+sign-off run's (SS setup, worst hold).
+
 Records:
 
 - ``lane_placement.rst``: lane-p0 to lane-p3.
@@ -263,6 +270,8 @@ Records:
 - ``top_trunk_pass.rst``: the families of top-r11's setup misses, the
   registered reset's trunk, the closure stage's four sessions and marker
   step, and top-r12 with its sign-off and level checks.
+- ``clean_build_pass.rst``: ``make signoff`` on a clean checkout: lane-r17
+  and ctrl-r20 signed off, and top-r13.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.
