@@ -517,9 +517,10 @@ The table lists each finding with its severity, its fix and its run.
        flow's Makefile runs its goals one after another, so the final
        stage's GDS step reads the DEF that its report step wrote.
      - lane-r17 and ctrl-r20, ``make signoff`` on a clean checkout of
-       ce58b80: both built side by side and SIGNOFF PASS
-       (``runs/clean_build_pass.rst``); the top's run of it, top-r13, did
-       not finish in that session
+       ce58b80, and lane-r18 and ctrl-r21, on one of 5e64844 on a new
+       machine: both built side by side and SIGNOFF PASS, with the same
+       figures (``runs/clean_build_pass.rst``); the top's runs of it,
+       top-r13 and top-r14, did not finish in their sessions
    * - R4-11
      - The top's picture showed the partitions as empty boxes.
      - minor

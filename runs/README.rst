@@ -86,6 +86,9 @@ top-r12    4ba0848  GDS, sign-off         -116.6    -6,847       +0.24   6      
 lane-r17   ce58b80  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 ctrl-r20   ce58b80  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
 top-r13    ce58b80  detailed routing      --        --           --      --        --     --
+lane-r18   5e64844  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
+ctrl-r21   5e64844  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
+top-r14    5e64844  routed (route stage)  --        --           --      0         0      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -206,8 +209,10 @@ of the changed nets (six, left to the detailed router) and its DRC count
 the detailed router's.
 
 lane-r17, ctrl-r20 and top-r13 are ``make signoff`` on a clean checkout
-of ce58b80 (``clean_build_pass.rst``); the partitions' slack is the
-sign-off run's (SS setup, worst hold).
+of ce58b80, and lane-r18, ctrl-r21 and top-r14 on one of 5e64844 on a new
+machine (``clean_build_pass.rst``); the partitions' slack is the sign-off
+run's (SS setup, worst hold), and top-r14's overflow and DRC count are its
+global route's and its detailed router's last pass when recorded.
 
 Records:
 
@@ -270,8 +275,9 @@ Records:
 - ``top_trunk_pass.rst``: the families of top-r11's setup misses, the
   registered reset's trunk, the closure stage's four sessions and marker
   step, and top-r12 with its sign-off and level checks.
-- ``clean_build_pass.rst``: ``make signoff`` on a clean checkout: lane-r17
-  and ctrl-r20 signed off, and top-r13.
+- ``clean_build_pass.rst``: ``make signoff`` on a clean checkout, twice:
+  lane-r17 and ctrl-r20 signed off, and top-r13; lane-r18 and ctrl-r21
+  signed off, and top-r14.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -1,6 +1,6 @@
 .. =============================================================================
 .. clean_build_pass.rst : make signoff from a clean checkout (runs lane-r17,
-.. ctrl-r20 and top-r13)
+.. ctrl-r20 and top-r13, and lane-r18, ctrl-r21 and top-r14)
 .. =============================================================================
 
 ==================================
@@ -74,3 +74,59 @@ stage, final stage and sign-off, and the ECO revision's stages, were not
 reached, so no figure of top-r13 is recorded; the top's figures in
 ``signoff.csv`` remain those of top-r12, whose route was finished by hand
 (``top_trunk_pass.rst``, section 3).
+
+4 Second run, on a new machine
+==============================
+
+``make signoff`` on a fresh clone of commit 5e64844, with an empty build
+folder, on a new machine of the same size (15 cores, 48 GB), started at
+11:09 UTC on 2026-12-28. The Makefile and the flow's files are those of
+ce58b80; the commits between change only records. Its results are runs
+lane-r18, ctrl-r21 and top-r14.
+
+=========  =============  =============
+Stage      lane-r18       ctrl-r21
+=========  =============  =============
+netlist    66 s           128 s
+synth      19 s           18 s
+floorplan  108 s          106 s
+place      397 s          396 s
+cts        141 s          445 s
+route      4,181 s        3,709 s
+repair     2,943 s        894 s
+close      1,446 s        65 s
+final      181 s          249 s
+abstract   104 s          109 s
+=========  =============  =============
+
+The lane's route after its slew repair again started three times (DRT-1231
+at the D pins of ``u_wrbuf0/data_store[1][129]`` and ``[1][160]``, each
+listed for the next session) and its closure route twice (the pin of
+``[1][160]``); control's routes each ran once. Both final stages wrote
+their GDS.
+
+Sign-off, run by the target:
+
+- ``SIGNOFF PASS sgc_ctrl: 28 passed``, with the figures of ctrl-r20
+  (setup slack +4.373 ps, hold slack +6.695 ps, power 37.477 mW, wire
+  length 4.2276e+05 um, 28,786 timed endpoints, 41,369 synthesized cells);
+- ``SIGNOFF PASS sgc_lane: 28 passed``, with the figures of lane-r17
+  (setup slack +4.295 ps, hold slack +0.989 ps, power 54.692 mW, wire
+  length 5.1214e+05 um, 42,054 timed endpoints, 39,227 synthesized cells).
+
+The ``record`` check passed (17 of 17 items) at both levels, and the level
+checks (floorplan, scan shift, four-state reset) passed at both. The
+partitions' flow, with its pinned thread counts (8 for the lane, 6 for
+control), gave the same figures on both machines.
+
+The top's stages then ran: netlist 32 s, synth 14 s, floorplan 71 s, place
+256 s, cts 197 s. Its global route ended at 14:53 UTC without overflow,
+with the use and wire length of top-r13 (24.79%, 1,139,985 um). Its
+detailed route began at 14:55 UTC; the markers after its passes were
+27,577, 9,255, 7,534, 776, 288, 142, 45, 22, 4, 4, 4, 1, 1 and 0, so it
+ended with no marker at 15:58 UTC, after 14 passes (top-r13 had had the
+same counts after its first two). The route stage then went on to its
+extraction and repairs, which were running when this record was written,
+and the run was left to stop with the session. The top's repair round,
+closure stage, final stage and sign-off, and the ECO revision's stages,
+were not reached, so no timing or sign-off figure of top-r14 is recorded.

@@ -20,12 +20,15 @@ are in `runs/img/sgc_lane_place.png` and `runs/img/sgc_ctrl_place.png`.
 ## Status
 
 Both partitions and the ECO revision's lane are signed off on the current
-RTL (runs ctrl-r18, lane-r16 and eco-r17). `make signoff` on a clean checkout of
-ce58b80 rebuilt both partitions side by side to the same sign-off figures,
-SIGNOFF PASS (lane-r17 and ctrl-r20, `runs/clean_build_pass.rst`); its top,
-top-r13, was in detailed routing when that session ended, so no clean
-checkout has yet been taken through the top's and the ECO revision's
-sign-off. The top is not signed off, in
+RTL (runs ctrl-r18, lane-r16 and eco-r17). `make signoff` on a clean checkout,
+run twice on two machines (ce58b80 and 5e64844), rebuilt both partitions side
+by side to the same sign-off figures, SIGNOFF PASS (lane-r17 and ctrl-r20,
+lane-r18 and ctrl-r21, `runs/clean_build_pass.rst`). Its top had not finished
+its route stage when either session ended (top-r13 in detailed routing;
+top-r14 routed with no marker, in the stage's repairs): the partitions take
+about three hours and the top's stages, its sign-off and the ECO revision's
+more than the rest of a session, so no clean checkout has yet been taken
+through the top's and the ECO revision's sign-off. The top is not signed off, in
 either revision. Its latest layout is top-r12: top-r8's repair round taken
 through the top's closure stage of commit 4ba0848, its route finished by
 hand with the marker step that the stage now runs itself, and the final
