@@ -375,8 +375,13 @@ ci-bench: eco-tree
 	signoff run signoff/sgc_top_eco.toml --only lock,design,bench,coverage --out build/ci/sgc_top_eco.bench || status=1; \
 	exit $$status
 
+# the reference model's tests, and the check that the hand-off writes each
+# mode's SDC from the files that the level's sign-off reads
 ci-model:
-	python3 -m pytest -q tests
+	status=0; \
+	python3 -m pytest -q tests || status=1; \
+	python3 scripts/check_handoff_sdc.py || status=1; \
+	exit $$status
 
 ci-flow:
 	scripts/ci_flow_lane.sh

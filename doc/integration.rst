@@ -223,9 +223,14 @@ File                           Use
 =============================  ==================================================
 
 The kit's extraction rules hold one model, so the three SPEF files of a level
-carry the same parasitics. The SDC files are the mode constraints read on the
-final layout with the clock tree built and written back by the timer, so they
-need none of the project's scripts.
+carry the same parasitics. Each SDC file holds every constraint that the
+level's sign-off reads for that mode and revision, in the order it reads
+them: the files are read on the final layout with the clock tree built and
+written back by the timer as one file, so it needs none of the project's
+scripts. In shift mode the top's file also holds the hold false paths from
+``axil_rst_n`` to the D inputs of the registers ``axil_reset_core_n`` and
+``axil_reset_n``, whose scan-enable is held at 1 there, so that D is not
+captured.
 
 10 Open items
 =============

@@ -457,6 +457,49 @@ expect ir_selftest pass "^IR_SUM SELFTEST PASS" ir_sum --selftest
 ir_lane=absent expect ir_no_run error "^IR_SUM ERROR: .*absent/report.json not found" ir_sum
 
 # -----------------------------------------------------------------------------
+# SDC files of the hand-off
+# -----------------------------------------------------------------------------
+# Faulty trees: copies of the scripts, constraints and sign-off
+# configurations with one planted fault each.
+handoff_tree() {
+  local tree=$work/handoff/$1
+  mkdir -p "$tree"
+  cp -r scripts signoff constraints "$tree/"
+  echo "$tree"
+}
+expect handoff_sdc_clean pass "^CHECK HANDOFF SDC PASS" python3 scripts/check_handoff_sdc.py
+
+# deliberate test fault: the hand-off reads only the mode's own constraints,
+# not the list in the sign-off configuration
+tree=$(handoff_tree own_file)
+sed -i 's|^  files=\$(python3 scripts/signoff_sdc.py "\$config" "\$mode")|  files=$(echo constraints/${level}_$mode.sdc)|' \
+  "$tree/scripts/handoff.sh"
+expect handoff_sdc_own_file fail "^FAIL  base sgc_top  shift" python3 scripts/check_handoff_sdc.py --root "$tree"
+
+# deliberate test fault: the ECO revision's lane takes the base configuration
+tree=$(handoff_tree eco_base_config)
+sed -i 's#^  eco/sgc_lane|eco/sgc_top) config=#  eco/sgc_top) config=#' "$tree/scripts/handoff.sh"
+expect handoff_sdc_eco_base fail "^FAIL  eco  sgc_lane func" python3 scripts/check_handoff_sdc.py --root "$tree"
+
+# deliberate test fault: a sign-off configuration without the shift mode
+tree=$(handoff_tree no_shift_mode)
+python3 - "$tree/signoff/sgc_ctrl.toml" <<'EOF_TOML'
+import sys
+path = sys.argv[1]
+text = open(path).read()
+start = text.index('name = "shift"')
+open(path, "w").write(text[:start] + 'name = "scan"' + text[start + len('name = "shift"'):])
+EOF_TOML
+expect handoff_sdc_no_mode fail "^check_handoff_sdc: the hand-off of base sgc_ctrl exited with 1" \
+  python3 scripts/check_handoff_sdc.py --root "$tree"
+
+# deliberate test fault: no hand-off script
+tree=$(handoff_tree no_script)
+rm "$tree/scripts/handoff.sh"
+expect handoff_sdc_no_script fail "^check_handoff_sdc: .*scripts/handoff.sh is missing" \
+  python3 scripts/check_handoff_sdc.py --root "$tree"
+
+# -----------------------------------------------------------------------------
 # Checks of one final level
 # -----------------------------------------------------------------------------
 SGC_RESULTS_CTRL=$work/absent LEVEL_CHECKS_DIR=$work/level_checks \

@@ -71,14 +71,30 @@ for corner in slow typical fast; do
   cp "$results/6_final.spef" "$out/${level}_$corner.spef"
 done
 
-# constraints of each mode, one session a mode
+# Constraints of each mode, one session a mode: the SDC files that the
+# level's sign-off configuration lists for the mode, read in its order, so
+# that each hand-off SDC holds what sign-off judged in that level, mode and
+# revision. Control is the same in both revisions.
+config=signoff/$level.toml
+case $revision/$level in
+  eco/sgc_lane|eco/sgc_top) config=signoff/${level}_eco.toml ;;
+esac
+need "$config"
 need "$odb"
 for mode in func shift; do
-  need "constraints/${level}_$mode.sdc"
+  files=$(python3 scripts/signoff_sdc.py "$config" "$mode") || {
+    echo "HANDOFF FAIL: $revision $level: $config gives no SDC files for $mode"
+    exit 1
+  }
+  sdc_paths=
+  for file in $files; do
+    need "$file"
+    sdc_paths="$sdc_paths${sdc_paths:+ }$root/$file"
+  done
   make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/$level/config.mk" \
     FLOW_VARIANT=$variant CORNERS=slow run RUN_SCRIPT="$root/flow/scripts/handoff_sdc.tcl" \
     RUN_LOG_NAME_STEM=handoff_${revision}_$mode \
-    SGC_HANDOFF_ODB="$root/$odb" SGC_HANDOFF_SDC="$root/constraints/${level}_$mode.sdc" \
+    SGC_HANDOFF_ODB="$root/$odb" SGC_HANDOFF_SDC="$sdc_paths" \
     SGC_HANDOFF_OUT="$root/$out/${level}_$mode.sdc" >"$out/${level}_$mode.sdc.log" 2>&1 || {
     echo "HANDOFF FAIL: $revision $level: the $mode constraints were not written (log $out/${level}_$mode.sdc.log)"
     exit 1

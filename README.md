@@ -187,7 +187,9 @@ check of the command, and not by the level checks.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's `lock`, `design`, `bench`, `coverage` and `mutants` checks at every
 level, the self-tests of the project's own checks on small faulty inputs, the
-reference model's tests, the lane's flow through global placement with the
+reference model's tests, the check that the hand-off writes each mode's SDC
+from the SDC files that the level's sign-off configuration lists for that
+mode (`scripts/check_handoff_sdc.py`), the lane's flow through global placement with the
 project's own constraint and floorplan checks, and `signoff run --early` at
 every level. `make signoff` rebuilds every level, the lane and control side
 by side (8 and 6 threads), runs the whole sign-off and then
