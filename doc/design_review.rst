@@ -520,7 +520,9 @@ The table lists each finding with its severity, its fix and its run.
        ce58b80, and lane-r18 and ctrl-r21, on one of 5e64844 on a new
        machine: both built side by side and SIGNOFF PASS, with the same
        figures (``runs/clean_build_pass.rst``); the top's runs of it,
-       top-r13 and top-r14, did not finish in their sessions
+       top-r13 and top-r14, did not finish in their sessions (top-r14,
+       taken on in a second session, was in its closure stage's route with
+       one marker left)
    * - R4-11
      - The top's picture showed the partitions as empty boxes.
      - minor

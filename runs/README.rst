@@ -88,7 +88,7 @@ ctrl-r20   ce58b80  GDS, SIGNOFF PASS     +4.4      0            +6.7    0      
 top-r13    ce58b80  detailed routing      --        --           --      --        --     --
 lane-r18   5e64844  GDS, SIGNOFF PASS     +4.3      0            +0.99   0         0      --
 ctrl-r21   5e64844  GDS, SIGNOFF PASS     +4.4      0            +6.7    0         0      --
-top-r14    5e64844  routed (route stage)  --        --           --      0         0      --
+top-r14    5e64844  closure-stage route   --        --           --      0         1      --
 =========  =======  ====================  ========  ===========  ======  ========  =====  ============
 
 Hold, global-route overflow and DRC are judged only after the clock tree and
@@ -211,8 +211,10 @@ the detailed router's.
 lane-r17, ctrl-r20 and top-r13 are ``make signoff`` on a clean checkout
 of ce58b80, and lane-r18, ctrl-r21 and top-r14 on one of 5e64844 on a new
 machine (``clean_build_pass.rst``); the partitions' slack is the sign-off
-run's (SS setup, worst hold), and top-r14's overflow and DRC count are its
-global route's and its detailed router's last pass when recorded.
+run's (SS setup, worst hold). top-r14 was taken on in the same build folder
+(sections 4 and 5 there): its overflow is its global route's, and its DRC
+count is the closure stage's detailed route's last pass when recorded; it
+has no sign-off figure.
 
 Records:
 
@@ -277,7 +279,8 @@ Records:
   step, and top-r12 with its sign-off and level checks.
 - ``clean_build_pass.rst``: ``make signoff`` on a clean checkout, twice:
   lane-r17 and ctrl-r20 signed off, and top-r13; lane-r18 and ctrl-r21
-  signed off, and top-r14.
+  signed off, and top-r14 through its repair stage into its closure stage's
+  route.
 - ``mutants.rst``: the mutant checks and the judgement of each survivor.
 - ``first_synthesis.rst``: cell counts of every level and the choice of
   ``HAZ_ENTRIES``.

@@ -130,3 +130,72 @@ extraction and repairs, which were running when this record was written,
 and the run was left to stop with the session. The top's repair round,
 closure stage, final stage and sign-off, and the ECO revision's stages,
 were not reached, so no timing or sign-off figure of top-r14 is recorded.
+
+5 The second run taken on
+=========================
+
+The build folder of the second run was still on the machine on
+2026-12-28 at 17:08 UTC. The clone was brought to commit dcd769d (records
+only since 5e64844) and ``make signoff`` was run again in it at 17:10 UTC,
+so that each stage whose stamp matched was skipped. Its log shows every
+stage of both partitions "up to date", and the top's up to its route stage,
+whose stamp had been written at 15:58 UTC (6,083 s).
+
+Sign-off of the partitions, run again by the target on the same databases:
+``SIGNOFF PASS sgc_lane: 28 passed`` and ``SIGNOFF PASS sgc_ctrl: 28
+passed`` (17:32 UTC).
+
+The top's repair stage then ran from the routed layout (6,443 s, ended
+19:20 UTC). The figures below are the flow's own timer on the extraction
+(both corners loaded at once), not sign-off's:
+
+===============================================  =========  ==========  =====
+Point in the repair stage                        Setup      Hold        Slew
+===============================================  =========  ==========  =====
+extracted, before repair                         -94.5 ps   -66.9 ps    201
+after the clock balance on the routed layout     -115.1 ps  -62.3 ps    201
+after the hold buffers                           -122.7 ps  +10.0 ps    14
+after the last setup and hold repairs            -68.8 ps   +10.0 ps    7
+route of the changed nets, extracted             -107.0 ps  -6.6 ps     91
+===============================================  =========  ==========  =====
+
+The route of the changed nets ended with 0 markers in one session.
+
+The closure stage began at 19:20 UTC. Its four sessions ended by 19:26 UTC:
+
+- main session, on the repair round's extraction: setup -104.5 ps (TNS
+  -2,624.0 ps), hold -6.6 ps, 91 slew pins before; -21.6 ps (TNS -21.6 ps),
+  -6.6 ps and 5 slew pins after (92 cells new, resized or moved, 185 nets
+  changed);
+- clk_axil and the AXI4-Lite paths at SS: setup +2.6 ps after its setup
+  repair; from ``axil_rst_n`` into ``axil_reset_core_n``, hold 20.5 ps and
+  setup 30.5 ps at SS;
+- hold at FF: 21 delay cells, 4 endpoints left under 15.0 ps, hold +3.6 ps;
+- shift at FF: 179 delay cells after 61 AXI4-Lite inputs, none left under
+  15.0 ps.
+
+These too are the stage's estimates before its route. The detailed route of
+the changed nets began at about 19:27 UTC. The markers after its passes,
+from its log and its marker report of each pass, were 5,962 after pass 0;
+1,106, 692, 298, 203, 166, 132, 126, 118, 113 and 86 after passes 1 to 10;
+10 after passes 15 to 18; 2 after passes 19 to 31; and 1 from pass 32
+(21:00 UTC) on. The one marker left is a short on M3 between VDD and
+``u_switch/u_port1/sgc_slew_drive_424087`` at (396.807, 44.533) um. From
+pass 41 on, some passes took about 30 minutes each with that one marker:
+the reports of passes 41 and 42 were written at 21:07 UTC, those of passes
+43 to 45 at 21:37 UTC, that of pass 46 at 22:07 UTC and those of passes 49
+to 52 at 22:10 UTC. At 22:20 UTC, when this record was written, the route
+was in the pass after them, still with the one marker. The route ends with
+no marker or after the router's last pass; a route that ends with markers
+hands them to the stage's marker step
+(``flow/sgc_top/close/route_markers.tcl``), which was not reached. The run
+stops with the session, so the closure stage, the final stage, the top's
+sign-off and the ECO revision's stages were not reached, and no sign-off
+figure of top-r14 exists.
+
+The hand-off views of both partitions in the base revision were written
+from lane-r18 and ctrl-r21 at commit 7ab8cc6, by ``scripts/handoff.sh base
+sgc_lane`` and ``scripts/handoff.sh base sgc_ctrl`` run in a clone of that
+commit that shares the build folder (HANDOFF PASS, 12 files each). The
+top's views and those of the ECO revision were not written, since the top
+has no final layout in this build.

@@ -3,10 +3,12 @@
 # =============================================================================
 
 # Read after constraints/sgc_top_shift.sdc by sign-off's shift mode
-# (signoff/sgc_top.toml, signoff/sgc_top_eco.toml), by the flat timing of
-# shift mode (scripts/flat_timing.tcl) and by the shift session of the top's
-# closure stage (flow/sgc_top/close/route_close.tcl); the flow's other
-# stages leave scan_en free and time no mode of their own for shift.
+# (signoff/sgc_top.toml, signoff/sgc_top_eco.toml), by the hand-off of the
+# top's shift-mode SDC, which reads the files that sign-off's shift mode
+# lists (scripts/handoff.sh), by the flat timing of shift mode
+# (scripts/flat_timing.tcl) and by the shift session of the top's closure
+# stage (flow/sgc_top/close/route_close.tcl); the flow's other stages leave
+# scan_en free and time no mode of their own for shift.
 #
 # In shift, scan_en is held at 1, and with it the SE pin of every scan flop:
 # the flop takes SI, and its D input is not captured. Two reset registers

@@ -23,12 +23,15 @@ Both partitions and the ECO revision's lane are signed off on the current
 RTL (runs ctrl-r18, lane-r16 and eco-r17). `make signoff` on a clean checkout,
 run twice on two machines (ce58b80 and 5e64844), rebuilt both partitions side
 by side to the same sign-off figures, SIGNOFF PASS (lane-r17 and ctrl-r20,
-lane-r18 and ctrl-r21, `runs/clean_build_pass.rst`). Its top had not finished
-its route stage when either session ended (top-r13 in detailed routing;
-top-r14 routed with no marker, in the stage's repairs): the partitions take
-about three hours and the top's stages, its sign-off and the ECO revision's
-more than the rest of a session, so no clean checkout has yet been taken
-through the top's and the ECO revision's sign-off. The top is not signed off, in
+lane-r18 and ctrl-r21, `runs/clean_build_pass.rst`). No clean checkout has
+yet been taken through the top's and the ECO revision's sign-off: top-r13
+stopped in detailed routing when its session ended; top-r14, taken on in
+the same build folder in a later session, finished its route (1.7 h) and
+repair (1.8 h) stages and was in its closure stage's detailed route, with
+one marker left and some passes taking 30 minutes, when that session ended
+(section 5 there). The partitions take about three hours, and the top's
+stages, its sign-off and the ECO revision's more than the rest of a
+session. The top is not signed off, in
 either revision. Its latest layout is top-r12: top-r8's repair round taken
 through the top's closure stage of commit 4ba0848, its route finished by
 hand with the marker step that the stage now runs itself, and the final
@@ -64,8 +67,9 @@ analysis after the constraints and put 179 delay cells after 62 AXI4-Lite
 input buffers, within the setup that func leaves them. Hold from
 `axil_rst_n` into `axil_reset_n`'s and `axil_reset_core_n`'s D inputs is
 a false path while scan_en holds their SE at 1
-(`signoff/sgc_top_shift_scan.sdc`, read by sign-off's shift mode, the flat
-timing and the stage's shift session); `axil_rst_n` keeps its hold checks
+(`signoff/sgc_top_shift_scan.sdc`, read by sign-off's shift mode, the
+hand-off of the shift-mode SDC, the flat timing and the stage's shift
+session); `axil_rst_n` keeps its hold checks
 at the AXI4-Lite outputs.
 
 The RTL is frozen at commit 49c8e0f. Its mends since the freeze at 5079ccc
@@ -88,10 +92,16 @@ sources; its testbench, sign-off configurations (`signoff/sgc_lane_eco.toml`,
 `signoff/sgc_top_eco.toml`) and the ECO stage on the routed lane
 (`flow/scripts/eco.tcl`) are in place, and CI runs its bench, coverage and
 the lane's mutants. `make handoff` writes the hand-off views of every
-level of both revisions (`doc/integration.rst`, section 9); the top's views
-of both revisions were last written from top-r12 (`scripts/handoff.sh`,
-both passing), those of the partitions from lane-r16, eco-r17 and ctrl-r19;
-the top's views are of a top that is not signed off.
+level of both revisions (`doc/integration.rst`, section 9); each mode's SDC
+is written from the SDC files that the level's sign-off configuration lists
+for that mode, which `make ci` checks (`scripts/check_handoff_sdc.py`).
+With this hand-off, the base revision's views of the partitions were written
+from lane-r18 and ctrl-r21 (both passing); the top's views and the ECO
+revision's have not been written with it, since no top built by the current
+files has reached its final stage. They were last written from top-r12 and
+eco-r17 by the earlier hand-off, whose SDC of the top's shift mode lacks
+the two hold false paths that sign-off reads in shift, and they are of a
+top that is not signed off.
 
 What ran in this pass (`runs/top_trunk_pass.rst`):
 
